@@ -26,15 +26,16 @@ include scripts/checks.mk
 
 # layout stages
 LEVELS := sector_engine roif
-LEVEL_INPUTS = $(PNR_HOOKS) flow/common.tcl flow/rc.tcl flow/settings/$(1).tcl constraints/common.sdc constraints/$(1)_func.sdc $(LONGLIFE)
+LEVEL_INPUTS = $(PNR_HOOKS) flow/common.tcl flow/clock_nets.tcl flow/rc.tcl flow/settings/$(1).tcl constraints/common.sdc constraints/$(1)_func.sdc $(LONGLIFE)
 PLACED_VIEWS := build/sector_engine/sector_engine.lef build/sector_engine/sector_engine_slow.lib
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-PARTITION_VIEWS := build/sector_engine/views/sector_engine.lef \
+PARTITION_VIEWS := build/sector_engine/views/sector_engine.lef build/sector_engine/views/sector_engine_clock.txt \
   $(foreach corner,$(VIEW_CORNERS),build/sector_engine/views/sector_engine_$(corner).lib)
 
 sector_engine_ENV :=
 roif_ENV := FLOW_BLOCK_LEFS=build/sector_engine/views/sector_engine.lef \
-  FLOW_BLOCK_LIBS=build/sector_engine/views/sector_engine_slow_1p08V_125C.lib
+  FLOW_BLOCK_LIBS=build/sector_engine/views/sector_engine_slow_1p08V_125C.lib \
+  FLOW_BLOCK_CLOCKS=build/sector_engine/views/sector_engine_clock.txt
 sector_engine_FLOORPLAN := flow/floorplan_partition.tcl flow/pins_partition.tcl flow/pdn_partition.tcl
 roif_FLOORPLAN := flow/floorplan_top.tcl flow/pins_top.tcl flow/pdn_top.tcl $(PARTITION_VIEWS)
 
@@ -44,7 +45,7 @@ flow_env = FLOW_LEVEL=$(1) FLOW_DIR=build/$(1) FLOW_NETLIST=build/$(1)/synth/syn
 # $(1) level, $(2) stage, $(3) script, $(4) step, $(5) input database or netlist, $(6) more inputs
 define stage
 $$(eval $$(call content_stamp,$(1)-$(2),$(3) $(5) $(6) $$(call LEVEL_INPUTS,$(1))))
-build/$(1)/$(2).odb: build/stamp/$(1)-$(2).sha $(5) $(6)
+build/$(1)/$(2).odb: build/stamp/$(1)-$(2).sha | $(5) $(6)
 	@mkdir -p build/$(1)
 	$(call flow_env,$(1)) FLOW_STEP=$(4) $$(PNR_RUN) $(3) > build/$(1)/$(2).log 2>&1 || { tail -30 build/$(1)/$(2).log; exit 1; }
 endef
@@ -71,12 +72,12 @@ $(foreach level,$(LEVELS),$(eval $(call level_flow,$(level))))
 
 # views of the placed partition, for an early look at the top
 $(eval $(call content_stamp,sector_engine-abstract,flow/abstract.tcl build/sector_engine/5_3_place.odb $(call LEVEL_INPUTS,sector_engine)))
-$(PLACED_VIEWS) &: build/stamp/sector_engine-abstract.sha build/sector_engine/5_3_place.odb
+$(PLACED_VIEWS) &: build/stamp/sector_engine-abstract.sha | build/sector_engine/5_3_place.odb
 	$(call flow_env,sector_engine) FLOW_ABSTRACT_FROM=5_3_place $(PNR_RUN) flow/abstract.tcl > build/sector_engine/abstract.log 2>&1 || { tail -30 build/sector_engine/abstract.log; exit 1; }
 
 # views of the routed partition for the top, one session a corner
 $(eval $(call content_stamp,sector_engine-views,flow/views.tcl build/sector_engine/8_final.odb $(call LEVEL_INPUTS,sector_engine)))
-$(PARTITION_VIEWS) &: build/stamp/sector_engine-views.sha build/sector_engine/8_final.odb
+$(PARTITION_VIEWS) &: build/stamp/sector_engine-views.sha | build/sector_engine/8_final.odb
 	@mkdir -p build/sector_engine/views
 	for corner in slow typ fast; do \
 	  $(call flow_env,sector_engine) FLOW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > build/sector_engine/views/$$corner.log 2>&1 \

@@ -6,54 +6,7 @@ set_dont_use $dont_use_cells
 set longlife_dir [file join [file dirname [file dirname $::env(FLOW_SDC)]] build longlife]
 source [file join $longlife_dir trunk_rule.tcl]
 
-proc clock_cell {master} {
-  set name [$master getName]
-  return [expr {[lsearch -exact $::cts_buffers $name] >= 0 || [regexp {^sg13g2_(buf|inv)_} $name]
-    || [string match $::clock_gate_pattern $name]}]
-}
-
-proc tree_cell {master} {
-  return [regexp {^sg13g2_(buf|inv)_} [$master getName]]
-}
-
-# nets of the trunk clock, from its port through buffers, inverters and gates
-proc clock_nets {} {
-  set block [ord::get_db_block]
-  set queue [list [[$block findBTerm $::trunk_clock] getNet]]
-  set nets {}
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [clock_cell [$inst getMaster]]} {
-        set output [[$inst getFirstOutput] getNet]
-        if {$output ne "NULL"} {
-          lappend queue $output
-        }
-      }
-    }
-  }
-  return $nets
-}
-
-# trunk: the nets up to the inputs of the last buffer level, which take in the clock
-# pins of hardened blocks, whose own trees go on inside
-proc trunk_nets {} {
-  set nets {}
-  foreach net [clock_nets] {
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && ([tree_cell $master]
-          || ([$master isBlock] && [$master getName] ne $::sram_master))} {
-        lappend nets $net
-        break
-      }
-    }
-  }
-  return $nets
-}
+source [file join $flow_root clock_nets.tcl]
 
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
@@ -83,7 +36,7 @@ if {[llength $banks] == 0} {
   error "cts: no $sram_master in the design"
 }
 
-# gates are copied until each copy drives at most a leaf cluster of registers, placed
+# gates are copied until each copy drives at most gate_copy_size registers, placed
 # among them. a gate's clock pin then leads its registers by the gate's own delay, where a
 # tree of its own would add a level or more and the gates would fall out of the skew budget
 proc split_loads {loads} {
@@ -91,7 +44,7 @@ proc split_loads {loads} {
   set ys [lmap load $loads {lindex $load 2}]
   set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $loads] <= $::cts_cluster_size && $span_x + $span_y <= $::gate_copy_span} {
+  if {[llength $loads] <= $::gate_copy_size && $span_x + $span_y <= $::gate_copy_span} {
     return [list $loads]
   }
   set sorted [lsort -real -index [expr {$span_x >= $span_y ? 1 : 2}] $loads]
@@ -532,7 +485,7 @@ foreach inst [$block getInsts] {
 # whose hold times differ most between the corners
 set test_ports [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis $test_ports

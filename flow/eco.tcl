@@ -22,6 +22,8 @@ flow_read_constraints
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set rcx_rules [file join $::env(FLOW_HOME) platforms ihp-sg13g2 rcx_patterns.rules]
+set longlife_dir [file join [file dirname [file dirname $::env(FLOW_SDC)]] build longlife]
+source [file join $longlife_dir trunk_rule.tcl]
 set test_ports [get_ports {scan_en test_mode}]
 set rpt $flow_dir/reports/7_3_eco
 
@@ -67,12 +69,100 @@ foreach net [$block getNets] {
 
 # limits, setup in functional mode, hold with the shift paths and a margin into the banks
 global_route -start_incremental
-repair_design
+
+# hardened blocks: buffers in front of each block's clock pin put the block's gates and
+# registers, whose arrivals from its pin its views give, inside the window of the top's
+# own sinks, as the routed wires time them
+if {[info exists ::env(FLOW_BLOCK_CLOCKS)] && $::env(FLOW_BLOCK_CLOCKS) ne ""} {
+  source [file join $flow_root clock_nets.tcl]
+  set block_clock [dict create]
+  set channel [open $::env(FLOW_BLOCK_CLOCKS)]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^(\w+)\s+(-?[0-9.]+)$} $line -> key value]} {
+      dict set block_clock $key $value
+    }
+  }
+  close $channel
+  foreach key {gates_first registers_mean registers_last} {
+    if {![dict exists $block_clock $key]} {
+      error "eco: no $key in $::env(FLOW_BLOCK_CLOCKS)"
+    }
+  }
+  set top_gates {}
+  set top_registers {}
+  set block_pins {}
+  foreach net [clock_nets] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
+      if {[$master isBlock]} {
+        if {[$master getName] ne $sram_master} {
+          lappend block_pins [$iterm getName]
+        }
+      } elseif {[string match $clock_gate_pattern [$master getName]]} {
+        lappend top_gates $arrival
+      } elseif {![clock_cell $master]} {
+        lappend top_registers $arrival
+      }
+    }
+  }
+  set low [expr {[tcl::mathfunc::min {*}$top_gates] - [dict get $block_clock gates_first]}]
+  set high [expr {[tcl::mathfunc::max {*}$top_registers] - [dict get $block_clock registers_last]}]
+  if {$low <= $high} {
+    set block_target [expr {($low + $high) / 2.0}]
+  } else {
+    set block_target [expr {[tcl::mathop::+ {*}$top_registers] / [llength $top_registers]
+      - [dict get $block_clock registers_mean]}]
+  }
+  set block_report [open $rpt.blocks.rpt w]
+  puts $block_report [format "top: gates from %.3f ns, registers %.3f to %.3f ns; block clock pins wanted at %.3f ns" \
+    [tcl::mathfunc::min {*}$top_gates] [tcl::mathfunc::min {*}$top_registers] \
+    [tcl::mathfunc::max {*}$top_registers] $block_target]
+  foreach pin $block_pins {
+    set before_arrival [get_property [get_pins $pin] arrival_max_rise]
+    set pads 0
+    while {[get_property [get_pins $pin] arrival_max_rise] < $block_target - 0.03 && $pads < 8} {
+      set pin_iterm [$block findITerm $pin]
+      set box [$pin_iterm getBBox]
+      set outline [[$pin_iterm getInst] getBBox]
+      if {[$box yCenter] - [$outline yMin] < [$outline yMax] - [$box yCenter]} {
+        set pad_y [expr {[um [$outline yMin]] - 2 * $macro_halo}]
+      } else {
+        set pad_y [expr {[um [$outline yMax]] + 2 * $macro_halo}]
+      }
+      regsub -all {[^A-Za-z0-9_]} "[[$pin_iterm getInst] getName]_clock_pad$pads" _ name
+      set pad [insert_buffer -buffer_cell $block_clock_buffer -load_pins [list $pin] \
+        -buffer_name $name -net_name $name -location [list [um [$box xCenter]] $pad_y]]
+      set net [[[$block findInst [$pad getName]] getFirstOutput] getNet]
+      $net setSigType CLOCK
+      assign_ndr -ndr $trunk_rule -net [$net getName]
+      hook_net_layers [lindex $trunk_layers 0] [lindex $trunk_layers end] [get_nets [$net getName]]
+      incr pads
+    }
+    set line [format "%s: %.3f ns, %d buffers, %.3f ns" $pin $before_arrival $pads \
+      [get_property [get_pins $pin] arrival_max_rise]]
+    puts $block_report $line
+    puts "eco: block clock $line"
+  }
+  close $block_report
+}
+
+repair_design -slew_margin $slew_margin
 set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_case_analysis $test_ports
 set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] [get_pins $bank_clock_pins]
 repair_timing -hold -hold_margin $hold_margin
+# where hold buffers at a port went onto paths that setup needs, setup is repaired again
+# with the hold margin kept
+for {set round 0} {$round < $eco_setup_rounds} {incr round} {
+  set_case_analysis 0 $test_ports
+  repair_timing -setup -setup_margin $eco_setup_margin -hold_margin $hold_margin
+  unset_case_analysis $test_ports
+}
 unset_clock_uncertainty -hold [get_pins $bank_clock_pins]
 detailed_placement
 check_placement -verbose

@@ -5,50 +5,7 @@ set rcx_rules [file join $::env(FLOW_HOME) platforms ihp-sg13g2 rcx_patterns.rul
 set longlife_dir [file join [file dirname [file dirname $::env(FLOW_SDC)]] build longlife]
 set rpt $flow_dir/reports/8_final
 
-proc clock_cell {master} {
-  set name [$master getName]
-  return [expr {[lsearch -exact $::cts_buffers $name] >= 0 || [regexp {^sg13g2_(buf|inv)_} $name]
-    || [string match $::clock_gate_pattern $name]}]
-}
-
-# nets of the trunk clock, from its port through buffers, inverters and gates
-proc clock_nets {} {
-  set block [ord::get_db_block]
-  set queue [list [[$block findBTerm $::trunk_clock] getNet]]
-  set nets {}
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [clock_cell [$inst getMaster]]} {
-        set output [[$inst getFirstOutput] getNet]
-        if {$output ne "NULL"} {
-          lappend queue $output
-        }
-      }
-    }
-  }
-  return $nets
-}
-
-# trunk: the nets up to the inputs of the last buffer level, which take in the clock
-# pins of hardened blocks, whose own trees go on inside
-proc trunk_nets {} {
-  set nets {}
-  foreach net [clock_nets] {
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && ([regexp {^sg13g2_(buf|inv)_} [$master getName]]
-          || ([$master isBlock] && [$master getName] ne $::sram_master))} {
-        lappend nets $net
-        break
-      }
-    }
-  }
-  return $nets
-}
+source [file join $flow_root clock_nets.tcl]
 
 proc add_length {name layer length} {
   upvar $name lengths
@@ -207,7 +164,10 @@ for info in [layout.get_info(index) for index in layout.layer_indexes()]:
         for index in [top.cell_index()] + list(top.called_cells()):
             layout.cell(index).shapes(target).insert(layout.cell(index).shapes(layout.layer(info)))
         print("stream: pins of layer %d copied from datatype 16 to 20" % info.layer)
-layout.write(gds_file)
+# no time stamps, so that the same layout streams to the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print("stream: %s with %d cells" % (gds_file, len(list(top.called_cells())) + 1))
 }
     close $script
@@ -276,6 +236,8 @@ print("stream: %s with %d cells" % (gds_file, len(list(top.called_cells())) + 1)
       }
     }
     set sinks {}
+    set sink_worst 0.0
+    set sink_over 0
     set gates {}
     set bank_pins {}
     set block_pins {}
@@ -294,11 +256,19 @@ print("stream: %s with %d cells" % (gds_file, len(list(top.called_cells())) + 1)
           lappend gates $arrival
         } elseif {![clock_cell $master]} {
           lappend sinks $arrival
+          set slew [get_property [get_pins [$iterm getName]] slew_max]
+          set sink_worst [expr {max($sink_worst, $slew)}]
+          if {$corner eq "typ" && $slew > $clock_pin_transition_typ} {
+            puts "finish: register clock pin [$iterm getName] at $slew ns"
+            incr sink_over
+          }
         }
       }
     }
     set clock_report [open $out.clock.rpt a]
     puts $clock_report [format "clock pins: worst slew %.3f ns, %d over %.3f ns" $worst $over $clock_max_transition]
+    puts $clock_report [format "register clock pins: worst slew %.3f ns, %d over %.3f ns at the typical corner" \
+      $sink_worst $sink_over $clock_pin_transition_typ]
     set low [tcl::mathfunc::min {*}$sinks]
     set high [tcl::mathfunc::max {*}$sinks]
     set middle [expr {[tcl::mathop::+ {*}$sinks] / [llength $sinks]}]
@@ -315,14 +285,17 @@ print("stream: %s with %d cells" % (gds_file, len(list(top.called_cells())) + 1)
     }
     close $clock_report
 
-    set line [format "%s: setup %.3f ns (tns %.3f), hold %.3f ns (tns %.3f), clock slew %.3f ns, register arrivals %.3f to %.3f ns" \
-      $corner $setup $setup_tns $hold $hold_tns $worst $low $high]
+    set line [format "%s: setup %.3f ns (tns %.3f), hold %.3f ns (tns %.3f), clock slew %.3f ns, register clock pins %.3f ns, register arrivals %.3f to %.3f ns" \
+      $corner $setup $setup_tns $hold $hold_tns $worst $sink_worst $low $high]
     set summary [open $out.summary.rpt w]
     puts $summary $line
     close $summary
     puts "finish: $line"
     if {$over > 0} {
       error "finish: $over clock pins over the $clock_max_transition ns slew limit at $corner"
+    }
+    if {$sink_over > 0} {
+      error "finish: $sink_over register clock pins over $clock_pin_transition_typ ns at the typical corner"
     }
   }
   default {

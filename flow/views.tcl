@@ -44,3 +44,34 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$flow_level.lef
 }
 puts "views: ${flow_level}_$cells.lib from $stage"
+
+# clock arrivals inside the block from its clock port at the slow corner, with the slew
+# that the top's tree gives the pin, for the top to line the block's sinks up with its own
+if {$corner eq "slow"} {
+  set block [ord::get_db_block]
+  set_input_transition $block_clock_slew [get_ports $trunk_clock]
+  set gates {}
+  set registers {}
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set name [[$inst getMaster] getName]
+    if {[string match $clock_gate_pattern $name]} {
+      lappend gates [get_property [get_pins [$iterm getName]] arrival_max_rise]
+    } elseif {![regexp {^sg13g2_(buf|inv)_} $name]} {
+      lappend registers [get_property [get_pins [$iterm getName]] arrival_max_rise]
+    }
+  }
+  if {[llength $registers] == 0 || [llength $gates] == 0} {
+    error "views: no clocked registers or gates in $flow_level"
+  }
+  set channel [open $views/${flow_level}_clock.txt w]
+  puts $channel "# late clock arrivals from the $trunk_clock port at the slow corner with $block_clock_slew ns at the pin, written by flow/views.tcl"
+  puts $channel [format "gates_first %.4f" [tcl::mathfunc::min {*}$gates]]
+  puts $channel [format "registers_mean %.4f" [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]]
+  puts $channel [format "registers_last %.4f" [tcl::mathfunc::max {*}$registers]]
+  close $channel
+  puts "views: clock arrivals from [llength $registers] registers and [llength $gates] gates"
+}

@@ -56,6 +56,8 @@ set m5_sram_offset 3.0
 set place_density 0.60
 set max_fanout 8
 set max_transition 1.0
+# the sign-off extraction read the long scan-out wires up to 4 percent slower than the flow's
+set slew_margin 15
 set broadcast_registers {}
 
 # global route estimate
@@ -65,13 +67,20 @@ set signal_layers Metal2-Metal5
 # clock tree
 set trunk_clock clk_core
 set cts_cluster_size 8
-set cts_max_skew 0.3
+# the top's tree spans the whole die, and the skew across the hierarchy counts all of it
+set cts_max_skew 0.1
 set gate_copy_span 60.0
+# six registers a gate copy keep the register clock pins under 150 ps at the typical corner
+set gate_copy_size 6
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_gate_pattern sg13g2_*lgcp_*
 set clock_max_transition 0.5
+# register clock pins at the typical corner
+set clock_pin_transition_typ 0.15
 set clock_gate_buffer sg13g2_buf_2
 set clock_pad_buffer sg13g2_buf_2
+# buffers in front of a partition's clock pin, which line its sinks up with the top's
+set block_clock_buffer sg13g2_buf_4
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set sram_clock_pin A_CLK
 set sram_clock_advance 0.5
@@ -81,7 +90,10 @@ set sram_clock_reach 500.0
 set setup_margin 0.05
 # extraction in the flat checks reads about 0.05 ns worse than the repair after routing
 set eco_setup_margin 0.1
-set hold_margin 0.0
+# setup again after hold repair: hold buffers at the hit ports sat on the valid inputs' setup paths (run R2)
+set eco_setup_rounds 1
+# flat timing across the hierarchy read hold 1 ps under the views (run R2)
+set hold_margin 0.02
 set sram_hold_margin 0.1
 set trunk_stub_span 8.0
 set trunk_local_span 60.0

@@ -50,6 +50,7 @@ set m5_sram_offset 3.0
 set place_density 0.60
 set max_fanout 8
 set max_transition 1.0
+set slew_margin 0
 set broadcast_registers {*g_copy*bcast_copy_*}
 
 # global route estimate
@@ -61,11 +62,18 @@ set trunk_clock clk_core
 set cts_cluster_size 8
 set cts_max_skew 0.3
 set gate_copy_span 60.0
+# six registers a gate copy keep the register clock pins under 150 ps at the typical corner
+set gate_copy_size 6
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_gate_pattern sg13g2_*lgcp_*
 set clock_max_transition 0.5
+# register clock pins at the typical corner
+set clock_pin_transition_typ 0.15
 set clock_gate_buffer sg13g2_buf_2
 set clock_pad_buffer sg13g2_buf_2
+# slew at the partition's clock pin that its clock arrivals are written for: the top's
+# tree gives it 0.11 to 0.22 ns at the slow corner (run R2)
+set block_clock_slew 0.15
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set sram_clock_pin A_CLK
 set sram_clock_advance 0.5
@@ -75,6 +83,7 @@ set sram_clock_reach 500.0
 set setup_margin 0.05
 # extraction in the flat checks reads about 0.05 ns worse than the repair after routing
 set eco_setup_margin 0.1
+set eco_setup_rounds 0
 set hold_margin 0.0
 set sram_hold_margin 0.1
 set trunk_stub_span 8.0
