@@ -41,3 +41,11 @@ synth: synth-sector_engine synth-roif
 .PHONY: equiv-roif equiv-sector_engine
 equiv-roif equiv-sector_engine: equiv-%: build/%/synth/synth.v
 	cd "$$(realpath build/$*)" && $(EQUIV) --config synth/eqcheck.yaml
+
+# equivalence of a level's last layout netlist with its synthesized netlist, scan held
+# off; with equiv-LEVEL above it carries the proof on to the rtl
+.PHONY: equiv-final-roif equiv-final-sector_engine equiv-final
+equiv-final-roif equiv-final-sector_engine: equiv-final-%: build/%/8_final.odb
+	$(TCLSH) tools/equiv_final.tcl $* synth 1800 > build/$*/equiv_final.log 2>&1 || { tail -20 build/$*/equiv_final.log; exit 1; }
+	grep -h 'Verdict' build/$*/equiv_final.log
+equiv-final: equiv-final-sector_engine equiv-final-roif
