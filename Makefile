@@ -141,7 +141,7 @@ early: early-sector_engine early-roif
 
 # continuous integration
 .PHONY: ci
-ci: bench place check-floorplan early route gate equiv-sector_engine equiv-roif reset-x scan-shift
+ci: bench place check-floorplan early route gate equiv-sector_engine equiv-roif equiv-final-sector_engine equiv-final-roif reset-x scan-shift
 
 # sign-off of every level from the routed databases, then the project's own checks;
 # every part runs to its end and the failures are listed together
@@ -150,7 +150,7 @@ signoff: route views
 	failed=""; \
 	$(SIGNOFF) run signoff/sector_engine.toml || failed="$$failed signoff-sector_engine"; \
 	$(SIGNOFF) run signoff/roif.toml || failed="$$failed signoff-roif"; \
-	for target in gate check-routed layout-checks reset-x scan-shift; do \
+	for target in gate check-routed layout-checks equiv-final reset-x scan-shift; do \
 	  $(MAKE) --no-print-directory $$target FLAT_SCOPE=hierarchy \
 	    SCAN_NETLIST_sector_engine=build/sector_engine/8_final.v SCAN_NETLIST_roif=build/roif/8_final.v \
 	    || failed="$$failed $$target"; \
