@@ -7,7 +7,8 @@ foreach lef $block_lefs {
   read_lef $lef
 }
 set stage $::env(FLOW_PICTURE)
-set picture_width 900
+# the top is 2.5 times wider than high: a wider picture keeps its strip readable
+set picture_width [expr {$flow_level eq "roif" ? 1800 : 900}]
 read_def $flow_dir/$stage.def
 set die [[ord::get_db_block] getDieArea]
 set die_box [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
@@ -17,6 +18,11 @@ gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/names" visible false
 gui::set_display_controls "Instances/StdCells/*" visible true
+# a routed stage shows its signal and clock wires over the cells, without the grid
+if {[string match 8_* $stage]} {
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+}
 save_image -area $die_box -width $picture_width $flow_dir/reports/$stage.png
 
 gui::set_display_controls "Layers/*" visible false
