@@ -106,6 +106,26 @@ One row for each run that decided something. Figures are at the slow corner with
      - 10 gcells at global route
      - 0
      - die 6.904 mm2
+   * - R3
+     - 0a3f78c
+     - sector_engine
+     - routed and finished
+     - +0.230
+     - 0
+     - +0.046 (fast)
+     - 64 gcells at global route
+     - 0
+     - 62.5% utilization
+   * - R3
+     - 0a3f78c
+     - roif
+     - routed and finished
+     - +0.102; flat +0.080
+     - 0
+     - +0.072 (fast); flat +0.037
+     - 6 gcells at global route
+     - 0
+     - die 6.904 mm2; skew 0.550 ns
 
 .. toctree::
 
@@ -115,4 +135,6 @@ One row for each run that decided something. Figures are at the slow corner with
    b2_workload_length
    e1_early_vias
    r1_r2_routing
+   r3_clock_alignment
+   f1_rtl_freeze
    m1_mutants
