@@ -2352,6 +2352,61 @@ module roif_tb;
     c.z_tol = int'(height[height.size() / 3]);
   endfunction
 
+  // an event behind a long search fills the other bank set while that search runs, so every
+  // stream takes all of it, marker included, before the long search is half done
+  task automatic fill_behind_search(logic [31:0] number);
+    roif_event long_event;
+    roif_event next_event;
+    int wanted [$][3];
+    longint marker_beat [ENGINES];
+    longint marker_cycle [ENGINES];
+    int frame_before;
+    longint search_cycles;
+    longint long_trailer;
+    longint latest;
+    longint start;
+    wanted = '{'{3, 5, 40}};
+    long_event = directed_event(number, 16, 16, 64, wanted);
+    wanted = '{'{0, 1, 2}};
+    next_event = directed_event(number + 1, 10, 10, 10, wanted);
+    frame_before = trailer_cycle.size();
+    for (int s = 0; s < ENGINES; s++) begin
+      marker_beat[s] = stream_accepted[s] + stream_queue[s].size() + long_event.hits[s].size() +
+                       next_event.hits[s].size() + 2;
+      marker_cycle[s] = -1;
+    end
+    send_event(long_event);
+    send_event(next_event);
+    start = cycle;
+    while (trailer_cycle.size() < frame_before + 1 && cycle - start < 50000) begin
+      @(posedge clk_core);
+      for (int s = 0; s < ENGINES; s++) begin
+        if (marker_cycle[s] < 0 && stream_accepted[s] >= marker_beat[s]) begin
+          marker_cycle[s] = cycle;
+        end
+      end
+    end
+    if (trailer_cycle.size() < frame_before + 1) begin
+      fail($sformatf("no frame of the long event %h", number));
+      return;
+    end
+    long_trailer = trailer_cycle[frame_before];
+    search_cycles = longint'((16 * 16 + lanes - 1) / lanes) * 64;
+    latest = 0;
+    for (int s = 0; s < ENGINES; s++) begin
+      if (marker_cycle[s] < 0 || marker_cycle[s] > long_trailer - search_cycles / 2) begin
+        fail($sformatf("stream %0d: marker of event %h taken at cycle %0d, the long event's trailer at %0d after a search of at least %0d cycles",
+                       s, number + 1, marker_cycle[s], long_trailer, search_cycles));
+      end
+      if (marker_cycle[s] > latest) begin
+        latest = marker_cycle[s];
+      end
+    end
+    note($sformatf("event %h behind a search of at least %0d cycles: last marker taken %0d cycles before the trailer",
+                   number + 1, search_cycles, long_trailer - latest));
+    wait_frames(200, 100000);
+  endtask
+
   task automatic test_directed();
     roif_config c;
     roif_config corner;
@@ -2428,6 +2483,13 @@ module roif_tb;
       send_event(directed_event(number + 8, 2, 2, 2, wanted));
     end
     wait_frames(200, 100000);
+
+    // the set behind a long search, in both bank sets: one small event in between swaps them
+    fill_behind_search(32'hD700_0200);
+    wanted = '{'{0, 0, 0}};
+    send_event(directed_event(32'hD700_0202, 1, 1, 1, wanted));
+    wait_frames(200, 100000);
+    fill_behind_search(32'hD700_0210);
 
     // 16 hits per layer: the last pass holds inner hit 15; under backpressure its records
     // must still carry this event's hit after the banks change over
