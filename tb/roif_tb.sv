@@ -2570,6 +2570,20 @@ module roif_tb;
     return ev;
   endfunction
 
+  // one engine with a given number of hits per layer, all at one point, so that every test matches
+  function automatic roif_event stacked_event(logic [31:0] number, int per_layer);
+    roif_event ev = new(number);
+    logic [31:0] point;
+    point = geo.place(0, 1, 1, pick(-60, 60));
+    for (int layer = 0; layer < 3; layer++) begin
+      for (int i = 0; i < per_layer; i++) begin
+        ev.hits[0].push_back(make_hit(layer, hit_x(point), hit_y(point), hit_z(point)));
+      end
+    end
+    ev.shuffle(0);
+    return ev;
+  endfunction
+
   task automatic test_dense();
     roif_config c;
     int ready_falls;
@@ -2630,6 +2644,12 @@ module roif_tb;
     end
     note($sformatf("streams held back in %0d low stretches, %0d cycles checked for one record per cycle",
                    ready_falls, gap_cycles));
+
+    // 51 hits per layer in engine 0 give 132,651 records in one event, so that the engine's
+    // count and the trailer's run on past 2^17
+    send_event(stacked_event(32'hDE00_0020, 51));
+    send_event(dense_event(32'hDE00_0021, 3));
+    wait_frames(100, 200000);
     finish_run();
   endtask
 
