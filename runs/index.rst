@@ -138,3 +138,4 @@ One row for each run that decided something. Figures are at the slow corner with
    r3_clock_alignment
    f1_rtl_freeze
    m1_mutants
+   m2_partition_mutants
