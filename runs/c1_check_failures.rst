@@ -65,7 +65,7 @@ Five of the project's own checks had only been seen to pass, so each was run unc
 Weaknesses
 ----------
 
-The clock-slew check passed on a partition copy whose leaf net ``clknet_leaf_3_clk_core`` had lost its driver (``clkbuf_leaf_3_clk_core/X`` disconnected, so the clock inputs of eight clock-gate copies float). It printed ``PASS clock slew sector_engine`` over 5114 pins, against 5148 on the real database, so those gates and the registers behind them dropped out unseen. The trees are followed from the clock ports, so a clock net that no tree reaches is never judged, and the check does not compare the pins it found with the registers of the level. This copy was not tried on the other checks.
+The clock-slew check passed on a partition copy whose leaf net ``clknet_leaf_3_clk_core`` had lost its driver (``clkbuf_leaf_3_clk_core/X`` disconnected, so the clock inputs of eight clock-gate copies float). It printed ``PASS clock slew sector_engine`` over 5114 pins, against 5148 on the real database, so those gates and the registers behind them dropped out unseen. The trees are followed from the clock ports, so a clock net that no tree reaches was never judged. The check now also holds every clock pin of a register, gate or macro to the trees it found, and on the same copy it fails with ``MISS clock pin u_bcast.g_copy\[0\].bcast_copy_z\[6\]$_DFF_P_/CLK lies on no clock tree`` and 25 such pins; the real partition passes with 3,836 clock pins, all on the tree, and the top with 6,806. This copy was not tried on the other checks.
 
 The static-drop check passed, at exactly the real 3.42 mV, on a partition copy with 13 of the 26 TopMetal1 strap wires of VDD deleted and their pin shapes left in place. Each pin shape covers its whole strap and the solver takes it as an ideal source, so a strap missing under its pin is not seen, and the resistance along a TopMetal1 strap is left out of the partition's figure. The cut-back copy above shows what that resistance costs when a strap is fed from one end. Each rail's TopMetal2 straps at the top cross every partition strap at a pitch of 50.4 um, and scaling that result with the square of the feed spacing puts the part left out well under 0.01%.
 

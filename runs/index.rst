@@ -137,5 +137,6 @@ One row for each run that decided something. Figures are at the slow corner with
    r1_r2_routing
    r3_clock_alignment
    f1_rtl_freeze
+   c1_check_failures
    m1_mutants
    m2_partition_mutants

@@ -180,6 +180,54 @@ if {[llength $pins] == 0} {
   give_up "no clock tree pins found"
 }
 
+proc is_gate {master} {
+  global gate
+  set name [$master getName]
+  if {![info exists gate($name)]} {
+    set cell [get_lib_cells -quiet */$name]
+    set gate($name) [expr {![$master isBlock] && [llength $cell] > 0
+      && [get_property [lindex $cell 0] is_clock_gate]}]
+  }
+  return $gate($name)
+}
+
+# every clock pin of a register, gate, macro or partition lies on a tree; one that no
+# port reaches has no slew to judge
+set reached [dict create]
+foreach name $pins {
+  dict set reached $name 1
+}
+set clock_pins 0
+set orphans 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet [$iterm getName]]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    if {![get_property $pin is_register_clock] && !([is_gate [$inst getMaster]]
+        && [[$iterm getMTerm] getName] eq "CLK")} {
+      continue
+    }
+    incr clock_pins
+    if {![dict exists $reached [$iterm getName]]} {
+      incr orphans
+      if {$orphans <= 20} {
+        miss "clock pin [$iterm getName] lies on no clock tree"
+      }
+    }
+  }
+}
+if {$clock_pins == 0} {
+  give_up "no register clock pins found"
+}
+if {$orphans > 20} {
+  miss "[expr {$orphans - 20}] more clock pins lie on no clock tree"
+}
+
 # every driver in the trees carries extracted parasitics
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
@@ -198,7 +246,8 @@ foreach line [split $annotation \n] {
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
 puts $report "clock-tree slew in $level, from $odb_file with parasitics from $spef"
-puts $report [format "limit %.3f ns from the long-life set-up, %d pins" $limit [llength $pins]]
+puts $report [format "limit %.3f ns from the long-life set-up, %d pins, %d clock pins of registers, gates and macros, %d of them on no tree" \
+  $limit [llength $pins] $clock_pins $orphans]
 puts $report ""
 puts $report [format "%-12s %8s %6s  %s" scene "worst" over "worst pin"]
 set summary {}
