@@ -4,28 +4,42 @@ Pisanite-ROIF is the slow-pion region-of-interest finder of one 45-degree concen
 
 ![Routed top level: four partitions above the south strip](doc/images/roif_routed.png)
 
-**Status: not signed off.** Both levels are synthesized, placed, routed and finished to GDS at full size from committed files (run R2). A whole sign-off run of `sector_engine` passed 28 checks and failed only `record`; the whole run of `roif` failed electrical and clock slew on a few pins and had not finished its DRC. The open items stand in `signoff/pending` and in the table below. RTL freeze has not been declared.
+**Status: SIGNOFF PASS at both levels** (runs/w1_whole_signoff.rst). Both levels are synthesized, placed, routed and finished to GDS from committed files (run R3), and the RTL is frozen at commit d30bad4 (runs/f1_rtl_freeze.rst). One project target stays open, the trunk's width at two router tapers in the partition, and stands in `signoff/pending` and in the table below.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clock `clk_core`, slow corner with aging | 6.666 ns | routed setup +0.218 ns (partition), -0.031 ns (top), flat +0.203 ns | R2 |
-| clock `cfg_clk` | 13.332 ns | within the top's figures | R2 |
-| hold, fast corner | no negative slack | +0.040 ns (partition), +0.050 ns (top), flat -0.001 ns | R2 |
+| clock `clk_core`, slow corner with aging | 6.666 ns | routed setup +0.230 ns (partition), +0.102 ns (top), flat +0.080 ns | R3 |
+| clock `cfg_clk` | 13.332 ns | within the top's figures | R3 |
+| hold, fast corner | no negative slack | +0.046 ns (partition), +0.072 ns (top), flat +0.037 ns | R3 |
 | lane utilization, sustained workload | at least 85% | 86.3% (17.259 tests per cycle at 5 lanes, 200 events) | B2 |
 | lanes per engine | 2 to 7, count nearest 28,000 cells | 5 (29,261 cells) | S1, S2 |
 | cells, partition / top | ceiling 56,000 / 36,000 | 29,261 / 23,356 after synthesis | S2 |
-| outline | at most 7 mm2, about 2.5 to 1 | 4,169.76 x 1,655.64 um, 6.904 mm2, 2.52 to 1 | P2 |
-| partition utilization | 62% | 62.4% routed | R2 |
-| channels between partitions | at most 40 um | 39.84 um | R2 |
-| `clk_core` skew across the hierarchy | at most 0.7 ns over flip-flops and clock gates | 0.996 ns (flip-flops alone 0.686 ns) | R2 |
-| clock slew, every clock-tree pin, all corners and modes | at most 0.5 ns | 0.404 ns (partition, slow), 0.314 ns (top, slow) | R2 |
-| static IR drop per rail | 2.0% partition, 1.0% top, 3% in total | 0.307%, 0.199%, default activity | R2 |
-| trunk on Metal4 and Metal5 at 0.40 / 0.42 um | full compliance, stubs under 10 um aside | one 0.01 um and one 0.04 um taper at 0.20 um | R2 |
-| router violations, antennas | none | 0, 0 at both levels | R2 |
+| outline | at most 7 mm2, about 2.5 to 1 | 4,169.76 x 1,655.64 um, 6.904 mm2, 2.52 to 1 | P2, F1 |
+| partition utilization | 62% | 62.5% routed | R3 |
+| channels between partitions | at most 40 um | 39.84 um | R3 |
+| `clk_core` skew across the hierarchy | at most 0.7 ns over flip-flops and clock gates | 0.550 ns (flip-flops alone 0.350 ns) | R3 |
+| clock slew, every clock-tree pin, all corners and modes | at most 0.5 ns | 0.243 ns (partition, slow), 0.329 ns (top, slow) | R3 |
+| static IR drop per rail | 2.0% partition, 1.0% top, 3% in total | 0.312%, 0.261%, 0.546% in total, default activity | R3 |
+| trunk on Metal4 and Metal5 at 0.40 / 0.42 um | full compliance, stubs under 10 um aside | top complies; partition has a 0.20 um and a 0.07 um piece at 0.20 um width | R3 |
+| router violations, antennas | none | 0, 0 at both levels | R3 |
+| final netlist against the RTL, scan held off | equivalent | equivalent at both levels, through the synthesized netlist | R3 |
 
 Runs are recorded in `runs/` (table in `runs/index.rst`).
+
+## Sign-off
+
+The sign-off command `signoff` judges both levels, the partition first, since the top takes its whole run as the partition's proof. The runs of the frozen RTL on run R3's layout (`signoff run signoff/LEVEL.toml --record`) ended as follows:
+
+```text
+SIGNOFF PASS sector_engine: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+SIGNOFF PASS roif: 30 passed; not applicable: frozen, rebuilt, faults, record
+```
+
+Their figures stand in `runs/signoff.csv`, and `runs/w1_whole_signoff.rst` gives the excerpts. The project's own checks, which the command does not make, run under `make signoff` after it: the flow gate, the routed floorplan check, the trunk report, clock slew at every clock-tree pin, skew and timing flat across the hierarchy, static drop against each level's share, TopMetal2 spacing, the final-netlist equivalence, the four-state reset simulation and the scan shift through every chain. Each was seen to fail once on a bad input (`runs/c1_check_failures.rst`). The drop check takes each supply pin shape as an ideal source along its whole strap, so it can't see a strap missing under its pin; that record gives the weakness and its size.
+
+The final netlist of each level is proved equal to its synthesized netlist with registers paired by name (`make equiv-final`), and CI proves each synthesized netlist equal to the RTL (`make equiv-LEVEL`), which together prove the final netlist equal to the RTL. A direct comparison of the partition's final netlist with the RTL stayed inconclusive after 1,800 s (tools/README.rst).
 
 ## Layout of the repository
 
@@ -53,6 +67,9 @@ The build needs the IHP SG13G2 kit in `$PDK_ROOT`, the stock OpenROAD flow's pla
 | `make bench` | lock, design and bench under the sign-off command |
 | `make early` | early sign-off of both placed levels |
 | `make route` | clock tree, routing, repair, fill and GDS of both levels, with the partition's views |
+| `make gate` | the flow's own timing reports of both levels, held to the pending list |
+| `make equiv-final` | equivalence of each level's final netlist with its synthesized netlist |
+| `make layout-checks` | the project's layout checks (trunk, clock slew, skew, flat timing, drop, TopMetal2) |
 | `make signoff` | the sign-off command at both levels, then every project check |
 | `make ci` | everything that CI runs; this is the test command |
 
