@@ -53,6 +53,8 @@ Each partition pin took two buffers, from 1.335 to 1.668 ns at the slow corner. 
 
 Clock slew, static drop, TopMetal2 spacing and the routed floorplan check pass at both levels. The SRAM clocks lead the mean flip-flop arrival by 0.46 to 0.61 ns across the hierarchy, against the planned 0.5 ns. The partition's trunk keeps two pieces at minimum width where the router joins a feeder and a leaf net; they stand in the pending list.
 
+A trial that gave each column's outer bank a feeder of its own (banks within 200 um share one, in place of 500 um), so that no feeder net has to pass the middle bank, was rejected: the partition's trunk then had six pieces at minimum width (the clk_core port net among them) in place of two, the top's trunk one, flat hold at the fast corner fell to -0.021 ns on 20 roi_data outputs, and the skew rose to 0.663 ns. The setting went back, and the rebuild gave R3's DEF and GDS byte for byte.
+
 A quick sign-off run of the rebuilt top (``--only slack,electrical,clocks``) passed all three groups; its only failures were the pending rows that no longer fail, which were then removed.
 
 Equivalence of the final netlists
