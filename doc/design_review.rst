@@ -101,7 +101,7 @@ The plan was reviewed before design work by readers who had no part in it and wo
      - Clock slew is judged at the typical corner only, so a pin at 0.45 ns typical and about 0.6 ns slow passes.
      - medium
      - The tree is built against 0.5 ns at the slow corner, and the project's clock-slew report reads every clock-tree pin at every corner and mode.
-     - clock-slew report of ``make signoff``; run R2: worst 0.404 ns (partition) and 0.314 ns (top) at the slow corner
+     - clock-slew report of ``make signoff``; run R3: worst 0.243 ns (partition) and 0.329 ns (top) at the slow corner, and register clock pins at most 126 ps and 117 ps at the typical corner in the whole sign-off runs
    * - R5
      - With write priority in a single-port ROI bank, the output waits while the engine writes, and a full bank gives half rate.
      - medium
