@@ -61,3 +61,18 @@ Final runs
      - 0
 
 The top's DRC ended 2,240 s into its run, and its levels check found the partition's run passed on the same GDS and RTL. The top's slack is timed through the partition's views, so it leaves out paths inside the partitions; the project's flat timing covers them (run R3). The command's skew figure counts only each level's own registers; the project's skew across the hierarchy is 0.550 ns (run R3). The top's five mutant survivors are those of record M1, and the partition's three are those of record M2.
+
+make signoff
+------------
+
+``make signoff`` on the same files (57 minutes 29 seconds) ran both levels whole again without ``--record``, and each run's record check then held its figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS sector_engine: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS roif: 31 passed; not applicable: frozen, rebuilt, faults
+   FAIL trunk sector_engine
+   layout checks FAIL: check-trunk-sector_engine
+   make signoff FAIL: layout-checks
+
+The flow gate, the routed floorplan check, clock slew, drop, TopMetal2 spacing, skew, flat timing, the final-netlist equivalence, the reset simulation and the scan shift through all 24 chains passed; the partition's trunk report is the one miss, and it stands in the pending list.
