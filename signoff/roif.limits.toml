@@ -87,3 +87,7 @@ min = 85.0
 [[goal]]
 figure = "triplet_tests_per_cycle"
 value = "bench_triplet_tests_per_cycle"
+
+[[goal]]
+figure = "die_area_um2"
+max = 6905000
