@@ -62,7 +62,8 @@ $(call stage,$(1),6_cts,flow/cts.tcl,none,build/$(1)/5_3_place.odb,)
 $(call stage,$(1),7_1_groute,flow/route.tcl,global,build/$(1)/6_cts.odb,)
 $(call stage,$(1),7_2_route,flow/route.tcl,detailed,build/$(1)/7_1_groute.odb,)
 $(call stage,$(1),7_3_eco,flow/eco.tcl,none,build/$(1)/7_2_route.odb,)
-$(call stage,$(1),8_final,flow/finish.tcl,final,build/$(1)/7_3_eco.odb,)
+$(call stage,$(1),7_4_trunk,flow/trunk.tcl,none,build/$(1)/7_3_eco.odb,)
+$(call stage,$(1),8_final,flow/finish.tcl,final,build/$(1)/7_4_trunk.odb,)
 .PHONY: place-$(1) route-$(1)
 place-$(1): build/$(1)/5_3_place.odb
 route-$(1): build/$(1)/8_final.odb

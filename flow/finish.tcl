@@ -93,7 +93,7 @@ proc read_corner {corner} {
 
 switch $::env(FLOW_STEP) {
   final {
-    set stage 7_3_eco
+    set stage 7_4_trunk
     if {[info exists ::env(FLOW_FINISH_FROM)]} {
       set stage $::env(FLOW_FINISH_FROM)
     }

@@ -1,50 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 
-proc clock_cell {master} {
-  set name [$master getName]
-  return [expr {[lsearch -exact $::cts_buffers $name] >= 0 || [regexp {^sg13g2_(buf|inv)_} $name]
-    || [string match $::clock_gate_pattern $name]}]
-}
-
-# nets of the trunk clock, from its port through buffers, inverters and gates
-proc clock_nets {} {
-  set block [ord::get_db_block]
-  set queue [list [[$block findBTerm $::trunk_clock] getNet]]
-  set nets {}
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [clock_cell [$inst getMaster]]} {
-        set output [[$inst getFirstOutput] getNet]
-        if {$output ne "NULL"} {
-          lappend queue $output
-        }
-      }
-    }
-  }
-  return $nets
-}
-
-# trunk: the nets up to the inputs of the last buffer level, which take in the clock
-# pins of hardened blocks, whose own trees go on inside
-proc trunk_nets {} {
-  set nets {}
-  foreach net [clock_nets] {
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && ([regexp {^sg13g2_(buf|inv)_} [$master getName]]
-          || ([$master isBlock] && [$master getName] ne $::sram_master))} {
-        lappend nets $net
-        break
-      }
-    }
-  }
-  return $nets
-}
+source [file join $flow_root clock_nets.tcl]
 
 proc check_trunk {} {
   set nets [trunk_nets]
@@ -129,6 +86,12 @@ switch $::env(FLOW_STEP) {
       check_placement -verbose
       puts "route: $diodes diodes at the partitions' pins and loads"
     }
+
+    set keepouts [bank_keepouts]
+    foreach keepout $keepouts {
+      odb::dbObstruction_create $block {*}$keepout
+    }
+    puts "route: [llength $keepouts] keep-outs at the banks' supply pin ends on the trunk layers"
 
     # overflow stops the flow here, before detailed routing
     set_routing_layers -signal $signal_layers -clock "[lindex $trunk_layers 0]-[lindex $trunk_layers end]"
