@@ -218,6 +218,13 @@ foreach mode $modes {
 }
 puts $report ""
 puts $report "parasitics: $unannotated drivers without them; $bare drivers of loaded nets without them, partly annotated ones included"
+
+# the worst paths of the functional mode, setup at the slow corner and hold at the fast one
+foreach {scene side} {func_slow max func_fast min} {
+  with_output_to_variable text [list report_checks -scenes $scene -path_delay $side -group_path_count 3 \
+    -endpoint_path_count 1 -fields {slew cap fanout} -digits 3]
+  puts $report "\n$scene [expr {$side eq "max" ? "setup" : "hold"}] paths\n$text"
+}
 close $report
 
 if {$failures > 0} {
