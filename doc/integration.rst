@@ -17,7 +17,7 @@ Clocks and resets
 
 ``cfg_clk`` must be ``clk_core`` divided by two from the same source, with its rising edges on every second rising edge of ``clk_core``. The block times every path between the two clocks as a synchronous path and has no synchronizer between them, so a ``cfg_clk`` of another phase or frequency breaks it. Both clocks enter at the north edge centre.
 
-``rst_core_n`` and ``rst_cfg_n`` are asynchronous, asserted low, and must each be held for at least 4 cycles of their own clock while the clocks run. Either can be applied alone. After a core reset the block is stopped and software must send RUN again. The configuration registers survive a core reset.
+``rst_core_n`` and ``rst_cfg_n`` are asynchronous, asserted low, and must each be held for at least 4 cycles of their own clock while the clocks run. Either can be applied alone. After a core reset the block is stopped and software must send RUN again. The configuration registers survive a core reset. A RUN answered OKAY has started the block, and one answered SLVERR has done nothing and can be sent again once STATUS reads stopped, drained and out of reset.
 
 Pin order
 ---------

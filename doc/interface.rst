@@ -317,7 +317,9 @@ Unused bits of writable registers read as zero and ignore writes. Tolerances and
 Run control
 -----------
 
-The block leaves reset stopped. RUN loads the configuration registers into the ``clk_core`` copy that the engines and the stream ingress use, and opens the ports. It is accepted only while the block is stopped and drained and the ``clk_core`` logic is out of reset; otherwise it returns SLVERR and does nothing.
+The block leaves reset stopped. RUN loads the configuration registers into the ``clk_core`` copy that the engines and the stream ingress use, and opens the ports. It is taken only while the block is stopped and drained and the ``clk_core`` logic is out of reset, as STATUS shows them in the ``cfg_clk`` cycle in which the write is served. Otherwise it returns SLVERR at once and does nothing.
+
+A RUN that is taken is answered only after its pulse has reached ``clk_core``, one ``cfg_clk`` cycle later than other writes. With no other transaction open, the response to a write is valid at the second ``cfg_clk`` edge after the later of its address and data handshakes, and for a RUN that is taken at the third. The response is OKAY when the RUN has acted, and STATUS.running is then already set. It is SLVERR when the pulse is lost to a ``clk_core`` reset, and the RUN then has no effect. So OKAY always means that the block was started, also for a ``clk_core`` reset shorter than its minimum length. A reset that begins after the RUN has acted stops the block again, as every ``clk_core`` reset does.
 
 STOP is always accepted. It closes ``hitN_ready`` and ``trig_ready`` at once, wherever the streams are in their events. Events that are complete at the alignment finish and leave as frames. STATUS.drained is set once nothing more can move: no event is being searched or waiting for a search, the ROI banks and the collector are empty, and the alignment cannot resolve what it holds. Hits of an event that is only partly received stay in the banks. Because the configuration may change before the next RUN, such an event is dropped at its resolution and counted (clean is cleared by that RUN).
 
@@ -337,6 +339,12 @@ Requests that meet
      - SLVERR, value unchanged.
    * - RUN while running, not drained or in ``clk_core`` reset
      - SLVERR, no effect.
+   * - RUN taken as a ``clk_core`` reset begins
+     - OKAY if the RUN acted before the reset took hold, with STATUS.running set when the response is given. Otherwise SLVERR, no effect.
+   * - STOP or any other access while a RUN waits for its response
+     - Served after that response, since the slave serves one transaction at a time.
+   * - ``rst_cfg_n`` while a RUN waits for its response
+     - No response. The RUN acts once or not at all.
    * - Status read during a ``clk_core`` reset
      - OKAY. Counters read zero, STATUS reads 0x6 (drained, in reset).
    * - Layer bank full
