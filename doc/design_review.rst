@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and worked from the requirements and the plan alone. Each reader took one class of failure (ordinary operation; limits, errors and mode changes; budgets) and reported only faults shown by a concrete case. A second reading of the plan added five cases (R1 to R5). The table keeps each finding, its fix, and the bench run or layout run that covers it. Bench runs are named by their ``+test=`` argument.
+The plan was reviewed before design work by readers who had no part in it and worked from the requirements and the plan alone. Each reader took one class of failure (ordinary operation; limits, errors and mode changes; budgets) and reported only faults shown by a concrete case. A second reading of the plan added five cases (R1 to R5). A reading of the frozen RTL against the interface specification added F1, whose fix is the one RTL change after the freeze. The table keeps each finding, its fix, and the bench run or layout run that covers it. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,8 @@ The plan was reviewed before design work by readers who had no part in it and wo
      - medium
      - Reads have priority, the engine's writes are held through ``trip_ready``, and records bypass the SRAM when it is empty.
      - ``dense`` (output rate while records wait)
+   * - F1
+     - A RUN served at the ``cfg_clk`` edge at which the synchronized ``rst_core_n`` falls, or one ``clk_core`` cycle before it falls, passes the check of the in-reset bit, because ``cfg_clk`` still samples the ``clk_core`` logic out of reset. Its strobe reaches ``cfg_sync`` in reset and is lost, yet the write answers OKAY, and software that trusts it waits for frames for ever. The window is one ``cfg_clk`` cycle at every reset length.
+     - high
+     - A RUN that passes the check holds the slave while its strobe is high and is answered in the next ``cfg_clk`` cycle from STATUS.running, which only a strobe that acted can set, so a lost strobe gets SLVERR. The edge detect in ``cfg_sync`` leaves reset as if the strobe were already seen, so a strobe that outlasts a one-cycle core reset is dropped instead of acting after its SLVERR.
+     - ``run_reset``

@@ -107,8 +107,9 @@ module axi_regs
     .out_ready(serve_read)
   );
 
-  // one transaction at a time, a complete write ahead of a read
-  wire idle = ~s_axi_bvalid & ~s_axi_rvalid;
+  // one transaction at a time, a complete write ahead of a read, and a RUN stays open
+  // while its strobe is high
+  wire idle = ~s_axi_bvalid & ~s_axi_rvalid & ~run_strobe;
   wire write_waiting = write_addr_valid & write_data_valid;
 
   assign serve_write = idle & write_waiting;
@@ -123,6 +124,7 @@ module axi_regs
   wire control_ok = ~command_run | config_open;
   wire write_ok = write_strobe_full & ((write_control & control_ok) | (write_config & config_open));
   wire config_write = serve_write & write_ok & write_config;
+  wire run_accept = serve_write & write_strobe_full & write_control & command_run & config_open;
 
   // configuration registers, each behind its own clock gate
   // the gates also open in reset: a reset held from time zero has no falling edge, so
@@ -192,19 +194,24 @@ module axi_regs
       run_strobe <= 1'b0;
       stop_strobe <= 1'b0;
     end else begin
-      run_strobe <= serve_write & write_strobe_full & write_control & command_run & config_open;
+      run_strobe <= run_accept;
       stop_strobe <= serve_write & write_strobe_full & write_control & command_stop;
     end
   end
 
   // write response
+  // a RUN is answered in the cycle after its strobe, by when the strobe has set running if it
+  // acted at all, so a strobe lost to a clk_core reset gets SLVERR
+  wire [1:0] run_answer = core_running ? RESP_OKAY : RESP_SLVERR;
+  wire [1:0] write_answer = write_ok ? RESP_OKAY : RESP_SLVERR;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= RESP_OKAY;
     end else if (s_axi_bready | ~s_axi_bvalid) begin
-      s_axi_bvalid <= serve_write;
-      s_axi_bresp <= write_ok ? RESP_OKAY : RESP_SLVERR;
+      s_axi_bvalid <= (serve_write & ~run_accept) | run_strobe;
+      s_axi_bresp <= run_strobe ? run_answer : write_answer;
     end
   end
 

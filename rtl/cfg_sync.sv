@@ -39,12 +39,15 @@ module cfg_sync
   localparam logic [3:0] STOP_SETTLE = 4'd8;
 
   // each cfg_clk strobe spans two clk_core cycles: act on its first one
+  // run_seen leaves reset set, so that a RUN strobe still high as the reset ends is dropped
+  // and not taken after its write was answered SLVERR (only a reset too short for cfg_clk
+  // to see can end inside a strobe)
   logic run_seen;
   logic stop_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run_seen <= 1'b0;
+      run_seen <= 1'b1;
       stop_seen <= 1'b0;
     end else begin
       run_seen <= run_strobe;
