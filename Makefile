@@ -113,8 +113,14 @@ doc/images/%_routed.png: build/%/8_final.odb flow/picture.tcl
 	$(call flow_env,$*) FLOW_PICTURE=8_final QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl > build/$*/picture.log 2>&1 < /dev/null
 	cp build/$*/reports/8_final.png $@
 
+doc/images/%_congestion.png: build/%/7_1_groute.odb flow/picture.tcl
+	mkdir -p doc/images
+	$(call flow_env,$*) FLOW_PICTURE=7_1_groute QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl > build/$*/picture.log 2>&1 < /dev/null
+	cp build/$*/reports/7_1_groute.congestion.png $@
+
 .PHONY: pictures
-pictures: doc/images/sector_engine_placed.png doc/images/roif_placed.png doc/images/sector_engine_routed.png doc/images/roif_routed.png
+pictures: doc/images/sector_engine_placed.png doc/images/roif_placed.png doc/images/sector_engine_routed.png doc/images/roif_routed.png \
+  doc/images/sector_engine_congestion.png
 
 # floorplan and scan targets on the placed levels
 check_lefs = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(if $(filter roif,$(1)),build/sector_engine/views/sector_engine.lef)

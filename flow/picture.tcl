@@ -31,3 +31,27 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Heat Maps/Placement Density" visible true
 save_image -area $die_box -width $picture_width $flow_dir/reports/$stage.density.png
 gui::set_display_controls "Heat Maps/Placement Density" visible false
+
+# global route: the router's congested gcells, drawn as blockages of this session only on
+# TopMetal2, which holds nothing else at a partition
+set congestion $flow_dir/reports/$stage.congestion.rpt
+if {$stage eq "7_1_groute" && [file exists $congestion]} {
+  set block [ord::get_db_block]
+  set marker_layer [[$block getTech] findLayer TopMetal2]
+  set input [open $congestion r]
+  set gcells 0
+  while {[gets $input line] >= 0} {
+    if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      odb::dbObstruction_create $block $marker_layer [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+      incr gcells
+    }
+  }
+  close $input
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Layers/TopMetal2" visible true
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Blockages/*" visible true
+  save_image -area $die_box -width $picture_width $flow_dir/reports/$stage.congestion.png
+  puts "picture: $gcells congested gcells"
+}
