@@ -17,15 +17,19 @@ set_load 0.025 [all_outputs]
 # port delays count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 
+# the flow's hold repair runs with two corners loaded, where the reference register of the
+# budgets is another than in a session of one corner; it sets output_hold_margin to ask
+# the outputs for that much more hold
 proc port_budget {outside budget patterns} {
   set sides {}
   foreach port [get_ports $patterns] {
     dict lappend sides [get_property $port direction] $port
   }
-  foreach {direction command} {input set_input_delay output set_output_delay} {
+  set output_hold [expr {[info exists ::output_hold_margin] ? $::output_hold_margin : 0}]
+  foreach {direction command hold} [list input set_input_delay 0 output set_output_delay [expr {-$output_hold}]] {
     if {[dict exists $sides $direction]} {
       $command {*}$outside -max $budget [dict get $sides $direction]
-      $command {*}$outside -min 0 [dict get $sides $direction]
+      $command {*}$outside -min $hold [dict get $sides $direction]
     }
   }
 }

@@ -18,6 +18,9 @@ foreach corner {slow fast} {
   }
 }
 read_db $flow_dir/$stage.odb
+if {[info exists eco_output_hold_margin]} {
+  set ::output_hold_margin $eco_output_hold_margin
+}
 flow_read_constraints
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells

@@ -95,6 +95,9 @@ set eco_setup_rounds 1
 # flat timing across the hierarchy read hold 1 ps under the views (run R2)
 set hold_margin 0.02
 set sram_hold_margin 0.1
+# the two-corner repair read the roi outputs' hold at +0.074 ns where the fast corner
+# alone read -0.013 ns (run R4), since its budgets count from another reference register
+set eco_output_hold_margin 0.1
 set trunk_stub_span 8.0
 set trunk_local_span 60.0
 
