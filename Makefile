@@ -118,9 +118,15 @@ doc/images/%_congestion.png: build/%/7_1_groute.odb flow/picture.tcl
 	$(call flow_env,$*) FLOW_PICTURE=7_1_groute QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl > build/$*/picture.log 2>&1 < /dev/null
 	cp build/$*/reports/7_1_groute.congestion.png $@
 
+# the whole top from its stream, the partitions' cells and banks drawn: Activ, GatPoly and
+# Metal1 to Metal3, since the grid above them would cover everything
+doc/images/roif_layout.png: build/roif/roif.gds flow/gds_picture.py
+	mkdir -p doc/images
+	$(PYTHON_EXE) flow/gds_picture.py $< $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $@ 1000 1,5,8,10,30
+
 .PHONY: pictures
 pictures: doc/images/sector_engine_placed.png doc/images/roif_placed.png doc/images/sector_engine_routed.png doc/images/roif_routed.png \
-  doc/images/sector_engine_congestion.png
+  doc/images/sector_engine_congestion.png doc/images/roif_layout.png
 
 # floorplan and scan targets on the placed levels
 check_lefs = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(if $(filter roif,$(1)),build/sector_engine/views/sector_engine.lef)
