@@ -126,6 +126,26 @@ One row for each run that decided something. Figures are at the slow corner with
      - 6 gcells at global route
      - 0
      - die 6.904 mm2; skew 0.550 ns
+   * - R4
+     - 2fa7503
+     - sector_engine
+     - routed and finished
+     - +0.213
+     - 0
+     - +0.047 (fast)
+     - 78 gcells at global route
+     - 0
+     - 62.5% utilization; trunk complies
+   * - R4
+     - 2fa7503
+     - roif
+     - routed and finished
+     - +0.332; flat +0.213
+     - 0
+     - +0.051 (fast); flat +0.050
+     - 11 gcells at global route
+     - 0
+     - die 6.904 mm2; skew 0.649 ns; trunk complies
 
 .. toctree::
 
@@ -136,6 +156,7 @@ One row for each run that decided something. Figures are at the slow corner with
    e1_early_vias
    r1_r2_routing
    r3_clock_alignment
+   r4_trunk_closure
    f1_rtl_freeze
    c1_check_failures
    w1_whole_signoff
