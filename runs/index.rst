@@ -160,5 +160,6 @@ One row for each run that decided something. Figures are at the slow corner with
    f1_rtl_freeze
    c1_check_failures
    w1_whole_signoff
+   w2_whole_signoff
    m1_mutants
    m2_partition_mutants

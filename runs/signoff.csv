@@ -1,38 +1,38 @@
 name,figure,value
-roif,bench_cycles,207446
+roif,bench_cycles,207448
 roif,bench_lanes,5
 roif,bench_triplet_tests_per_cycle,17.259
-roif,bench_window_end_ns,1.35497e+06
-roif,bench_window_start_ns,24224.2
-roif,cell_area_um2,634655
+roif,bench_window_end_ns,1.35498e+06
+roif,bench_window_start_ns,24237.6
+roif,cell_area_um2,638609
 roif,core_area_um2,6.80908e+06
 roif,die_area_um2,6.90362e+06
 roif,excepted_endpoints,8
 roif,exceptions,10
-roif,hold_slack_ns,0.071394
+roif,hold_slack_ns,0.067307
 roif,lane_utilization_pct,86.295
 roif,max_delays_ns,59.998
 roif,period_ns,6.666
-roif,power_mw,149.819
-roif,setup_slack_ns,0.186182
-roif,synth_cells,23348
-roif,timed_endpoints,27382
+roif,power_mw,149.971
+roif,setup_slack_ns,0.365099
+roif,synth_cells,23273
+roif,timed_endpoints,27442
 roif,triplet_tests_per_cycle,17.259
-roif,wire_length_um,2.16731e+06
-sector_engine,bench_cycles,207446
+roif,wire_length_um,2.17958e+06
+sector_engine,bench_cycles,207448
 sector_engine,bench_lanes,5
 sector_engine,bench_triplet_tests_per_cycle,17.259
-sector_engine,bench_window_end_ns,1.35497e+06
-sector_engine,bench_window_start_ns,24224.2
-sector_engine,cell_area_um2,506907
+sector_engine,bench_window_end_ns,1.35498e+06
+sector_engine,bench_window_start_ns,24237.6
+sector_engine,cell_area_um2,506894
 sector_engine,core_area_um2,1.28633e+06
 sector_engine,die_area_um2,1.3266e+06
 sector_engine,excepted_endpoints,0
 sector_engine,exceptions,2
-sector_engine,hold_slack_ns,0.063532
+sector_engine,hold_slack_ns,0.067124
 sector_engine,period_ns,6.666
-sector_engine,power_mw,30.2669
-sector_engine,setup_slack_ns,0.308597
+sector_engine,power_mw,30.2678
+sector_engine,setup_slack_ns,0.249438
 sector_engine,synth_cells,29285
 sector_engine,timed_endpoints,14596
-sector_engine,wire_length_um,1.49853e+06
+sector_engine,wire_length_um,1.49964e+06
