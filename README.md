@@ -43,17 +43,20 @@ The final netlist of each level is proved equal to its synthesized netlist with 
 
 ## Layout of the repository
 
-| Folder | Content |
+| Folder or file | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `roif_pkg.sv` holds the sizes |
-| `model/`, `tb/`, `tests/cases/` | reference model and self-checking testbench |
+| `model/` | reference model, a SystemVerilog package that the testbench calls |
+| `tb/` | self-checking testbench; every run builds its own stimulus, so there are no input files |
+| `design.json`, `designs/` | design descriptions that the sign-off command reads, of the top and of the partition |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | long-life set-up and the layout stages, OpenROAD Tcl |
-| `scripts/` | the project's own checks |
+| `flow/` | long-life set-up and the layout stages, OpenROAD Tcl; `flow/settings/` holds each level's settings |
+| `scripts/` | the project's own checks, and the scan-shift and reset simulations |
 | `signoff/` | sign-off configurations, locked limits, pending list |
-| `doc/` | plan, interface, integration notes, design review |
-| `runs/` | run table and records |
-| `tools/` | the synthesis script and the tool commands; `tools/README.rst` gives the tools, their versions and which step each runs |
+| `doc/` | plan, interface, integration notes, design review, layout pictures |
+| `runs/` | run table and records, and the sign-off figures (`runs/signoff.csv`) |
+| `tools/` | the synthesis script and the tool commands; its README gives the tools, their versions and which step each runs |
+| `.ci/run` | the CI entry, which installs the distribution packages and runs `make ci` |
 
 ## Building
 
@@ -62,14 +65,20 @@ The build needs the IHP SG13G2 kit in `$PDK_ROOT`, the stock OpenROAD flow's pla
 | Command | Does |
 |---|---|
 | `make synth` | long-life set-up and synthesis of both levels |
+| `make equiv-sector_engine`, `make equiv-roif` | equivalence of each synthesized netlist with the RTL |
 | `make place` | floorplan, scan, pins, grid and placement of both levels |
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
-| `make bench` | lock, design and bench under the sign-off command |
+| `make bench` | lock, design, bench, coverage and mutants under the sign-off command |
 | `make early` | early sign-off of both placed levels |
 | `make route` | clock tree, routing, repair, fill and GDS of both levels, with the partition's views |
+| `make views` | the routed partition's abstract, timing views and clock arrivals, which the top reads |
 | `make gate` | the flow's own timing reports of both levels, held to the pending list |
+| `make check-routed` | holds the routed levels to the floorplan targets |
 | `make equiv-final` | equivalence of each level's final netlist with its synthesized netlist |
 | `make layout-checks` | the project's layout checks (trunk, clock slew, skew, flat timing, drop, TopMetal2) |
+| `make reset-x` | four-state reset simulation of the RTL |
+| `make scan-shift` | scan shift through every chain of both levels |
+| `make pictures` | the layout pictures in `doc/images/` |
 | `make signoff` | the sign-off command at both levels, then every project check |
 | `make ci` | everything that CI runs; this is the test command |
 
