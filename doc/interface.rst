@@ -325,6 +325,30 @@ STOP is always accepted. It closes ``hitN_ready`` and ``trig_ready`` at once, wh
 
 A write with STOP set acts as STOP, whatever bit 0 holds. A write of zero does nothing and returns OKAY. A command reaches ``clk_core`` as exactly one pulse, so the running bit reads as changed in the ``cfg_clk`` cycle after the write response.
 
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``scan_en``
+     - in
+     - Shift enable. While high, every scan flop takes its scan input and every clock gate is open.
+   * - ``test_mode``
+     - in
+     - While high, the synchronized resets of both domains, the engines' own included, are held inactive.
+   * - ``scan_in[19:0]``
+     - in
+     - Chain inputs. Bits ``[4N+3:4N]`` feed the four chains of engine N, bits ``[18:16]`` the top level's ``clk_core`` chains and bit 19 its ``cfg_clk`` chain.
+   * - ``scan_out[19:0]``
+     - out
+     - Chain outputs, bit for bit as ``scan_in``.
+
+In functional use ``scan_en`` and ``test_mode`` must be held low. ``scan_in`` is then ignored, and ``scan_out`` carries the last flop of each chain, which means nothing outside shift (the RTL, which has no chains, drives it low). For shift both are held high and both clocks run at 25 MHz in one phase. Each chain moves one bit on every rising edge of its own clock, ``clk_core`` for bits 0 to 18 and ``cfg_clk`` for bit 19, from ``scan_in`` through its flops to ``scan_out``.
+
 Requests that meet
 ------------------
 

@@ -117,7 +117,7 @@ Partition ports
      - in, in, in, out
      - scan
 
-The end record has ``trip_last`` high, bit 29 set when a layer bank overflowed in the event, and bits ``[19:0]`` holding the event's triplet count (saturating). A dropped event gives no end record.
+The end record has ``trip_last`` high, bit 29 set when a layer bank overflowed in the event, bits ``[28:20]`` at zero, and bits ``[19:0]`` holding the event's triplet count (saturating at 1,048,575). The top level reads only bit 29 and bits ``[19:0]``, which it merges into the trailer's flag of the engine and its count. A dropped event gives no end record.
 
 Floorplan
 ---------
