@@ -75,4 +75,6 @@ make signoff
    layout checks FAIL: check-trunk-sector_engine
    make signoff FAIL: layout-checks
 
-The flow gate, the routed floorplan check, clock slew, drop, TopMetal2 spacing, skew, flat timing, the final-netlist equivalence, the reset simulation and the scan shift through all 24 chains passed; the partition's trunk report is the one miss, and it stands in the pending list.
+The flow gate, the routed floorplan check, clock slew, drop, TopMetal2 spacing, skew, flat timing, the final-netlist equivalence, the reset simulation and the scan shift passed. The partition's trunk report is the one miss, and it stands in the pending list.
+
+The scan shift ran 24 chain simulations on the final netlists, while the block has 20 chains at its ports. The partition's run shifts its own 4 chains (768, 769, 769 and 769 flops). The top's run shifts its 20 scan ports, which are the top level's own 4 chains (1,818 flops on each of the three ``clk_core`` chains, 298 on the ``cfg_clk`` chain) and the 4 chains of each of the four partition copies, so every partition chain is shifted once alone and once in each copy.
