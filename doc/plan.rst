@@ -167,6 +167,31 @@ Clocking
 
 The SRAM read takes 5.9 ns of the 6.666 ns period at the slow corner with the aging derate. Each SRAM's clock pin is therefore taken off the tree while it is built and hung on an earlier tree net afterwards, for an advance of about 0.5 ns on its read registers. The SRAM clock pins are left out of the skew figure and listed with their offsets.
 
+Corners
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAMs
+     - Use
+   * - ``slow_1p08V_125C``
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - setup and hold, with the long-life derates
+   * - ``typ_1p20V_25C``
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - power, static drop, register clock-pin slew
+   * - ``fast_1p32V_m40C``
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - hold
+
+The hold corner reads the cells at 1.32 V and -40 C but the SRAM models at -55 C, because -55 C is the only fast view that the kit ships for the SRAM. Hold at the SRAM pins and on their read registers is therefore judged against an SRAM that is colder than the cells around it. No SRAM view at -40 C exists to measure the difference.
+
 Long-life set-up
 ----------------
 
