@@ -143,6 +143,14 @@ check-routed-%: build/%/8_final.odb
 	grep -E 'CHECK' build/$*/check_routed.log
 check-routed: check-routed-sector_engine check-routed-roif
 
+# the kit's technology LEF, which the long-life set-up reads, against the platform's copy,
+# which the layout, its extraction and the sign-off command read
+KIT_TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+.PHONY: check-lef
+check-lef:
+	@mkdir -p build/checks
+	$(TCLSH) scripts/lef_agreement.tcl $(KIT_TECH_LEF) $(TECH_LEF) build/checks/lef_agreement.rpt
+
 # sign-off command, by group
 SIGNOFF ?= signoff
 .PHONY: bench early early-%
@@ -154,7 +162,7 @@ early: early-sector_engine early-roif
 
 # continuous integration
 .PHONY: ci
-ci: bench place check-floorplan early route gate equiv-sector_engine equiv-roif equiv-final-sector_engine equiv-final-roif reset-x scan-shift
+ci: check-lef bench place check-floorplan early route gate equiv-sector_engine equiv-roif equiv-final-sector_engine equiv-final-roif reset-x scan-shift
 
 # sign-off of every level from the routed databases, then the project's own checks;
 # every part runs to its end and the failures are listed together

@@ -68,6 +68,7 @@ The build needs the IHP SG13G2 kit in `$PDK_ROOT`, the stock OpenROAD flow's pla
 | `make equiv-sector_engine`, `make equiv-roif` | equivalence of each synthesized netlist with the RTL |
 | `make place` | floorplan, scan, pins, grid and placement of both levels |
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
+| `make check-lef` | holds the kit's technology LEF and the flow platform's copy to the same rules on the trunk's and the grids' layers |
 | `make bench` | lock, design, bench, coverage and mutants under the sign-off command |
 | `make early` | early sign-off of both placed levels |
 | `make route` | clock tree, routing, repair, fill and GDS of both levels, with the partition's views |
