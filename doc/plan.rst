@@ -197,6 +197,8 @@ Long-life set-up
 
 A Tcl script run by make before synthesis reads the kit's technology LEF and Liberty and writes the files that the constraints source and the layout reads: a late cell derate of 1.134 (5% on-chip variation and 8% aging), an early data cell derate of 0.95, an early clock cell derate of 0.912 (5% and 4%), net derates of 1.05 and 0.95, a maximum transition of 1.0 ns on data and 0.5 ns on clock paths, a maximum fanout of 8 (the kit's, below 16), and the trunk rule from twice the Metal4 and Metal5 minimum width and spacing. It only tightens the kit's values.
 
+The set-up reads the kit's own technology LEF, because the long-life set-up is derived from the installed kit, so that the trunk rule follows the kit's rules and the kit's decks still apply. The layout, its extraction and the project's layout checks read the technology and cell LEF and the extraction rules of the installed flow's platform for this kit instead, because the sign-off command reads the layout with that LEF, whose generated via rules are named apart from the kit's (run E1), and the extraction rules are written for its layer stack. The two technology LEFs are held to the same rules on every layer that the trunk and the grids use (``make check-lef``). They differ in four places, none of which reaches the trunk or the grids: the TopMetal1 track pitch, on which nothing is routed, the kit's TopMetal2 wide-line spacing, which the platform's copy lacks and the project measures on the GDS, and the enclosures of the generated TopVia1 and TopVia2 arrays, which passed the kit's DRC deck on both levels (run L1).
+
 Test
 ----
 

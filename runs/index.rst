@@ -163,3 +163,4 @@ One row for each run that decided something. Figures are at the slow corner with
    w2_whole_signoff
    m1_mutants
    m2_partition_mutants
+   l1_lef_agreement
