@@ -49,3 +49,24 @@ equiv-final-roif equiv-final-sector_engine: equiv-final-%: build/%/8_final.odb
 	$(TCLSH) tools/equiv_final.tcl $* synth 1800 > build/$*/equiv_final.log 2>&1 || { tail -20 build/$*/equiv_final.log; exit 1; }
 	grep -h 'Verdict' build/$*/equiv_final.log
 equiv-final: equiv-final-sector_engine equiv-final-roif
+
+# activity of the bench's workload run on the final netlists of both levels, for the drop
+# check; the cells run without their timing, so glitches are not counted
+WORKLOAD_ACTIVITY := build/activity/workload.saif
+WORKLOAD_SOURCES = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  build/sector_engine/8_final.v build/roif/8_final.v \
+  rtl/roif_pkg.sv model/roif_model_pkg.sv tb/roif_bench_pkg.sv tb/roif_tb.sv
+
+$(WORKLOAD_ACTIVITY): build/sector_engine/8_final.odb build/roif/8_final.odb model/roif_model_pkg.sv tb/roif_bench_pkg.sv tb/roif_tb.sv
+	mkdir -p build/activity
+	{ echo +define+FUNCTIONAL; for file in $(WORKLOAD_SOURCES); do echo $$file; done; echo --top-module roif_tb; } > build/activity/files.f
+	$(SIM_RUN) -nospecify -f build/activity/files.f +test=workload +period_ns=6.666 \
+	  --activity $@.new --activity-scope roif_tb.dut > build/activity/workload.log 2>&1 || { tail -20 build/activity/workload.log; exit 1; }
+	grep -q '^BENCH PASS' build/activity/workload.log || { tail -20 build/activity/workload.log; exit 1; }
+	grep '^FIGURE' build/activity/workload.log
+	mv $@.new $@
+
+.PHONY: workload-activity
+workload-activity: $(WORKLOAD_ACTIVITY)
