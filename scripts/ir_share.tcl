@@ -90,7 +90,82 @@ set ::clock_tree_built 1
 run read_sdc [readable [file join $constraints ${level}_func.sdc]]
 run read_spef $spef
 
+# the simulator's activity names nets, while the timer's reader matches pins alone, so each
+# net's record is also given to the cell pins that drive it
+proc sta_pattern {name} {
+  return [string map {\[ \\\[ \] \\\] * \\* ? \\?} $name]
+}
+
+proc annotate_saif_nets {path scope} {
+  set block [ord::get_db_block]
+  set channel [open $path r]
+  set stack {}
+  set unit ""
+  set duration ""
+  set number 0
+  set records {}
+  while {[gets $channel line] >= 0} {
+    incr number
+    set line [string trim $line]
+    if {[regexp {^\(TIMESCALE\s+([0-9.]+)\s*(fs|ps|ns|us)\)$} $line -> value scale]} {
+      set unit [expr {$value * [dict get {fs 1e-6 ps 1e-3 ns 1.0 us 1e3} $scale]}]
+    } elseif {[regexp {^\(DURATION\s+([0-9.]+)\)$} $line -> value]} {
+      set duration $value
+    } elseif {[regexp {^\(INSTANCE\s+(\S+)$} $line -> name]} {
+      lappend stack [string map {\\ ""} $name]
+    } elseif {$line eq "(NET"} {
+      lappend stack NET
+    } elseif {$line eq ")"} {
+      set stack [lrange $stack 0 end-1]
+    } elseif {[lindex $stack end] eq "NET"} {
+      if {![regexp {^\((\S+)\s+(.*)\)$} $line -> name values]} {
+        close $channel
+        give_up "$path line $number can't be read: $line"
+      }
+      if {[join [lrange $stack 0 end-1] /] eq $scope} {
+        lappend records [string map {\\ ""} $name] $values
+      }
+    } elseif {$line ne "" && ![regexp {^\((SAIFILE|SAIFVERSION|DIRECTION|DESIGN|DATE|VENDOR|PROGRAM_NAME|VERSION|DIVIDER)\M} $line]} {
+      close $channel
+      give_up "$path line $number can't be read: $line"
+    }
+  }
+  close $channel
+  if {$unit eq "" || $duration eq "" || $duration <= 0} {
+    give_up "$path has no TIMESCALE or DURATION"
+  }
+
+  set nets 0
+  set pins 0
+  foreach {name values} $records {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    incr nets
+    set times [dict create T0 0 T1 0 TC 0]
+    foreach {match key value} [regexp -all -inline {\((T0|T1|TX|TC|IG)\s+([0-9]+)\)} $values] {
+      dict set times $key $value
+    }
+    set known [expr {[dict get $times T0] + [dict get $times T1]}]
+    set duty [expr {$known > 0 ? double([dict get $times T1]) / $known : 0.5}]
+    set density [expr {[dict get $times TC] / ($duration * $unit)}]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet [sta_pattern "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      if {[llength $pin] == 1} {
+        run set_power_activity -pins $pin -density $density -duty $duty
+        incr pins
+      }
+    }
+  }
+  return [list [expr {[llength $records] / 2}] $nets $pins]
+}
+
 # activity: the workload's dump when given, else the timer's default
+set coverage ""
 if {[info exists ::env(CHECK_ACTIVITY)] && $::env(CHECK_ACTIVITY) ne ""} {
   set activity_file [readable $::env(CHECK_ACTIVITY)]
   set scope ""
@@ -99,8 +174,35 @@ if {[info exists ::env(CHECK_ACTIVITY)] && $::env(CHECK_ACTIVITY) ne ""} {
   }
   if {[string match *.saif $activity_file]} {
     run read_saif -scope $scope $activity_file
+    lassign [annotate_saif_nets $activity_file $scope] records nets pins
   } else {
-    run read_vcd -scope $scope $activity_file
+    run read_vcd -nets -scope $scope $activity_file
+    set pins 0
+  }
+
+  # every driving cell pin must have the workload's activity, or the figure is the default's
+  set outputs 0
+  set annotated 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      incr outputs
+      set pin [get_pins -quiet [sta_pattern [$inst getName]/[[$iterm getMTerm] getName]]]
+      if {[llength $pin] == 1 && [lindex [get_property $pin activity] 2] in {user saif vcd}} {
+        incr annotated
+      }
+    }
+  }
+  if {$outputs == 0} {
+    give_up "no driving cell pin in $odb_file"
+  }
+  set covered [expr {100.0 * $annotated / $outputs}]
+  set coverage [format "workload activity on %d of %d driving cell pins (%.1f%%)" $annotated $outputs $covered]
+  puts "ir share $level: $coverage"
+  if {$covered < 95.0} {
+    give_up "the workload dump covers only $annotated of $outputs driving cell pins under scope \"$scope\""
   }
   set activity "workload from $activity_file (scope $scope)"
 } else {
@@ -163,6 +265,9 @@ file mkdir [file dirname $report_file]
 set report [open $report_file w]
 puts $report "static drop of $level at the typical corner, supply $supply V, share $share($level)%"
 puts $report "activity: $activity"
+if {$coverage ne ""} {
+  puts $report "coverage: $coverage"
+}
 puts $report "parasitics: $spef"
 foreach rail $rails {
   set net [$block findNet $rail]

@@ -1,6 +1,8 @@
 # the project's own checks of the final layout, run after the sign-off command
 
 CHECK_DIR ?= build/checks
+# parasitics may come from another check folder, so that a second run needs no extraction
+CHECK_SPEF_DIR ?= $(CHECK_DIR)
 PYTHON_EXE ?= python3
 CHECK_LEVELS := sector_engine roif
 
@@ -33,7 +35,7 @@ CHECK_ACTIVITY ?=
 sector_engine_ACTIVITY_SCOPE ?=
 roif_ACTIVITY_SCOPE ?=
 
-CHECK_SUMMARY := ^(PASS|FAIL|trunk |clock slew |clock skew|flat timing|ir share|tm2 spacing)
+CHECK_SUMMARY := ^(PASS|FAIL|trunk |clock slew |clock skew|flat timing|ir share|tm2 spacing|clock insertion)
 
 # $(1) command, $(2) log; prints the findings and the verdict, and keeps the script's status
 define check_run
@@ -46,22 +48,22 @@ endef
 
 define layout_check_rules
 # parasitics of the final database, for the timing checks
-$(CHECK_DIR)/$(1)/$(1).spef: $(FINAL_ODB_$(1)) scripts/flat_timing.tcl
-	@mkdir -p $(CHECK_DIR)/$(1)
+$(CHECK_SPEF_DIR)/$(1)/$(1).spef: $(FINAL_ODB_$(1)) scripts/flat_timing.tcl
+	@mkdir -p $(CHECK_SPEF_DIR)/$(1)
 	CHECK_STEP=extract CHECK_ODB=$(FINAL_ODB_$(1)) CHECK_SPEF=$$@ $$(PNR_RUN) scripts/flat_timing.tcl \
-	  > $(CHECK_DIR)/$(1)/extract.log 2>&1 || { tail -20 $(CHECK_DIR)/$(1)/extract.log; exit 1; }
+	  > $(CHECK_SPEF_DIR)/$(1)/extract.log 2>&1 || { tail -20 $(CHECK_SPEF_DIR)/$(1)/extract.log; exit 1; }
 
 .PHONY: check-trunk-$(1) check-clock-slew-$(1) check-ir-$(1) check-tm2-$(1)
 check-trunk-$(1): build/longlife/trunk_rule.tcl
 	$$(call check_run,CHECK_LEVEL=$(1) CHECK_ODB=$(FINAL_ODB_$(1)) CHECK_REPORT=$(CHECK_DIR)/$(1)/trunk.rpt \
 	  $$(PNR_RUN) scripts/trunk_report.tcl,$(CHECK_DIR)/$(1)/trunk.log)
 
-check-clock-slew-$(1): $(CHECK_DIR)/$(1)/$(1).spef build/longlife/longlife.sdc
-	$$(call check_run,CHECK_LEVEL=$(1) CHECK_ODB=$(FINAL_ODB_$(1)) CHECK_SPEF=$(CHECK_DIR)/$(1)/$(1).spef \
+check-clock-slew-$(1): $(CHECK_SPEF_DIR)/$(1)/$(1).spef build/longlife/longlife.sdc
+	$$(call check_run,CHECK_LEVEL=$(1) CHECK_ODB=$(FINAL_ODB_$(1)) CHECK_SPEF=$(CHECK_SPEF_DIR)/$(1)/$(1).spef \
 	  CHECK_REPORT=$(CHECK_DIR)/$(1)/clock_slew.rpt $$($(1)_CHECK_ENV) $$(PNR_RUN) scripts/clock_slew.tcl,$(CHECK_DIR)/$(1)/clock_slew.log)
 
-check-ir-$(1): $(CHECK_DIR)/$(1)/$(1).spef build/longlife/longlife.sdc
-	$$(call check_run,CHECK_LEVEL=$(1) CHECK_ODB=$(FINAL_ODB_$(1)) CHECK_SPEF=$(CHECK_DIR)/$(1)/$(1).spef \
+check-ir-$(1): $(CHECK_SPEF_DIR)/$(1)/$(1).spef build/longlife/longlife.sdc
+	$$(call check_run,CHECK_LEVEL=$(1) CHECK_ODB=$(FINAL_ODB_$(1)) CHECK_SPEF=$(CHECK_SPEF_DIR)/$(1)/$(1).spef \
 	  CHECK_REPORT=$(CHECK_DIR)/$(1)/ir.rpt CHECK_PARTITION_REPORT=$(CHECK_DIR)/sector_engine/ir.rpt \
 	  CHECK_ACTIVITY="$$(CHECK_ACTIVITY)" CHECK_ACTIVITY_SCOPE="$$($(1)_ACTIVITY_SCOPE)" \
 	  $$(PNR_RUN) scripts/ir_share.tcl,$(CHECK_DIR)/$(1)/ir.log)
@@ -77,8 +79,8 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call layout_check_rules,$(level))))
 check-ir-roif: check-ir-sector_engine
 
 # flat runs: the partition's netlist and parasitics for each copy, with the top's once it is routed
-flat_env = CHECK_PARTITION_NETLIST=$(FINAL_NETLIST_sector_engine) CHECK_PARTITION_SPEF=$(CHECK_DIR)/sector_engine/sector_engine.spef
-flat_top_env = CHECK_TOP_NETLIST=$(FINAL_NETLIST_roif) CHECK_TOP_SPEF=$(CHECK_DIR)/roif/roif.spef
+flat_env = CHECK_PARTITION_NETLIST=$(FINAL_NETLIST_sector_engine) CHECK_PARTITION_SPEF=$(CHECK_SPEF_DIR)/sector_engine/sector_engine.spef
+flat_top_env = CHECK_TOP_NETLIST=$(FINAL_NETLIST_roif) CHECK_TOP_SPEF=$(CHECK_SPEF_DIR)/roif/roif.spef
 
 # $(1) script, $(2) report name
 define flat_check
@@ -87,7 +89,7 @@ define flat_check
   echo "$@: scope $$scope"; \
   top=""; \
   if [ $$scope = hierarchy ]; then \
-    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(CHECK_DIR)/roif/roif.spef || exit 1; \
+    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(CHECK_SPEF_DIR)/roif/roif.spef || exit 1; \
     top="$(flat_top_env)"; \
   fi; \
   mkdir -p $(CHECK_DIR)/flat; \
@@ -101,11 +103,28 @@ define flat_check
 endef
 
 .PHONY: check-skew check-flat-timing
-check-skew: $(CHECK_DIR)/sector_engine/sector_engine.spef build/longlife/longlife.sdc
+check-skew: $(CHECK_SPEF_DIR)/sector_engine/sector_engine.spef build/longlife/longlife.sdc
 	$(call flat_check,scripts/clock_skew.tcl,clock_skew)
 
-check-flat-timing: $(CHECK_DIR)/sector_engine/sector_engine.spef build/longlife/longlife.sdc
+check-flat-timing: $(CHECK_SPEF_DIR)/sector_engine/sector_engine.spef build/longlife/longlife.sdc
 	$(call flat_check,scripts/flat_timing.tcl,flat_timing)
+
+# static drop at the activity of the testbench's workload run on the final netlists, engine 0
+# standing for the partition, beside the default-activity run of layout-checks
+.PHONY: check-ir-workload
+check-ir-workload: $(WORKLOAD_ACTIVITY)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-ir-roif CHECK_DIR=$(CHECK_DIR)/workload \
+	  CHECK_SPEF_DIR=$(CHECK_SPEF_DIR) CHECK_ACTIVITY=$(WORKLOAD_ACTIVITY) \
+	  sector_engine_ACTIVITY_SCOPE=roif_tb/dut/u_engine0 roif_ACTIVITY_SCOPE=roif_tb/dut
+
+# clock insertion delay from the clock pins, flat at the slow and fast corners, one corner a
+# session, and the phase window that the crossings leave cfg_clk
+.PHONY: clock-insertion clock-insertion-slow clock-insertion-fast
+clock-insertion: clock-insertion-slow clock-insertion-fast
+clock-insertion-slow clock-insertion-fast: clock-insertion-%: $(CHECK_SPEF_DIR)/sector_engine/sector_engine.spef \
+  $(CHECK_SPEF_DIR)/roif/roif.spef build/longlife/longlife.sdc
+	$(call check_run,CHECK_CORNER=$* CHECK_REPORT=$(CHECK_DIR)/insertion/clock_insertion_$*.rpt $(flat_env) $(flat_top_env) \
+	  $(PNR_RUN) scripts/clock_insertion.tcl,$(CHECK_DIR)/insertion/clock_insertion_$*.log)
 
 # every check, each run to its end so that all misses show
 LAYOUT_CHECKS := $(foreach level,$(CHECK_LEVELS),check-trunk-$(level) check-clock-slew-$(level) check-ir-$(level) \

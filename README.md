@@ -51,7 +51,7 @@ The final netlist of each level is proved equal to its synthesized netlist with 
 | `design.json`, `designs/` | design descriptions that the sign-off command reads, of the top and of the partition |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | long-life set-up and the layout stages, OpenROAD Tcl; `flow/settings/` holds each level's settings |
-| `scripts/` | the project's own checks, and the scan-shift and reset simulations |
+| `scripts/` | the project's own checks, the scan-shift and reset simulations, and the clock insertion report |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `doc/` | plan, interface, integration notes, design review, layout pictures |
 | `runs/` | run table and records, and the sign-off figures (`runs/signoff.csv`) |
@@ -77,6 +77,9 @@ The build needs the IHP SG13G2 kit in `$PDK_ROOT`, the stock OpenROAD flow's pla
 | `make check-routed` | holds the routed levels to the floorplan targets |
 | `make equiv-final` | equivalence of each level's final netlist with its synthesized netlist |
 | `make layout-checks` | the project's layout checks (trunk, clock slew, skew, flat timing, drop, TopMetal2) |
+| `make workload-activity` | the testbench's workload run on both final netlists, which writes the activity for the drop |
+| `make check-ir-workload` | the static drop check at that activity, beside the default activity of `make layout-checks` |
+| `make clock-insertion` | clock insertion delay from the clock pins and the window for the phase of `cfg_clk`, flat at the slow and fast corners |
 | `make reset-x` | four-state reset simulation of the RTL |
 | `make scan-shift` | scan shift through every chain of both levels |
 | `make pictures` | the layout pictures in `doc/images/` |
