@@ -70,7 +70,7 @@ The default activity gives every input and register output 0.1 transitions per c
 
 The drop falls less than the power, because at the workload's activity the worst node of every rail is a large clock-tree buffer, whose current is the clock's at either activity: the partition's VDD at ``clkbuf_2_1__f_clk_core`` (394.3, 834.9) and its VSS at ``clkbuf_1_0_0_clk_core`` (565.7, 551.5), and the top's VDD at ``clkbuf_leaf_0_clk_core`` (1043.8, 366.2), in the channel between partitions 0 and 1. The top's VDD figure is therefore 3.13 mV at both activities. The four engines' activities give 27.0 to 28.4 mW and the same drop to within 0.01 mV, so engine 0 stands for the partition.
 
-At the same workload the two tools agree on the power of single instances (``clkbuf_1_0_0_clk_core`` 78.3 uW in the project's check, 72.3 uW in the command's ``power/instances.tsv``) and the partition's total is 11% lower in the project's check. The remaining factor of about three in the partition and two at the top lies in the grid model. The project's check gives a mean drop over the partition's VDD nodes of 0.068 mV, below the command's average of 0.112 mV, while its worst node is three times the command's, so it puts more of a cell's drop on the rail segment under the cell. The two grid models were not compared further, since the command's check is the sign-off and is not taken apart here.
+At the same workload the two tools agree on the power of single instances (``clkbuf_1_0_0_clk_core`` 78.3 uW in the project's check, 72.3 uW in the command's ``power/instances.tsv``) and the partition's total is 11% lower in the project's check. The remaining factor of about three in the partition and two at the top lies in the grid model. The project's check gives a mean drop over the partition's VDD nodes of 0.068 mV, below the command's average of 0.112 mV, while its worst node is three times the command's. The difference therefore sits at the worst nodes, the clock buffers, and not in the bulk of the grid. The two grid models were not compared further, since the command's check is the sign-off and is not taken apart here.
 
 The project's figures stay the larger ones at either activity, so the check keeps judging the shares with them. On the workload the partition uses 0.173% of its 2.0% and the block 0.393% (VDD) and 0.345% (VSS) of the 3%. ``make signoff`` now runs the check at both activities.
 
