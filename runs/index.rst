@@ -165,3 +165,4 @@ One row for each run that decided something. Figures are at the slow corner with
    m2_partition_mutants
    l1_lef_agreement
    d1_drop_activity
+   i1_clock_insertion
