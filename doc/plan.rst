@@ -167,6 +167,26 @@ Clocking
 
 The SRAM read takes 5.9 ns of the 6.666 ns period at the slow corner with the aging derate. Each SRAM's clock pin is therefore taken off the tree while it is built and hung on an earlier tree net afterwards, for an advance of about 0.5 ns on its read registers. The SRAM clock pins are left out of the skew figure and listed with their offsets.
 
+Resets
+------
+
+Each reset input enters a two-stage synchronizer of its own clock (``reset_sync``), and every register of the domain is cleared asynchronously from the second stage, whose output changes only just after a clock edge. A domain is therefore in reset for exactly as many edges as its first stage sampled the input low, n below. Each engine puts two stages of its own behind the top level's ``clk_core`` synchronizer. They sample a register output, so the engines' reset is the top level's, two cycles later and exactly as long. The interface specification (section Clocks and resets) gives the minimum length of each reset, 4 cycles of its own clock. It is derived here from what each reset must clear.
+
+``rst_core_n`` needs n of at least 2, for two reasons.
+
+- The engines' outputs. The engines enter reset only after the top level's second edge in reset. With n = 1 the top level's first edge out of reset still takes the engines' outputs from before their reset: a ``stat_overflow`` pulse is then counted into ``HITS_OVERFLOW`` after the counters were cleared, and a ``stat_idle`` of 0 takes STATUS.drained low for some cycles. With n of 2 or more every engine output is at its reset value (``stat_overflow`` 0, ``stat_idle`` 1, ``trip_valid`` 0, ``hit_ready`` 0) by then. Records cannot cross in either case, because each receiver's ready is a register that is low in reset and still low at the first edge after it.
+- The command edge detection. A RUN or STOP strobe is a ``cfg_clk`` register held for one ``cfg_clk`` cycle, so ``clk_core`` samples it at exactly two edges, E+1 and E+2 after the ``cfg_clk`` edge E that served the write. ``cfg_sync`` acts at the first of them, where the strobe is high and its one-edge-old copy is low. A reset over E+1 alone clears that copy, so at E+2 the strobe looks new and the RUN acts after the reset: the block runs again without a new RUN, against the rule that a core reset leaves it stopped. With n of 2 or more, a reset that covers E+1 either covers E too, and the RUN is refused at E, or covers E+2 as well and cuts the strobe. A reset that starts at E+2 comes after the RUN acted and stops the block.
+
+``cfg_clk`` samples the core's in-reset state (STATUS bit 2, and the refusal of RUN and of configuration writes) at every second ``clk_core`` edge. n of 2 gives at least one sample and 4 exactly two. One is enough, since a RUN or a configuration write served in a ``cfg_clk`` cycle that sees the core in reset returns SLVERR, and no ``cfg_clk`` register waits for a second sample. No pipeline needs edges to flush. Every valid flag of the coefficient, broadcast and lane pipelines, of the match queue and of the ROI banks' read path has a reset, and the registers without one carry only data behind those flags. Every receiver in ``clk_core`` clears its ready and every sender its valid at once, so the hit, trigger, ROI and partition ports are closed for the whole reset, and they stay closed until the next RUN. At the end of a reset the engines stay in reset for two cycles after the top level. Nothing reaches them then, since the ports open only after a RUN, which ``cfg_clk`` serves only once it samples the core out of reset and which acts one ``clk_core`` edge later, and an engine's ``hit_ready`` stays low until the edge after its own reset ends.
+
+``rst_cfg_n`` needs n of at least 1. All of ``axi_regs`` (channel receivers, responses, configuration registers and command strobes) clears at once. The reset changes only just after a ``cfg_clk`` edge, which is an even ``clk_core`` edge, so it cuts a strobe either before ``clk_core`` samples it or after both samples, and a command acts once or not at all. No ``clk_core`` register depends on ``rst_cfg_n``.
+
+The first stage samples an asynchronous input, so a low pulse of length L is sampled at no fewer than floor((L - a) / T) edges, where T is the clock period and a the first stage's setup and hold window, well under a cycle. n of 2 for ``rst_core_n`` then needs 2 T + a, which any pulse of 3 ``clk_core`` cycles meets, and n of 1 for ``rst_cfg_n`` needs T + a, which 2 ``cfg_clk`` cycles meet. The specified 4 cycles of each clock give n of at least 3, one edge more than ``rst_core_n`` needs and two more than ``rst_cfg_n`` needs, and the testbench applies that length.
+
+A shorter ``rst_core_n`` sampled at one edge resets the block, but may count an overflow from before the reset, lower STATUS.drained for some cycles, and let a RUN in flight act after the reset. One that no edge samples is ignored, or, if the first stage settles low after a metastable sample, acts as a reset of one edge. A ``rst_cfg_n`` shorter than T + a may be missed, and otherwise acts in full.
+
+The figure holds for the RUN response as the RTL gives it, at the ``cfg_clk`` edge that serves the write, before ``clk_core`` has seen the command. A RUN served in the ``cfg_clk`` cycle before a core reset begins therefore returns OKAY and is cut by the reset. A response that waits for ``clk_core`` to act on the RUN or to refuse it adds a crossing from ``clk_core`` back to ``cfg_clk``, sampled at every second edge, and the minimum must then be derived again for it.
+
 Corners
 -------
 
