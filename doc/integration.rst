@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-These notes are for the chip integrator. The ports, registers and behaviour are given in the interface specification, and the floorplan in the plan.
+Pisanite-ROIF is placed in the chip as one hard block, ``roif``, of 4,169.76 x 1,655.64 um (6.904 mm2, runs F1 and R3), with its four ``sector_engine`` partitions inside. The ports, registers and behaviour are given in the interface specification and the floorplan in the plan. Figures below are measured on the final databases of run R3 unless another run is named.
 
 Requirements on the hit merger
 ------------------------------
@@ -12,12 +12,133 @@ Requirements on the hit merger
 - Data and valid are held until the beat is taken. ``hitN_ready`` comes from a register, so the merger's output register must load on ``hitN_ready`` directly.
 - Stream N carries the hits of sector N, with sector 0 at the lowest azimuth. Hits of layer 3 are dropped and counted.
 
-Clocks and resets
------------------
+Clocks
+------
 
-``cfg_clk`` must be ``clk_core`` divided by two from the same source, with its rising edges on every second rising edge of ``clk_core``. The block times every path between the two clocks as a synchronous path and has no synchronizer between them, so a ``cfg_clk`` of another phase or frequency breaks it. Both clocks enter at the north edge centre.
+Both clock pins are on Metal4 at the north edge, ``cfg_clk`` at x = 2,087.04 um and ``clk_core`` at x = 2,102.40 um. ``cfg_clk`` must be ``clk_core`` divided by two from the same source, with its rising edges on every second rising edge of ``clk_core``. The block times every path between the two clocks as a synchronous path and has no synchronizer between them, so a ``cfg_clk`` of another phase or frequency breaks it.
 
-``rst_core_n`` and ``rst_cfg_n`` are asynchronous, asserted low, and must each be held for at least 4 cycles of their own clock while the clocks run. Either can be applied alone. After a core reset the block is stopped and software must send RUN again. The configuration registers survive a core reset. A RUN answered OKAY has started the block, and one answered SLVERR has done nothing and can be sent again once STATUS reads stopped, drained and out of reset.
+The insertion delay from each clock pin to the registers, flat over the block with its partitions, one corner a timing session, with the pin driven by ``sg13g2_buf_2`` (run I1):
+
+.. list-table:: Arrival at the registers from the clock pin (ns), minimum / mean / maximum
+   :header-rows: 1
+
+   * - Clock pin, sinks
+     - Corner
+     - Nominal
+     - Long-life set-up, early to late
+   * - ``clk_core``, 17,754 flip-flops
+     - slow
+     - 2.534 / 2.693 / 2.842
+     - 2.282 to 3.213
+   * -
+     - fast
+     - 1.083 / 1.145 / 1.206
+     - 0.970 to 1.359
+   * - ``clk_core``, 28 SRAM clock pins
+     - slow
+     - 2.153 / 2.200 / 2.287
+     -
+   * -
+     - fast
+     - 0.913 / 0.939 / 0.974
+     -
+   * - ``cfg_clk``, 298 flip-flops
+     - slow
+     - 2.481 / 2.521 / 2.567
+     - 2.231 to 2.899
+   * -
+     - fast
+     - 1.106 / 1.126 / 1.147
+     - 0.992 to 1.289
+
+The SRAM clock pins are advanced on purpose for their read path (plan, section Clocking) and are not to be balanced. The port budgets below count from the mean arrival at the block's registers, so the chip's registers on the block's ports should be balanced to the ``clk_core`` mean (2.693 ns at the slow corner and 1.145 ns at the fast corner) or to the ``cfg_clk`` mean for the AXI4-Lite port.
+
+Inside the block the ``cfg_clk`` tree is matched to ``clk_core`` at the registers that cross between them, so the chip must deliver the two clocks in phase at the pins, not each balanced to its own insertion delay. The crossing paths leave ``cfg_clk`` between 0.134 ns ahead of and 0.136 ns behind ``clk_core`` at the pins, set by hold at the fast corner (run I1). The slow corner alone would allow 0.288 ns ahead and 0.564 ns behind.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_cfg_n`` are asynchronous, asserted low, and enter on Metal3 at the west edge. Each must be held low for at least 4 cycles of its own clock (26.7 ns for ``rst_core_n``, 53.3 ns for ``rst_cfg_n``) while both clocks run. The block needs 3 ``clk_core`` cycles and 2 ``cfg_clk`` cycles, and the specified 4 leave a cycle or more in hand (plan, section Resets). Either reset can be applied alone:
+
+- ``rst_core_n`` alone clears the engines, the queues, the ROI banks, the counters and the run state, and closes the hit, trigger and ROI ports while it lasts. The configuration registers survive it. The block is stopped afterwards, software must send RUN again, and the first event resolved after the reset is dropped and counted in ``EVENTS_DROPPED``.
+- ``rst_cfg_n`` alone returns the configuration registers to their reset values and ends an AXI4-Lite transaction in progress without a response. Traffic goes on with the configuration loaded at the last RUN, so software must write the configuration again before the next RUN.
+
+A RUN answered OKAY has started the block. One answered SLVERR, as a RUN is whose strobe a ``rst_core_n`` reset cuts, has done nothing and can be sent again once STATUS reads stopped, drained and out of reset.
+
+Power
+-----
+
+The supply pins are the top level's TopMetal2 straps, 32 of VDD and 33 of VSS, each 4 um wide and running horizontally across the core from x = 9.60 um to 4,160.16 um. VDD and VSS alternate every 25.2 um, from VSS at y = 15.64 um to VSS at y = 1,628.44 um. Below them the top level has TopMetal1 straps of 2.2 um at 25.2 um over the strip and the channels, Metal5 straps of 1.6 um at 24 um across the strip's SRAMs and Metal1 rails, and each partition has TopMetal1 straps of 2.2 um at 37.8 um, Metal5 straps across its SRAMs and Metal1 rails (plan, section Floorplan).
+
+The block's static drop is taken at the typical corner with every TopMetal2 pin held at the supply along its whole length, and adds up the partition's and the top level's:
+
+.. list-table:: Static drop inside the block
+   :header-rows: 1
+
+   * - Activity
+     - Partition, VDD / VSS
+     - Top level, VDD / VSS
+     - Block, VDD / VSS
+     - Run
+   * - the timer's default
+     - 0.285% / 0.312%
+     - 0.261% / 0.197%
+     - 0.546% / 0.509%
+     - R3
+   * - the testbench's workload
+     - 0.133% / 0.173%
+     - 0.261% / 0.172%
+     - 0.393% / 0.345%
+     - D1
+
+The block's shares are 2.0% in a partition and 1.0% at the top level, and it uses at most 0.546%, so at least 2.45% of the 3% is left for the chip's grid from the chip's supply to the block's TopMetal2 straps. That part includes the drop along the straps themselves if the chip feeds them from their ends. Fed from both ends, a strap of 4,150 um (about 15 ohm from the kit's 0.0145 ohm per square) drops about 6.4 mV (0.53%) at its middle at the workload's 130.2 mW (run D1) and about 21 mV (1.8%) at the default's 433.2 mW (run R3), by an estimate that spreads each rail's current evenly over its straps and that no run has measured.
+
+Port budgets
+------------
+
+The constraints assume these delays outside the block, counted from the mean clock arrival at the block's registers. Minimum delays are 0 ns, every input is driven by ``sg13g2_buf_2`` and every output drives 25 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional mode
+     - Shift mode
+   * - ``hitN_data``, ``hitN_valid``, ``hitN_last``, ``hitN_ready``
+     - ``clk_core``
+     - 2.7 ns
+     - 10 ns
+   * - ``trig_number``, ``trig_valid``, ``trig_ready``
+     - ``clk_core``
+     - 3.0 ns
+     - 10 ns
+   * - ``roi_data``, ``roi_valid``, ``roi_last``, ``roi_ready``
+     - ``clk_core``
+     - 2.7 ns
+     - 10 ns
+   * - ``s_axi_*``
+     - ``cfg_clk``
+     - 6.7 ns
+     - 10 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in[18:0]``, ``scan_out[18:0]``
+     - ``clk_core``
+     - 2.7 ns
+     - 10 ns
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``cfg_clk``
+     - 2.7 ns
+     - 10 ns
+   * - ``rst_core_n``
+     - ``clk_core``
+     - 2.7 ns, and at most 6.666 ns from the pin to the synchronizer
+     - 10 ns, and at most 40 ns
+   * - ``rst_cfg_n``
+     - ``cfg_clk``
+     - 2.7 ns, and at most 13.332 ns from the pin to the synchronizer
+     - 10 ns, and at most 40 ns
+
+The resets have no hold check, since the synchronizers sample them at any time. In shift mode both clocks run at 40 ns.
 
 Pin order
 ---------
@@ -38,9 +159,38 @@ All wide interfaces are on the south edge, in the hit merger's frozen order from
    * - ROI output
      - ``roi_data[0]`` to ``roi_data[31]``, ``roi_valid``, ``roi_last``, ``roi_ready``
 
-Each group's pins lie within the span of its group and never interleave with another's. The AXI4-Lite port and the resets are on the west edge. The clocks are at the north edge centre. Each partition's scan pins are on the north edge above that partition, and the top level's own scan chains on the west edge.
+Each group's pins lie within the span of its group and never interleave with another's. The AXI4-Lite port, the resets, ``scan_en``, ``test_mode`` and the top level's own scan chains are on Metal3 at the west edge. The clocks and each partition's scan pins are on Metal4 at the north edge, the scan pins above their partition.
+
+Routing over the block
+----------------------
+
+The block uses every metal layer. Its signals run on Metal1 to Metal5, and its grid on Metal1, Metal5, TopMetal1 and TopMetal2, so the chip routes nothing over it on Metal1 to TopMetal1. On TopMetal2 the block's straps leave 21.2 um between each other, and a chip wire there must keep 2.0 um from them, and 5.0 um where either line is wider than 5 um and the two run side by side for more than 50 um (the kit's TM2.bR). The block's own TopMetal2 keeps that rule (run W1), and a chip wire over the block is the chip's to check.
+
+Inside the block the top level routes nothing over a partition on Metal1 to TopMetal1, which the partition's abstract closes over its whole outline of 1,002.72 x 1,323.00 um (run F1). Only the top level's TopMetal2 straps cross the partitions and join their TopMetal1 supply pins. Top-level signals and repeaters use the south strip and the three channels of 39.84 um between the partitions (run R3).
 
 Scan
 ----
 
-``scan_en`` selects shift in every scan flop and enables every clock gate. ``test_mode`` holds both synchronized resets inactive. In shift mode both clocks run at 25 MHz. Bits ``[4N+3:4N]`` of ``scan_in`` and ``scan_out`` are the chains of engine N, bits ``[19:16]`` the top level's.
+``scan_en`` selects shift in every scan flop and enables every clock gate, and ``test_mode`` holds all synchronized resets inactive. For shift both are held at 1 and both clocks run at 25 MHz in one phase (interface specification, section Test). The block has 20 chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Chains
+     - Shift clock
+     - Flops a chain
+   * - ``scan_in[4N+3:4N]``, ``scan_out[4N+3:4N]``
+     - the four chains of engine N, N = 0 to 3
+     - ``clk_core``
+     - 768, 769, 769, 769
+   * - ``scan_in[18:16]``, ``scan_out[18:16]``
+     - the top level's three ``clk_core`` chains
+     - ``clk_core``
+     - 1,818 each
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - the top level's ``cfg_clk`` chain
+     - ``cfg_clk``
+     - 298
+
+The chains are those that run R3's layout stitched, and the scan shift through all of them passed on its final netlists (run W1). The longest chain takes 1,818 shift cycles, 72.7 us at 25 MHz.
