@@ -25,7 +25,7 @@ The plan was reviewed before design work by readers who had no part in it and wo
    * - D3
      - A one-cycle ``clk_core`` pulse is missed by ``cfg_clk``, a ``cfg_clk`` strobe acts twice in ``clk_core``, and an asynchronous ``rst_cfg_n`` clears registers at an unrelated time.
      - medium
-     - Counters live in ``clk_core``. A strobe becomes one ``clk_core`` pulse by an edge detect. Each reset asserts and releases through its own synchronizer, with a minimum length of 4 cycles of its clock.
+     - Counters live in ``clk_core``. A strobe becomes one ``clk_core`` pulse by an edge detect. Each reset asserts and releases through its own synchronizer, with a minimum length of 4 cycles of its clock, derived in the plan (section Resets).
      - ``axi`` (counters on consecutive cycles), ``reset_min`` (reset in each cycle of a command transfer)
    * - D4
      - Two configuration writes in traffic give one event two settings, and the overlap margin changes halfway through an event.
@@ -56,27 +56,27 @@ The plan was reviewed before design work by readers who had no part in it and wo
      - Six full-width lanes give 34,000 to 50,000 cells per partition and a die of 7.6 to 8.8 mm2.
      - high
      - Coefficients truncated to 18 bits, and LANES set at the first synthesis to the count nearest 28,000 cells.
-     - first-synthesis run record in runs/
+     - run S1 record (S1 and S2: first synthesis and the lane count): cells and area for 4 to 7 lanes, LANES 5 chosen
    * - D10
      - One copy register per lane pair drives 64 gates and 400 um of wire, 1.59 ns rise at the slow corner.
      - medium
      - One kept copy register per lane, buffered inside the first product stage.
-     - placed-timing run record of the partition (fanout and slew on the broadcast nets)
+     - run P2 record (P1 and P2: the outline): no broadcast net of the placed partition over fanout 8 or 1.0 ns
    * - D11
      - Channels of 40 um between stacked SRAM rows failed global routing, and the spine is too small for the coefficient logic.
      - medium
      - Rows 1 and 2 face each other across a 100 um channel, row 3 lies back to back under row 2, a 150 um spine, ``pair_coeff`` at the top of the lane area.
-     - partition placement and global route run record (congestion map)
+     - run R3 in the run table: the partition routes with no router violation after 64 gcells over capacity at global route. The congestion figures and picture of the partition's global route: run R4 record
    * - D12
      - SRAM access with the aging derate leaves about 0.1 ns of a 6.666 ns period, and an advance on every SRAM takes most of the skew budget.
      - medium
      - SRAM outputs go straight into a register. SRAM clocks get a planned advance, listed apart from the flip-flop skew figure.
-     - flat timing and the skew report
+     - flat timing and the skew report of run R3: setup +0.080 ns across the hierarchy, SRAM clocks 0.46 to 0.61 ns ahead of the mean flip-flop arrival, skew 0.550 ns without them
    * - L1
      - ``cfg_clk`` latency is not matched by following the same route, because the trees share no cells.
      - low
      - ``cfg_clk`` gets the ``clk_core`` latency at the crossing registers as its insertion target. Hold repair covers the rest.
-     - flat hold at the crossing registers
+     - flat hold of run R3 (+0.037 ns at the fast corner over every endpoint, the crossing registers included) and the crossing slacks of run I1 (hold 0.134 ns and 0.136 ns at the fast corner)
    * - L2
      - r^2 at x = y = -512 is 2^19 and needs 20 bits.
      - low

@@ -19,7 +19,7 @@ The first whole run of the partition, on run R2, passed 28 checks and failed onl
 
 The slew and clock-pin misses were mended in the layout (run R3). The LVS item needs a passing whole run of the partition on the same GDS, which the R2 run lacked for want of ``--record``. The GDS also carried time stamps, so a rebuild of the same layout gave a new file, and the partition's run no longer matched; the stream is now written without them.
 
-A whole run of both levels on R3 with the bench as it stood then passed every check of the partition, and every check of the top apart from four pending rows that no longer failed (``drc``, ``lvs``, ``levels``, ``record``; the DRC took 2,254 s). The rows were taken off. The bench then gained two checks for survivors of the partition's mutant draw (runs/m2_partition_mutants.rst), so both levels were run whole again.
+A whole run of both levels on R3 with the bench as it stood then passed every check of the partition, and every check of the top apart from four pending rows that no longer failed (``drc``, ``lvs``, ``levels``, ``record``; the DRC took 2,254 s). The rows were taken off. The bench then gained two checks for survivors of the partition's mutant draw (record M2: survivors of the partition's mutant draw), so both levels were run whole again.
 
 Final runs
 ----------

@@ -4,7 +4,7 @@ Pisanite-ROIF is the slow-pion region-of-interest finder of one 45-degree concen
 
 ![Routed top level: four partitions above the south strip](doc/images/roif_routed.png)
 
-**Status: SIGNOFF PASS at both levels** (runs/w1_whole_signoff.rst). Both levels are synthesized, placed, routed and finished to GDS from committed files (run R3), and the RTL is frozen at commit d30bad4 (runs/f1_rtl_freeze.rst). One project target stays open, the trunk's width at two router tapers in the partition, and stands in `signoff/pending` and in the table below.
+**Status: SIGNOFF PASS at both levels** (run W1, record W1: whole sign-off runs). Both levels are synthesized, placed, routed and finished to GDS from committed files (run R3), and the RTL is frozen at commit d30bad4 (record F1: RTL freeze). One project target stays open, the trunk's width at two router tapers in the partition, and stands in `signoff/pending` and in the table below.
 
 ## Targets
 
@@ -21,12 +21,12 @@ Pisanite-ROIF is the slow-pion region-of-interest finder of one 45-degree concen
 | channels between partitions | at most 40 um | 39.84 um | R3 |
 | `clk_core` skew across the hierarchy | at most 0.7 ns over flip-flops and clock gates | 0.550 ns (flip-flops alone 0.350 ns) | R3 |
 | clock slew, every clock-tree pin, all corners and modes | at most 0.5 ns | 0.243 ns (partition, slow), 0.329 ns (top, slow) | R3 |
-| static IR drop per rail | 2.0% partition, 1.0% top, 3% in total | 0.312%, 0.261%, 0.546% in total, default activity | R3 |
+| static IR drop per rail, VDD / VSS | 2.0% partition, 1.0% top, 3% in total | partition 0.285% / 0.312%, top 0.261% / 0.197%, 0.546% / 0.509% in total at the default activity; 0.393% / 0.345% in total at the workload's | R3, D1 |
 | trunk on Metal4 and Metal5 at 0.40 / 0.42 um | full compliance, stubs under 10 um aside | top complies; partition has a 0.20 um and a 0.07 um piece at 0.20 um width | R3 |
 | router violations, antennas | none | 0, 0 at both levels | R3 |
 | final netlist against the RTL, scan held off | equivalent | equivalent at both levels, through the synthesized netlist | R3 |
 
-Runs are recorded in `runs/` (table in `runs/index.rst`).
+Runs are recorded in `runs/`, whose index page holds the run table.
 
 ## Sign-off
 
@@ -37,9 +37,9 @@ SIGNOFF PASS sector_engine: 28 passed; not applicable: frozen, rebuilt, levels, 
 SIGNOFF PASS roif: 30 passed; not applicable: frozen, rebuilt, faults, record
 ```
 
-Their figures stand in `runs/signoff.csv`, and `runs/w1_whole_signoff.rst` gives the excerpts. The project's own checks, which the command does not make, run under `make signoff` after it: the flow gate, the routed floorplan check, the trunk report, clock slew at every clock-tree pin, skew and timing flat across the hierarchy, static drop against each level's share, TopMetal2 spacing, the final-netlist equivalence, the four-state reset simulation and the scan shift through every chain. Each was seen to fail once on a bad input (`runs/c1_check_failures.rst`). The drop check takes each supply pin shape as an ideal source along its whole strap, so it can't see a strap missing under its pin; that record gives the weakness and its size. The trunk report fails on the partition's two router tapers (signoff/pending), so `make signoff` ends in FAIL on `layout-checks` while every other check passes.
+Their figures stand in `runs/signoff.csv`, and the record W1 gives the excerpts. The project's own checks, which the command does not make, run under `make signoff` after it: the flow gate, the routed floorplan check, the trunk report, clock slew at every clock-tree pin, skew and timing flat across the hierarchy, static drop against each level's share, TopMetal2 spacing, the final-netlist equivalence, the four-state reset simulation and the scan shift through every chain. Each was seen to fail once on a bad input (record C1: the project's checks on bad inputs). Since run W1, `make signoff` also runs the drop check at the activity of the testbench's workload on the final netlists (run D1) and the clock insertion report (run I1), and CI compares the kit's technology LEF with the platform's copy that the layout reads (run L1). The drop check takes each supply pin shape as an ideal source along its whole strap, so it can't see a strap missing under its pin; that record gives the weakness and its size. The trunk report fails on the partition's two router tapers (signoff/pending), so `make signoff` ends in FAIL on `layout-checks` while every other check passes.
 
-The final netlist of each level is proved equal to its synthesized netlist with registers paired by name (`make equiv-final`), and CI proves each synthesized netlist equal to the RTL (`make equiv-LEVEL`), which together prove the final netlist equal to the RTL. A direct comparison of the partition's final netlist with the RTL stayed inconclusive after 1,800 s (tools/README.rst).
+The final netlist of each level is proved equal to its synthesized netlist with registers paired by name (`make equiv-final`), and CI proves each synthesized netlist equal to the RTL (`make equiv-LEVEL`), which together prove the final netlist equal to the RTL. A direct comparison of the partition's final netlist with the RTL stayed inconclusive after 1,800 s (Tools notes in `tools/`, section Final-netlist equivalence).
 
 ## Layout of the repository
 
@@ -60,7 +60,7 @@ The final netlist of each level is proved equal to its synthesized netlist with 
 
 ## Building
 
-The build needs the IHP SG13G2 kit in `$PDK_ROOT`, the stock OpenROAD flow's platform files in `$FLOW_HOME`, the tools named in `tools/README.rst`, and the sign-off command `signoff`, which is the project's sign-off and is not part of this repository.
+The build needs the IHP SG13G2 kit in `$PDK_ROOT`, the stock OpenROAD flow's platform files in `$FLOW_HOME`, the tools named in the Tools notes in `tools/`, and the sign-off command `signoff`, which is the project's sign-off and is not part of this repository.
 
 | Command | Does |
 |---|---|
