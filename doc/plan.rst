@@ -161,11 +161,11 @@ Signals use Metal1 to Metal5. The partition's grid is TopMetal1 straps of 2.2 um
 Clocking
 --------
 
-``clk_core`` enters at the north edge centre of the top. Its trunk, from the pin to the inputs of the last buffer level, runs on Metal4 and Metal5 at 0.40 um width and 0.42 um spacing, twice the kit's minimum, at the top and in every partition. A partition's clock pin is at its south edge centre, so its own trunk runs north through the lane area to the SRAM block. The tree builder makes the leaves within fanout 8. Every clock gate is copied until one copy drives at most 6 registers within 60 um, and the copies are placed among them, so that a gate's clock pin leads its registers by the gate's own delay and the gates stay within the 0.7 ns skew budget; six registers keep the register clock pins under the sign-off's 150 ps at the typical corner. The top's tree is built with a skew bound of 0.1 ns, the partition's with 0.3 ns. After routing, the top puts buffers in front of each partition's clock pin until the partition's gates and registers, whose arrivals from its pin the partition's slow-corner view session writes, fall inside the window of the top's own sinks.
+``clk_core`` enters at the north edge centre of the top. Its trunk, from the pin to the inputs of the last buffer level, runs on Metal4 and Metal5 at 0.40 um width and 0.42 um spacing, twice the kit's minimum, at the top and in every partition. A partition's clock pin is at its south edge centre, so its own trunk runs north through the lane area to the SRAM block. The tree builder makes the leaves within fanout 8. Every clock gate is copied until one copy drives at most 6 registers within 60 um, and the copies are placed among them, so that a gate's clock pin leads its registers by the gate's own delay and the gates stay within the 0.7 ns skew budget; six registers keep the register clock pins under the sign-off's 150 ps at the typical corner (at most 133 ps in run R3, where eight had given 152 ps in run R2). The top's tree is built with a skew bound of 0.1 ns, the partition's with 0.3 ns. After routing, the top puts buffers in front of each partition's clock pin until the partition's gates and registers, whose arrivals from its pin the partition's slow-corner view session writes, fall inside the window of the top's own sinks.
 
 ``cfg_clk`` enters beside ``clk_core`` and has a tree of its own, whose root is padded until its latency at the registers that cross to ``clk_core`` matches the ``clk_core`` latency there.
 
-The SRAM read takes 5.9 ns of the 6.666 ns period at the slow corner with the aging derate. Each SRAM's clock pin is therefore taken off the tree while it is built and hung on an earlier tree net afterwards, for an advance of about 0.5 ns on its read registers. The SRAM clock pins are left out of the skew figure and listed with their offsets.
+The SRAM read takes 5.9 ns of the 6.666 ns period at the slow corner with the aging derate (about 5.2 ns in the kit's slow Liberty, times the late derate of 1.134). Each SRAM's clock pin is therefore taken off the tree while it is built and hung on an earlier tree net afterwards, for an advance of about 0.5 ns on its read registers (0.46 to 0.61 ns across the hierarchy in run R3). The SRAM clock pins are left out of the skew figure and listed with their offsets.
 
 Resets
 ------
