@@ -27,7 +27,7 @@ Clocks and resets
      - in
      - Asynchronous, asserted low. Resets the ``cfg_clk`` domain.
 
-Each reset passes through a two-stage synchronizer of its own domain, so that the logic enters and leaves reset on a clock edge. Both clocks must run while a reset is asserted. A reset must be held low for at least 4 cycles of its own clock (4 ``clk_core`` cycles for ``rst_core_n``, 4 ``cfg_clk`` cycles for ``rst_cfg_n``). The logic is in reset from the second clock edge after the reset input falls until the second edge after it rises. Each engine adds two more ``clk_core`` cycles of synchronization behind the top level, and it accepts nothing until its own reset has ended.
+Each reset passes through a two-stage synchronizer of its own domain, so that the logic enters and leaves reset on a clock edge. Both clocks must run while a reset is asserted. A reset must be held low for at least 4 cycles of its own clock (4 ``clk_core`` cycles for ``rst_core_n``, 4 ``cfg_clk`` cycles for ``rst_cfg_n``). The plan derives the length (section Resets). The logic is in reset from the second clock edge after the reset input falls until the second edge after it rises. Each engine adds two more ``clk_core`` cycles of synchronization behind the top level, and it accepts nothing until its own reset has ended.
 
 A reset of ``clk_core`` alone:
 
