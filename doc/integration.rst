@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Pisanite-ROIF is placed in the chip as one hard block, ``roif``, of 4,169.76 x 1,655.64 um (6.904 mm2, runs F1 and R3), with its four ``sector_engine`` partitions inside. The ports, registers and behaviour are given in the interface specification and the floorplan in the plan. Figures below are measured on the final databases of run R3 unless another run is named.
+Pisanite-ROIF is placed in the chip as one hard block, ``roif``, of 4,169.76 x 1,655.64 um (6.904 mm2, runs F1 and R3), with its four ``sector_engine`` partitions inside. The ports, registers and behaviour are given in the interface specification, and the floorplan in the plan (section Floorplan). Figures below are measured on the final databases of run R3 unless another run is named.
 
 Requirements on the hit merger
 ------------------------------
