@@ -4,7 +4,7 @@ Pisanite-ROIF is the slow-pion region-of-interest finder of one 45-degree concen
 
 ![Routed top level: four partitions above the south strip](doc/images/roif_routed.png)
 
-**Status: SIGNOFF PASS at both levels** (run W1, record W1: whole sign-off runs). Both levels are synthesized, placed, routed and finished to GDS from committed files (run R3), and the RTL is frozen at commit d30bad4 (record F1: RTL freeze). One project target stays open, the trunk's width at two router tapers in the partition, and stands in `signoff/pending` and in the table below.
+**Status: SIGNOFF PASS at both levels** (record W1: whole sign-off runs). Both levels are synthesized, placed, routed and finished to GDS from committed files (run R3), and the RTL is frozen at commit d30bad4 (record F1: RTL freeze). One project target stays open, the trunk's width at two router tapers in the partition, and stands in `signoff/pending` and in the table below.
 
 ## Targets
 
@@ -37,9 +37,9 @@ SIGNOFF PASS sector_engine: 28 passed; not applicable: frozen, rebuilt, levels, 
 SIGNOFF PASS roif: 30 passed; not applicable: frozen, rebuilt, faults, record
 ```
 
-Their figures stand in `runs/signoff.csv`, and the record W1 gives the excerpts. The project's own checks, which the command does not make, run under `make signoff` after it: the flow gate, the routed floorplan check, the trunk report, clock slew at every clock-tree pin, skew and timing flat across the hierarchy, static drop against each level's share, TopMetal2 spacing, the final-netlist equivalence, the four-state reset simulation and the scan shift through every chain. Each was seen to fail once on a bad input (record C1: the project's checks on bad inputs). Since run W1, `make signoff` also runs the drop check at the activity of the testbench's workload on the final netlists (run D1) and the clock insertion report (run I1), and CI compares the kit's technology LEF with the platform's copy that the layout reads (run L1). The drop check takes each supply pin shape as an ideal source along its whole strap, so it can't see a strap missing under its pin; that record gives the weakness and its size. The trunk report fails on the partition's two router tapers (signoff/pending), so `make signoff` ends in FAIL on `layout-checks` while every other check passes.
+Their figures stand in `runs/signoff.csv`, and the record W1 gives the excerpts. The project's own checks, which the command does not make, run under `make signoff` after it: the flow gate, the routed floorplan check, the trunk report, clock slew at every clock-tree pin, skew and timing flat across the hierarchy, static drop against each level's share, TopMetal2 spacing, the final-netlist equivalence, the four-state reset simulation and the scan shift through every chain. Each was seen to fail once on a bad input (record C1: the project's checks on bad inputs). Since run W1, `make signoff` also runs the drop check at the activity of the testbench's workload on the final netlists (run D1) and the clock insertion report (run I1), and CI compares the kit's technology LEF with the platform's copy that the layout reads (run L1). The drop check takes each supply pin shape as an ideal source along its whole strap, so it can't see a strap missing under its pin; record C1 gives the weakness and its size. The trunk report fails on the partition's two router tapers (signoff/pending), so `make signoff` ends in FAIL on `layout-checks` while every other check passes.
 
-The final netlist of each level is proved equal to its synthesized netlist with registers paired by name (`make equiv-final`), and CI proves each synthesized netlist equal to the RTL (`make equiv-LEVEL`), which together prove the final netlist equal to the RTL. A direct comparison of the partition's final netlist with the RTL stayed inconclusive after 1,800 s (run R3) (Tools notes in `tools/`, section Final-netlist equivalence).
+The final netlist of each level is proved equal to its synthesized netlist with registers paired by name (`make equiv-final`), and CI proves each synthesized netlist equal to the RTL (`make equiv-LEVEL`), which together prove the final netlist equal to the RTL. A direct comparison of the partition's final netlist with the RTL stayed inconclusive after 1,800 s (run R3, and the Tools notes in `tools/`, section Final-netlist equivalence).
 
 ## Layout of the repository
 
