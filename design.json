@@ -70,7 +70,9 @@
    "+test=cfg_reset",
    "+test=reset_min +verilator+rand+reset+2",
    "+test=directed",
-   "+test=dense"
+   "+test=dense",
+   "+test=run_reset",
+   "+test=first_access"
   ]
  },
  "spec": "doc/interface.rst",

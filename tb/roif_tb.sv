@@ -210,7 +210,8 @@ module roif_tb;
   end
 
   // everything behind the core ports is lost from the fall; frames that leave before the
-  // logic is in reset still count, so expected frames are flushed at the release
+  // logic is in reset still count, so expected frames are flushed when the logic leaves reset,
+  // two edges after the input rises (after a one-cycle pulse a record can leave after the rise)
   logic [31:0] frame_records [$];
 
   // the edge counts restart as soon as a reset input moves, so that a wait never sees the last window's count
@@ -230,6 +231,46 @@ module roif_tb;
     cfg_low_edges = 0;
   end
 
+  // the clk_core edge after which each reset input last moved; cfg_clk edges are the even ones
+  longint core_fall_edge = -1;
+  longint core_rise_edge = -1;
+  longint cfg_fall_edge = -1;
+  longint cfg_rise_edge = -1;
+
+  always @(negedge rst_core_n) begin
+    core_fall_edge = cycle - 1;
+    core_rise_edge = -1;
+  end
+
+  always @(posedge rst_core_n) begin
+    core_rise_edge = cycle - 1;
+  end
+
+  always @(negedge rst_cfg_n) begin
+    cfg_fall_edge = cycle - 1;
+    cfg_rise_edge = -1;
+  end
+
+  always @(posedge rst_cfg_n) begin
+    cfg_rise_edge = cycle - 1;
+  end
+
+  // the logic is in reset from the second edge of its own clock after the input falls until the
+  // second edge after it rises; true when the cycle that ends at the given clk_core edge is in reset
+  function automatic bit core_logic_reset(longint at_edge);
+    if (core_fall_edge < 0 || at_edge <= core_fall_edge + 2) begin
+      return 0;
+    end
+    return core_rise_edge < 0 || at_edge <= core_rise_edge + 2;
+  endfunction
+
+  function automatic bit cfg_logic_reset(longint at_edge);
+    if (cfg_fall_edge < 0 || at_edge <= cfg_fall_edge + 4) begin
+      return 0;
+    end
+    return cfg_rise_edge < 0 || at_edge <= cfg_rise_edge + 4;
+  endfunction
+
   always @(negedge rst_core_n) begin
     if (trace_records) begin
       $display("bench: cycle %0d rst_core_n falls", cycle);
@@ -244,6 +285,7 @@ module roif_tb;
     if (trace_records) begin
       $display("bench: cycle %0d rst_core_n rises", cycle);
     end
+    repeat (2) @(posedge clk_core);
     if (bench_started) begin
       if (frame_records.size() > 0) begin
         note($sformatf("frame cut by rst_core_n after %0d records", frame_records.size()));
@@ -584,6 +626,9 @@ module roif_tb;
   longint write_handshakes = 0;
   longint handshake_cycle = 0;
   longint ar_handshakes = 0;
+  longint ar_cycle = 0;
+  longint b_cycle = 0;
+  longint r_cycle = 0;
 
   always @(posedge cfg_clk) begin
     if (bench_started && cfg_low_edges < 3) begin
@@ -600,6 +645,7 @@ module roif_tb;
         end else begin
           b_expected--;
           b_responses.push_back(s_axi_bresp);
+          b_cycle = cycle;
         end
       end
       if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
@@ -609,6 +655,7 @@ module roif_tb;
         end else begin
           r_expected--;
           r_responses.push_back({s_axi_rresp, s_axi_rdata});
+          r_cycle = cycle;
         end
       end
     end
@@ -633,6 +680,7 @@ module roif_tb;
     end
     if (s_axi_arvalid && s_axi_arready === 1'b1) begin
       ar_handshakes++;
+      ar_cycle = cycle;
       r_expected++;
       s_axi_arvalid <= 1'b0;
     end else if (!s_axi_arvalid && ar_request) begin
@@ -688,7 +736,6 @@ module roif_tb;
     bit w_posted;
     longint writes_at_start;
     longint reads_at_start;
-    int resets_at_start;
     int waited;
     b_done = !do_write;
     r_done = !do_read;
@@ -702,7 +749,6 @@ module roif_tb;
     aw_posted = 0;
     w_posted = 0;
     @(posedge cfg_clk);
-    resets_at_start = cfg_resets;
     writes_at_start = write_handshakes;
     reads_at_start = ar_handshakes;
     if (do_write) begin
@@ -747,9 +793,10 @@ module roif_tb;
         r_done = 1;
       end
 
-      // a transaction that had started when rst_cfg_n came gets no response
-      if (cfg_resets != resets_at_start) begin
-        resets_at_start = cfg_resets;
+      // a transaction that had started when the cfg_clk logic entered reset gets no response; the
+      // logic's reset, not the input's, decides, since after a short pulse the logic enters reset
+      // only after the input has risen
+      if (cfg_logic_reset(cycle)) begin
         if ((do_write && !b_done && (write_done || aw_seen || w_seen)) || (do_read && read_done && !r_done)) begin
           aborted = 1;
           axi_aborted++;
@@ -1040,6 +1087,12 @@ module roif_tb;
         rst_cfg_n = 1'b1;
       end
     join
+
+    // outputs mean nothing until the reset has reached the logic, which after a one-cycle pulse
+    // from time zero is only after the input has risen
+    while (cycle < 4) begin
+      @(posedge clk_core);
+    end
     model.reset_core();
     bench_started = 1;
     ports_closed = 1;
@@ -2135,6 +2188,9 @@ module roif_tb;
     finish_run();
   endtask
 
+  // reset length in cycles of the reset's own clock; the specified minimum unless a run asks for another
+  int reset_length = 4;
+
   // both resets at their minimum length, and resets in each cycle of a RUN transfer
   task automatic transfer_reset(bit core, int offset);
     logic [1:0] resp;
@@ -2160,9 +2216,9 @@ module roif_tb;
         repeat (offset) @(posedge clk_core);
         reset_cycle = cycle;
         if (core) begin
-          core_reset(4);
+          core_reset(reset_length);
         end else begin
-          cfg_reset(4);
+          cfg_reset(reset_length);
         end
       end
     join
@@ -2210,9 +2266,14 @@ module roif_tb;
     reset_values = new();
     geo = new(45.0 * (seed % 8) + 37.0, 3);
     c = geo.settings(4000, 4);
+    if (!$value$plusargs("reset_cycles=%d", reset_length)) begin
+      reset_length = 4;
+    end
+    note($sformatf("resets of %0d cycles", reset_length));
 
     // from the random start state, both resets at their minimum together
-    power_up(4, 4);
+    note("both resets from the start");
+    power_up(reset_length, reset_length);
     expect_read(REG_STATUS, 32'h2, RESP_OKAY, "STATUS after the shortest resets");
     check_config_registers(reset_values, "after the shortest resets");
     foreach (counter_registers[i]) begin
@@ -2233,7 +2294,8 @@ module roif_tb;
     end
 
     // rst_core_n alone at its minimum in mid-traffic
-    core_reset(4);
+    note("rst_core_n alone in mid-traffic");
+    core_reset(reset_length);
     while (!(rst_core_n && core_high_edges >= 2)) begin
       @(posedge clk_core);
     end
@@ -2246,15 +2308,17 @@ module roif_tb;
     end
 
     // rst_cfg_n alone at its minimum in mid-traffic
-    cfg_reset(4);
+    note("rst_cfg_n alone in mid-traffic");
+    cfg_reset(reset_length);
     check_config_registers(reset_values, "after the shortest rst_cfg_n");
     wait_frames(50, 50000);
 
     // both at their minimum, cfg_clk's released later
+    note("both resets together in mid-traffic");
     send_event(plain_event(32'h0800_1013, 5.0));
     fork
-      core_reset(4);
-      cfg_reset(4);
+      core_reset(reset_length);
+      cfg_reset(reset_length);
     join
     while (!(rst_core_n && core_high_edges >= 2)) begin
       @(posedge clk_core);
@@ -2270,6 +2334,7 @@ module roif_tb;
 
     // a reset in each cycle of the RUN command on its way to clk_core, from before its
     // write handshake to after its response
+    note("resets in each cycle of a RUN transfer");
     for (int offset = 0; offset < 14; offset++) begin
       transfer_reset(0, offset);
     end
@@ -2278,6 +2343,442 @@ module roif_tb;
     end
     run_block();
     send_event(plain_event(32'h0800_1030, 5.0));
+    finish_run();
+  endtask
+
+  // RUN around the start of a core reset. The ports show the run state only where the reset
+  // leaves time for it, so a handshake inside the reset must get SLVERR, one clear of it OKAY and
+  // running, and one near its start either, with SLVERR leaving the ports closed
+  localparam int RUN_RESPONSE_BOUND = 16;
+  localparam int RUN_LEAD = 6;
+  localparam int RUN_RESET_CYCLES = 48;
+  longint run_lead = 0;
+  bit port_watch = 0;
+  bit port_opened = 0;
+  int run_outcomes [3][2];
+
+  always @(posedge clk_core) begin
+    if (port_watch && (hit_ready !== '0 || trig_ready !== 1'b0)) begin
+      port_opened = 1;
+    end
+  end
+
+  // RUN with a STATUS read behind it, so the read returns the state after the write
+  task automatic run_with_status(output logic [1:0] bresp, output logic [31:0] status);
+    logic [1:0] rresp;
+    bit aborted;
+    ports_closed = 0;
+    roi_idle_expected = 0;
+    run_hook_fired = 0;
+    run_hook_armed = 1;
+    axi_access(1, REG_CONTROL, 32'h1, 4'hF, 1, REG_STATUS, bresp, rresp, status, aborted);
+    run_hook_armed = 0;
+    if (bresp !== RESP_OKAY && run_hook_fired) begin
+      run_unhook();
+    end
+    if (aborted || rresp !== RESP_OKAY) begin
+      fail($sformatf("RUN with a STATUS read: aborted %0d, read response %0d", aborted, rresp));
+    end
+  endtask
+
+  task automatic run_at_reset(int offset, int phase);
+    logic [1:0] bresp;
+    logic [31:0] status;
+    longint start;
+    longint before_fall;
+    longint entry;
+    longint latency;
+    int placed;
+    int kind;
+    string after_edge;
+    string kinds [3] = '{"in reset at the handshake", "out of reset through the STATUS read", "reset starts in between"};
+    @(posedge cfg_clk);
+    start = cycle;
+    port_opened = 0;
+    fork
+      begin
+        repeat (RUN_LEAD) @(posedge cfg_clk);
+        port_watch = 1;
+        run_with_status(bresp, status);
+      end
+      begin
+        repeat (int'(run_lead / 2) - offset) @(posedge cfg_clk);
+        if (phase == 1) begin
+          @(posedge clk_core);
+        end
+        #(period_ns * 0.3);
+        rst_core_n = 1'b0;
+        repeat (RUN_RESET_CYCLES) @(posedge clk_core);
+        #(period_ns * 0.3);
+        rst_core_n = 1'b1;
+      end
+    join
+    while (!(rst_core_n && core_high_edges >= 3)) begin
+      @(posedge clk_core);
+    end
+    port_watch = 0;
+
+    before_fall = core_fall_edge - (core_fall_edge % 2);
+    entry = core_fall_edge + 2;
+    placed = int'((handshake_cycle - before_fall) / 2);
+    latency = (b_cycle - handshake_cycle) / 2;
+    if (placed != offset || handshake_cycle < start) begin
+      fail($sformatf("RUN placed at offset %0d instead of %0d", placed, offset));
+    end
+    if (latency > RUN_RESPONSE_BOUND) begin
+      fail($sformatf("RUN response %0d cfg_clk cycles after the write handshake, bound %0d", latency,
+                     RUN_RESPONSE_BOUND));
+    end
+    if (core_logic_reset(handshake_cycle)) begin
+      kind = 0;
+    end else if (r_cycle <= entry) begin
+      kind = 1;
+    end else begin
+      kind = 2;
+    end
+    run_outcomes[kind][bresp === RESP_OKAY ? 0 : 1]++;
+    after_edge = "the edge between";
+    if (phase == 0) begin
+      after_edge = "a cfg_clk edge";
+    end
+    note($sformatf("RUN at offset %0d, fall after edge %0d (%s): handshake at edge %0d, logic in reset from edge %0d, response %0d after %0d cfg_clk cycles, STATUS %h, ports opened %0d; %s",
+                   offset, core_fall_edge, after_edge, handshake_cycle,
+                   entry, bresp, latency, status, port_opened, kinds[kind]));
+
+    // what the specification fixes for each placement
+    if (kind == 0 && bresp !== RESP_SLVERR) begin
+      fail($sformatf("RUN at offset %0d answered %0d with the clk_core logic in reset from its handshake", offset,
+                     bresp));
+    end
+    if (kind == 1 && (bresp !== RESP_OKAY || status[0] !== 1'b1)) begin
+      fail($sformatf("RUN at offset %0d answered %0d, STATUS %h, with the clk_core logic out of reset", offset, bresp,
+                     status));
+    end
+    if (bresp === RESP_SLVERR && (status[0] !== 1'b0 || port_opened)) begin
+      fail($sformatf("RUN at offset %0d refused, but STATUS %h and ports opened %0d", offset, status, port_opened));
+    end
+    if (bresp !== RESP_OKAY && bresp !== RESP_SLVERR) begin
+      fail($sformatf("RUN at offset %0d answered %b", offset, bresp));
+    end
+
+    // stopped after the reset, and started again
+    ports_closed = 1;
+    expect_read(REG_STATUS, 32'h2, RESP_OKAY, "STATUS after the core reset");
+    run_after_reset();
+    send_opening_event(32'h0900_0000 + 32'(64 * phase + 4 * (offset + 4)));
+    send_event(plain_event(32'h0900_0001 + 32'(64 * phase + 4 * (offset + 4)), 4.0));
+    wait_frames(50, 50000);
+    stop_block();
+    wait_drained(20000);
+  endtask
+
+  task automatic test_run_reset();
+    roif_config c;
+    logic [1:0] bresp;
+    logic [31:0] status;
+    longint start;
+    geo = new(45.0 * (seed % 8) + 41.0, 3);
+    c = geo.settings(4000, 4);
+    power_up(12, 8);
+    program_config(c);
+
+    // lead from the start of a write to its handshake, from an ordinary RUN
+    @(posedge cfg_clk);
+    start = cycle;
+    repeat (RUN_LEAD) @(posedge cfg_clk);
+    run_with_status(bresp, status);
+    run_lead = handshake_cycle - start;
+    if (bresp !== RESP_OKAY || status[0] !== 1'b1) begin
+      fail($sformatf("RUN out of reset answered %0d, STATUS %h", bresp, status));
+    end
+    note($sformatf("write handshake %0d clk_core edges after the start, response after %0d cfg_clk cycles", run_lead,
+                   (b_cycle - handshake_cycle) / 2));
+    stop_block();
+    wait_drained(20000);
+
+    foreach (run_outcomes[k, r]) begin
+      run_outcomes[k][r] = 0;
+    end
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int offset = -4; offset <= 4; offset++) begin
+        run_at_reset(offset, phase);
+      end
+    end
+    note($sformatf("OKAY/SLVERR: in reset at the handshake %0d/%0d, out of reset through the read %0d/%0d, reset in between %0d/%0d",
+                   run_outcomes[0][0], run_outcomes[0][1], run_outcomes[1][0], run_outcomes[1][1], run_outcomes[2][0],
+                   run_outcomes[2][1]));
+    run_block();
+    send_event(plain_event(32'h0900_0100, 4.0));
+    finish_run();
+  endtask
+
+  // accesses presented in the first cycle in which a reset has ended at the logic
+  localparam int FIRST_ACCESS_BOUND = 4;
+  localparam int FIRST_BEAT_BOUND = 32;
+  bit take_watch = 0;
+  longint first_hit_take [ENGINES];
+  longint first_trig_take = -1;
+  longint first_hit_valid [ENGINES];
+  longint first_trig_valid = -1;
+
+  always @(posedge clk_core) begin
+    if (bench_started && core_logic_reset(cycle) && (hit_ready !== '0 || trig_ready !== 1'b0 || roi_valid !== 1'b0)) begin
+      fail($sformatf("core port open with the clk_core logic in reset (hit_ready %b trig_ready %b roi_valid %b)",
+                     hit_ready, trig_ready, roi_valid));
+    end
+    if (take_watch) begin
+      for (int s = 0; s < ENGINES; s++) begin
+        if (hit_valid[s] && first_hit_valid[s] < 0) begin
+          first_hit_valid[s] = cycle;
+        end
+        if (hit_valid[s] && hit_ready[s] && first_hit_take[s] < 0) begin
+          first_hit_take[s] = cycle;
+        end
+      end
+      if (trig_valid && first_trig_valid < 0) begin
+        first_trig_valid = cycle;
+      end
+      if (trig_valid && trig_ready && first_trig_take < 0) begin
+        first_trig_take = cycle;
+      end
+    end
+  end
+
+  always @(posedge cfg_clk) begin
+    if (bench_started && cfg_logic_reset(cycle) && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 ||
+        s_axi_arready !== 1'b0 || s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)) begin
+      fail("axi ready or response valid with the cfg_clk logic in reset");
+    end
+  end
+
+  // a write and a read posted between edges, so that valid rises on the next cfg_clk edge
+  task automatic posted_access(input logic [11:0] waddr, input logic [31:0] wdata, input logic [11:0] raddr,
+                               output logic [1:0] bresp, output logic [1:0] rresp, output logic [31:0] rdata,
+                               output longint write_edge, output longint read_edge);
+    longint writes_at_start;
+    longint reads_at_start;
+    bit b_done;
+    bit r_done;
+    writes_at_start = write_handshakes;
+    reads_at_start = ar_handshakes;
+    axi_writes++;
+    axi_reads++;
+    aw_addr_next = waddr;
+    w_data_next = wdata;
+    w_strb_next = 4'hF;
+    ar_addr_next = raddr;
+    aw_request = 1;
+    w_request = 1;
+    ar_request = 1;
+    write_edge = -1;
+    read_edge = -1;
+    b_done = 0;
+    r_done = 0;
+    bresp = 2'bxx;
+    rresp = 2'bxx;
+    rdata = 'x;
+    for (int waited = 0; waited < 200 && !(b_done && r_done); waited++) begin
+      @(posedge cfg_clk);
+      #(period_ns * 0.1);
+      if (write_edge < 0 && write_handshakes > writes_at_start) begin
+        write_edge = handshake_cycle;
+        if (run_hook_armed) begin
+          ports_closed = 0;
+          roi_idle_expected = 0;
+        end
+      end
+      if (read_edge < 0 && ar_handshakes > reads_at_start) begin
+        read_edge = ar_cycle;
+      end
+      if (write_edge >= 0 && !b_done && b_responses.size() > 0) begin
+        bresp = b_responses.pop_front();
+        b_taken++;
+        b_done = 1;
+      end
+      if (read_edge >= 0 && !r_done && r_responses.size() > 0) begin
+        logic [33:0] response;
+        response = r_responses.pop_front();
+        r_taken++;
+        rresp = response[33:32];
+        rdata = response[31:0];
+        r_done = 1;
+      end
+    end
+    if (!(b_done && r_done)) begin
+      fail($sformatf("write to %h and read of %h posted together got no responses", waddr, raddr));
+    end
+  endtask
+
+  // rst_cfg_n alone, then a configuration write and a read of the same register
+  task automatic first_cfg_access(bit running, logic [31:0] value);
+    logic [1:0] bresp;
+    logic [1:0] rresp;
+    logic [31:0] rdata;
+    longint write_edge;
+    longint read_edge;
+    longint release_edge;
+    string state;
+    state = "stopped";
+    if (running) begin
+      state = "running";
+    end
+    fork
+      cfg_reset(5);
+    join_none
+    @(negedge rst_cfg_n);
+    @(posedge rst_cfg_n);
+    @(posedge cfg_clk);
+    #(period_ns * 0.3);
+    release_edge = cfg_rise_edge + 4;
+    posted_access(REG_Z_TOL, value, REG_Z_TOL, bresp, rresp, rdata, write_edge, read_edge);
+    note($sformatf("rst_cfg_n (%s): logic out of reset from edge %0d, write taken at edge %0d with response %0d, read taken at edge %0d with %h response %0d",
+                   state, release_edge, write_edge, bresp, read_edge, rdata, rresp));
+    if (write_edge <= release_edge || read_edge <= release_edge) begin
+      fail($sformatf("axi access taken at edge %0d or %0d with the cfg_clk logic in reset up to edge %0d", write_edge,
+                     read_edge, release_edge));
+    end
+    if (write_edge > release_edge + 2 * FIRST_ACCESS_BOUND || read_edge > release_edge + 2 * FIRST_ACCESS_BOUND) begin
+      fail($sformatf("axi access presented from edge %0d taken only at edge %0d and %0d", release_edge, write_edge,
+                     read_edge));
+    end
+    if (running) begin
+      if (bresp !== RESP_SLVERR || rresp !== RESP_OKAY || rdata !== 32'h0) begin
+        fail($sformatf("first write while running: response %0d, read %h response %0d, expected SLVERR and the reset value",
+                       bresp, rdata, rresp));
+      end
+    end else begin
+      shadow_write(REG_Z_TOL, value);
+      if (bresp !== RESP_OKAY || rresp !== RESP_OKAY || rdata !== register_value(shadow, REG_Z_TOL)) begin
+        fail($sformatf("first write while stopped: response %0d, read %h response %0d, expected OKAY and %h", bresp,
+                       rdata, rresp, register_value(shadow, REG_Z_TOL)));
+      end
+    end
+  endtask
+
+  // rst_core_n alone, then RUN with a STATUS read, a beat on every stream and a trigger, each
+  // presented in the first cycle of its own clock in which the clk_core logic is out of reset
+  task automatic first_core_access(int phase, logic [31:0] number);
+    logic [1:0] bresp;
+    logic [1:0] rresp;
+    logic [31:0] rdata;
+    longint write_edge;
+    longint read_edge;
+    longint release_edge;
+    string after_edge;
+    after_edge = "the edge between";
+    if (phase == 0) begin
+      after_edge = "a cfg_clk edge";
+    end
+    for (int s = 0; s < ENGINES; s++) begin
+      stream_hold[s] = 1;
+      first_hit_take[s] = -1;
+      first_hit_valid[s] = -1;
+    end
+    trig_hold = 1;
+    first_trig_take = -1;
+    first_trig_valid = -1;
+    @(posedge cfg_clk);
+    #(period_ns * 0.3);
+    rst_core_n = 1'b0;
+    repeat (6 + phase) @(posedge clk_core);
+    #(period_ns * 0.3);
+    rst_core_n = 1'b1;
+    send_event(plain_event(number, 4.0));
+    send_event(plain_event(number + 1, 4.0));
+    @(posedge clk_core);
+    release_edge = core_rise_edge + 2;
+    #(period_ns * 0.3);
+    take_watch = 1;
+    for (int s = 0; s < ENGINES; s++) begin
+      stream_hold[s] = 0;
+    end
+    trig_hold = 0;
+    ports_closed = 1;
+    run_hook_fired = 0;
+    run_hook_armed = 1;
+    posted_access(REG_CONTROL, 32'h1, REG_STATUS, bresp, rresp, rdata, write_edge, read_edge);
+    run_hook_armed = 0;
+    if (bresp !== RESP_OKAY && run_hook_fired) begin
+      run_unhook();
+    end
+    while (!(first_trig_take >= 0 && first_hit_take[0] >= 0 && first_hit_take[1] >= 0 && first_hit_take[2] >= 0 &&
+             first_hit_take[3] >= 0) && cycle < b_cycle + 4 * FIRST_BEAT_BOUND) begin
+      @(posedge clk_core);
+    end
+    take_watch = 0;
+    note($sformatf("rst_core_n (release after %s): logic out of reset from edge %0d, RUN taken at edge %0d with response %0d at edge %0d, STATUS %h; first beats taken at edges %0d %0d %0d %0d, trigger at %0d",
+                   after_edge, release_edge, write_edge, bresp, b_cycle, rdata,
+                   first_hit_take[0], first_hit_take[1], first_hit_take[2], first_hit_take[3], first_trig_take));
+    if (write_edge <= release_edge || write_edge > release_edge + 2 * FIRST_ACCESS_BOUND) begin
+      fail($sformatf("RUN presented in the first cycle after edge %0d taken at edge %0d", release_edge, write_edge));
+    end
+    if (bresp !== RESP_OKAY || rresp !== RESP_OKAY || rdata[0] !== 1'b1 || rdata[2] !== 1'b0) begin
+      fail($sformatf("first RUN after rst_core_n: response %0d, STATUS %h response %0d, expected OKAY and running",
+                     bresp, rdata, rresp));
+    end
+    for (int s = 0; s < ENGINES; s++) begin
+      if (first_hit_valid[s] != release_edge + 1) begin
+        fail($sformatf("stream %0d beat presented in the cycle ending at edge %0d, not in the first one after edge %0d", s,
+                       first_hit_valid[s], release_edge));
+      end
+      if (first_hit_take[s] >= 0 && first_hit_take[s] <= write_edge) begin
+        fail($sformatf("stream %0d beat taken at edge %0d, before the RUN at edge %0d", s, first_hit_take[s],
+                       write_edge));
+      end
+      if (first_hit_take[s] < 0 || first_hit_take[s] > b_cycle + FIRST_BEAT_BOUND) begin
+        fail($sformatf("stream %0d beat not taken within %0d cycles of the RUN response", s, FIRST_BEAT_BOUND));
+      end
+    end
+    if (first_trig_valid != release_edge + 1) begin
+      fail($sformatf("trigger presented in the cycle ending at edge %0d, not in the first one after edge %0d",
+                     first_trig_valid, release_edge));
+    end
+    if (first_trig_take >= 0 && first_trig_take <= write_edge) begin
+      fail($sformatf("trigger taken at edge %0d, before the RUN at edge %0d", first_trig_take, write_edge));
+    end
+    if (first_trig_take < 0 || first_trig_take > b_cycle + FIRST_BEAT_BOUND) begin
+      fail($sformatf("trigger not taken within %0d cycles of the RUN response", FIRST_BEAT_BOUND));
+    end
+    wait_frames(100, 50000);
+  endtask
+
+  task automatic test_first_access();
+    roif_config c;
+    geo = new(45.0 * (seed % 8) + 43.0, 3);
+    c = geo.settings(4000, 4);
+    power_up(12, 8);
+    start_block(c);
+    send_opening_event(32'h0A00_0000);
+    for (int k = 1; k <= 3; k++) begin
+      send_event(plain_event(32'h0A00_0000 + k, 6.0));
+    end
+    wait_frames(100, 100000);
+
+    // rst_cfg_n alone while running, with traffic through it
+    for (int k = 4; k <= 7; k++) begin
+      send_event(plain_event(32'h0A00_0000 + k, 6.0));
+    end
+    first_cfg_access(1, 32'h0000_0009);
+    wait_frames(100, 100000);
+    check_config_registers(shadow, "after rst_cfg_n while running");
+
+    // rst_core_n alone while running, the release after either clk_core edge of a cfg_clk cycle
+    first_core_access(0, 32'h0A00_0010);
+    first_core_access(1, 32'h0A00_0020);
+    if (model.events_dropped != 1 || model.triggers_dropped != 1 || model.frames != 1) begin
+      fail($sformatf("model after the first beats: %0d dropped, %0d triggers dropped, %0d frames", model.events_dropped,
+                     model.triggers_dropped, model.frames));
+    end
+    check_counters("after the first beats behind rst_core_n");
+
+    // rst_cfg_n alone while stopped and drained
+    stop_block();
+    wait_drained(20000);
+    first_cfg_access(0, 32'h0000_0007);
+    check_config_registers(shadow, "after rst_cfg_n while stopped");
+    program_config(c);
+    run_block();
+    send_event(plain_event(32'h0A00_0030, 4.0));
     finish_run();
   endtask
 
@@ -2663,6 +3164,8 @@ module roif_tb;
       "core_reset": test_core_reset();
       "cfg_reset": test_cfg_reset();
       "reset_min": test_reset_min();
+      "run_reset": test_run_reset();
+      "first_access": test_first_access();
       "directed": test_directed();
       "dense": test_dense();
       default: fail($sformatf("unknown test %s", name));
