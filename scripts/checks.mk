@@ -32,3 +32,20 @@ RESET_X_TIMEOUT ?= 300
 reset-x:
 	$(TCLSH) scripts/reset_x/run.tcl -rtl rtl -kit $(KIT) -work $(CHECKS_DIR)/reset_x \
 	  -simulator "$(SIM_RUN)" -timeout $(RESET_X_TIMEOUT)
+
+# probe behind the bench's ports: every RUN against the clk_core run state, and the start state
+# of a few registers; the bench itself never reaches inside the design
+PROBE_ARGS ?= +test=run_reset
+PROBE_DIR := $(CHECKS_DIR)/probe
+
+.PHONY: probe
+probe:
+	mkdir -p $(PROBE_DIR)
+	printf '%s\n' +define+FUNCTIONAL $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	  rtl/roif_pkg.sv $(filter-out rtl/roif_pkg.sv,$(RTL_SOURCES)) model/roif_model_pkg.sv tb/roif_bench_pkg.sv tb/roif_tb.sv \
+	  tests/run_state_probe.sv '--top-module run_state_probe' > $(PROBE_DIR)/files.f
+	$(SIM_RUN) -f $(PROBE_DIR)/files.f $(PROBE_ARGS) +period_ns=6.666 > $(PROBE_DIR)/probe.log 2>&1 \
+	  || { grep -E 'probe|BENCH' $(PROBE_DIR)/probe.log; exit 1; }
+	grep -E 'probe|BENCH' $(PROBE_DIR)/probe.log
+	grep -q 'PROBE PASS' $(PROBE_DIR)/probe.log
