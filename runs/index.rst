@@ -146,6 +146,16 @@ One row for each run that decided something. Figures are at the slow corner with
      - 11 gcells at global route
      - 0
      - die 6.904 mm2; skew 0.649 ns; trunk complies
+   * - B3
+     - b0c6a61
+     - roif
+     - bench, directed reset runs and the run-state probe
+     -
+     -
+     -
+     -
+     -
+     -
 
 .. toctree::
 
@@ -166,3 +176,4 @@ One row for each run that decided something. Figures are at the slow corner with
    l1_lef_agreement
    d1_drop_activity
    i1_clock_insertion
+   b3_reset_directed

@@ -76,6 +76,7 @@ The build needs the IHP SG13G2 kit in `$PDK_ROOT`, the stock OpenROAD flow's pla
 | `make gate` | the flow's own timing reports of both levels, held to the pending list |
 | `make check-routed` | holds the routed levels to the floorplan targets |
 | `make equiv-final` | equivalence of each level's final netlist with its synthesized netlist |
+| `make probe` | the bench's RUN placements under a probe of the clk_core run state (fails on the present RTL, run B3) |
 | `make layout-checks` | the project's layout checks (trunk, clock slew, skew, flat timing, drop, TopMetal2) |
 | `make workload-activity` | the testbench's workload run on both final netlists, which writes the activity for the drop |
 | `make check-ir-workload` | the static drop check at that activity, beside the default activity of `make layout-checks` |
