@@ -576,17 +576,23 @@ module roif_tb;
   bit run_hook_armed = 0;
   bit run_hook_fired = 0;
   bit saved_clean = 0;
+  int saved_core_resets = 0;
   roif_config saved_loaded;
 
   function automatic void run_hook();
     saved_clean = model.clean;
+    saved_core_resets = core_resets;
     saved_loaded = model.loaded.copy();
     model.run(shadow);
     run_hook_fired = 1;
   endfunction
 
+  // a refused RUN is undone, but a core reset that began after its handshake has cleared clean
+  // since, and restoring the flag from before the handshake would undo the reset as well
   function automatic void run_unhook();
-    model.clean = saved_clean;
+    if (core_resets == saved_core_resets) begin
+      model.clean = saved_clean;
+    end
     model.loaded = saved_loaded.copy();
   endfunction
 
