@@ -1,9 +1,9 @@
 B3: directed runs at the edges of each reset
 ============================================
 
-Run B3 adds two bench runs, ``+test=run_reset`` and ``+test=first_access``, a reset length for ``+test=reset_min`` and a probe behind the bench (commits b0c6a61 and 2e7d1c2, on the RTL frozen at d30bad4). Each run times a reset by the logic and not by the input, as the interface specification does (section Clocks and resets): the logic is in reset from the second edge of its own clock after the input falls until the second edge after it rises. The bench keyed three of its judgements to the input instead, which a pulse of one cycle exposed, and now keys them to the logic. Every run of design.json passes, ``make probe`` fails on two RUN writes, and the workload's lane utilization stays at or above 85% at seeds 2 to 6.
+Run B3 adds two bench runs, ``+test=run_reset`` and ``+test=first_access``, a reset length for ``+test=reset_min`` and a probe behind the bench (commits 3ca3764 and 2be9454, on the RTL frozen at d30bad4). Each run times a reset by the logic and not by the input, as the interface specification does (section Clocks and resets): the logic is in reset from the second edge of its own clock after the input falls until the second edge after it rises. The bench keyed three of its judgements to the input instead, which a pulse of one cycle exposed, and now keys them to the logic. On that RTL every run of design.json passes, ``make probe`` fails on two RUN writes, and the workload's lane utilization stays at or above 85% at seeds 2 to 6. On the RTL of the F1 fix (b496fd9), which answers a RUN only once it has acted, ``run_reset`` failed on a fault of the bench's model, and with the model corrected every run and the probe pass (section RUN refused after a reset has begun).
 
-Under the sign-off command (``signoff run signoff/roif.toml -j 4 --only lock,design,bench,coverage,mutants``) the twelve runs pass, coverage is 100% of 770 lines and 279 branches, and the mutant draw is caught 27 of 30 over all modules and 18 of 20 in control logic. The five survivors are those that run M1 left standing.
+On the RTL of d30bad4 under the sign-off command (``signoff run signoff/roif.toml -j 4 --only lock,design,bench,coverage,mutants``) the twelve runs pass, coverage is 100% of 770 lines and 279 branches, and the mutant draw is caught 27 of 30 over all modules and 18 of 20 in control logic. The five survivors are those that run M1 left standing.
 
 RUN at the start of a core reset
 --------------------------------
@@ -18,7 +18,7 @@ The interface accepts RUN only while the clk_core logic is out of reset, and a R
 - either response in between, with SLVERR leaving STATUS stopped and ``hitN_ready`` and ``trig_ready`` low until the reset ends;
 - after every placement, STATUS reads 0x2, a new RUN is accepted and an event gives its frame.
 
-The present RTL meets all of it, and the run passes and is listed. The probe (``tests/run_state_probe.sv``, ``make probe``) places the bench under a top that reads the clk_core run state inside the design, which the bench may not do, and judges every RUN: OKAY must set the run state and SLVERR must not. It finds the fault that the port checks cannot. At offset 0, in both phases, the RUN is answered OKAY while its strobe reaches clk_core at the edge at which the logic enters reset, so the run state never sets (``make probe``, four-state simulator):
+The RTL of d30bad4 meets all of it, and the run passes and is listed. The probe (``tests/run_state_probe.sv``, ``make probe``) places the bench under a top that reads the clk_core run state inside the design, which the bench may not do, and judges every RUN: OKAY must set the run state and SLVERR must not. It finds the fault that the port checks cannot. At offset 0, in both phases, the RUN is answered OKAY while its strobe reaches clk_core at the edge at which the logic enters reset, so the run state never sets (``make probe``, four-state simulator):
 
 .. code-block:: text
 
@@ -28,7 +28,7 @@ The present RTL meets all of it, and the run passes and is listed. The probe (``
 
 The response follows the write handshake by 2 cfg_clk cycles in every placement. The slave decides one cfg_clk cycle after the handshake from ``~core_rst_n`` as it is then, and the strobe acts one clk_core edge later. ``make probe`` keeps failing until no strobe that the reset cuts is answered OKAY, for example with a response that waits until the core side has acted or refused. The same two placements occur in ``reset_min``'s transfer loop, where the probe also finds them at seeds 1 to 3.
 
-.. list-table:: RUN by offset (Verilator, seed 1); response, STATUS read, run state set (probe)
+.. list-table:: RUN by offset on the RTL of d30bad4 (Verilator, seed 1); response, STATUS read, run state set (probe)
    :header-rows: 1
 
    * - Offset
@@ -61,6 +61,39 @@ The response follows the write handshake by 2 cfg_clk cycles in every placement.
      - in reset at the handshake
 
 In the four-state simulator the run was seen to fail on a copy of ``axi_regs.sv`` whose RUN ignores the core reset: six errors, at offsets 2 to 4 in both phases (``RUN at offset 2 answered 0 with the clk_core logic in reset from its handshake``).
+
+RUN refused after a reset has begun
+-----------------------------------
+
+With the F1 fix the RUN at offset 0 is taken, its pulse is lost to the reset, and it is answered SLVERR three cfg_clk cycles after the handshake, so the core reset now begins between the handshake and a SLVERR. ``run_reset`` then failed in both phases on the event after the reset (``make probe``, four-state simulator):
+
+.. code-block:: text
+
+   bench: RUN at offset 0, fall after edge 1330 (a cfg_clk edge): handshake at edge 1330, logic in reset from edge 1332, response 2 after 3 cfg_clk cycles, STATUS 00000006, ports opened 0; reset starts in between
+   BENCH ERROR at 9989.0 ns, cycle 1498: frame 4 trigger record 09000011, expected 09000010
+   BENCH ERROR at 342735.7 ns, cycle 51415: timed out waiting for frames: beats left 0 0 0 0, triggers left 0, frames expected 1, records in a frame 0
+
+The design is right. Clean is cleared by every clk_core reset, so the opening event 0x09000010 after the reset must be dropped and counted, and 0x09000011 gives the first frame (interface specification, section Event alignment). The design did exactly that. The bench's model applies a RUN at the write handshake and, on SLVERR, restores the clean flag saved there. Here the reset had cleared the flag between the handshake and the response, and the restore set it again, so the model expected a frame for the opening event. A refused RUN is now undone only where no core reset began after its handshake. Otherwise the flag is left as the reset made it. The transfer loop of ``reset_min`` already left the model alone after a core reset, and it passed before and after the change.
+
+.. list-table:: RTL of b496fd9, four-state simulator
+   :header-rows: 1
+
+   * - Run
+     - Bench before the change
+     - Corrected bench
+   * - ``run_reset``, seeds 1 to 3
+     - fail, 8 errors at each seed
+     - pass
+   * - ``make probe``
+     - BENCH FAIL, 0 misses of 38
+     - PROBE PASS, 0 misses of 38
+   * - ``reset_min``, ``core_reset``, ``first_access``, seeds 1 to 3
+     - pass
+     - pass
+
+On the fixed RTL both phases give the same outcome at every offset. From -4 to -1 the RUN is answered OKAY after 3 cfg_clk cycles and sets the run state, with STATUS 0x1 at -4 and -3 and 0x6 at -2 and -1. At 0 it is answered SLVERR after 3 cycles and from 1 to 4 after 2, always with STATUS 0x6 and the run state never set. The run's tally is OKAY/SLVERR 0/6 in reset at the handshake, 2/0 out of reset through the read and 6/4 with the reset in between.
+
+Every run of design.json then passed in the four-state simulator at bench seeds 1 to 3 (36 runs, simulator seed equal to the bench seed). Under the sign-off command (``signoff run signoff/roif.toml -j 4 --only lock,design,bench,coverage,mutants``) the bench passes 16 of 16 items in Verilator, coverage is 100% of 772 lines and 283 branches, and the mutant draw is caught 27 of 30 over all modules (2 more proved equivalent) and 19 of 20 in control logic. Lock was not applicable. The four survivors are in ``roif.sv`` (``idle_delayed``), ``engine_feed.sv`` (``pick_marker``), ``sector_engine.sv`` (``pipe_busy``) and ``trig_fifo.sv`` (``in_valid`` of the bypass).
 
 Accesses in the first cycle after a reset
 -----------------------------------------
@@ -191,6 +224,7 @@ The minimum is 85.7% and the mean 86.5%, against the goal of 85%. Seed 1 gives 8
 Open
 ----
 
-- ``make probe`` fails on the two RUNs at offset 0 until the RTL is changed. Because a core reset clears the run state at once, the interface's promise that an OKAY RUN has acted cannot be checked at the ports, and the overlap rule for STATUS lets every bit read either way.
+- Because a core reset clears the run state at once, the interface's promise that an OKAY RUN has acted cannot be checked at the ports, and the overlap rule for STATUS lets every bit read either way. Only the probe checks it, and it passes on the RTL of b496fd9.
+- A model fault like the one in section RUN refused after a reset has begun shows only as a wrong frame after the next RUN, because no run compares the model's clean flag with the design's.
 - The probe reads ``dut.running``, ``dut.core_rst_n`` and a few registers by their RTL names, so it follows any renaming by hand.
 - ``first_access`` applies each reset alone and in an idle block. Both resets together with a first-cycle access, and a core reset in mid-traffic with one, were not run.
