@@ -66,7 +66,7 @@ The plan was reviewed before design work by readers who had no part in it and wo
      - Channels of 40 um between stacked SRAM rows failed global routing, and the spine is too small for the coefficient logic.
      - medium
      - Rows 1 and 2 face each other across a 100 um channel, row 3 lies back to back under row 2, a 150 um spine, ``pair_coeff`` at the top of the lane area.
-     - run R3 in the run table: the partition routes with no router violation after 64 gcells over capacity at global route. The congestion figures and picture of the partition's global route: run R4 record
+     - run R3 in the run table: the partition routes with no router violation after 64 gcells over capacity at global route. The congestion figures and map of the partition's global route: run R4 record, section Congestion (78 gcells over capacity, all cleared by detailed routing)
    * - D12
      - SRAM access with the aging derate leaves about 0.1 ns of a 6.666 ns period, and an advance on every SRAM takes most of the skew budget.
      - medium
@@ -111,4 +111,24 @@ The plan was reviewed before design work by readers who had no part in it and wo
      - A RUN served at the ``cfg_clk`` edge at which the synchronized ``rst_core_n`` falls, or one ``clk_core`` cycle before it falls, passes the check of the in-reset bit, because ``cfg_clk`` still samples the ``clk_core`` logic out of reset. Its strobe reaches ``cfg_sync`` in reset and is lost, yet the write answers OKAY, and software that trusts it waits for frames for ever. The window is one ``cfg_clk`` cycle at every reset length.
      - high
      - A RUN that passes the check holds the slave while its strobe is high and is answered in the next ``cfg_clk`` cycle from STATUS.running, which only a strobe that acted can set, so a lost strobe gets SLVERR. The edge detect in ``cfg_sync`` leaves reset as if the strobe were already seen, so a strobe that outlasts a one-cycle core reset is dropped instead of acting after its SLVERR.
-     - ``run_reset``
+     - ``run_reset`` and ``make probe`` (run B3: 38 RUN writes against the run state, 2 lost with OKAY before the fix, none after). Fixed
+   * - F2
+     - The interface gives each reset a minimum of 4 cycles of its own clock without a derivation, and no run shows what a shorter pulse does.
+     - medium
+     - The plan (section Resets) derives 3 ``clk_core`` cycles for ``rst_core_n`` and 2 ``cfg_clk`` cycles for ``rst_cfg_n`` from the synchronizers, the engines' two stages, the sampling of the in-reset state and the command edge detection, and says what a shorter pulse does. The specified 4 stand.
+     - ``reset_min`` with ``+reset_cycles`` from 1 to 6, each reset alone and both together, seeds 1 to 3 (run B3). Fixed in the plan, design unchanged
+   * - F3
+     - The minimum-length run relies on the simulator's random start, and no record shows that the state before reset differs from run to run.
+     - low
+     - None needed in the design.
+     - ``make probe`` prints registers before the first edge at three seeds, all different, and the reset runs pass at seeds 1 to 5 (run B3). Already handled; the sign-off command starts its ``reset_min`` from one fixed seed
+   * - F4
+     - The access after a ``cfg_clk`` reset is issued while ``rst_cfg_n`` is still low, and only its value is checked.
+     - medium
+     - None needed in the design.
+     - ``first_access``: an AXI write and read, a beat on each stream and a trigger in the first cycle in which each reset has ended at the logic, with when each is taken and its outcome (run B3). Already handled
+   * - F5
+     - The D11 row names a placement and global-route record with the congestion map that no record held.
+     - low
+     - The R4 record gives the partition's global-route congestion figures and map.
+     - run R4 record, section Congestion, and ``doc/images/sector_engine_congestion.png``. Fixed
