@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and worked from the requirements and the plan alone. Each reader took one class of failure (ordinary operation; limits, errors and mode changes; budgets) and reported only faults shown by a concrete case. A second reading of the plan added five cases (R1 to R5). A reading of the frozen RTL against the interface specification added F1, whose fix is the one RTL change after the freeze. The table keeps each finding, its fix, and the bench run or layout run that covers it. Bench runs are named by their ``+test=`` argument.
+The plan was reviewed before design work by readers who had no part in it and worked from the requirements and the plan alone. Each reader took one class of failure (ordinary operation; limits, errors and mode changes; budgets) and reported only faults shown by a concrete case. A second reading of the plan added five cases (R1 to R5). A reading of the frozen RTL against the interface specification added F1 to F5; the fix of F1 is the one RTL change after the freeze. The table keeps each finding, its fix, and the bench run or layout run that covers it. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
