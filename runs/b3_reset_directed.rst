@@ -1,7 +1,7 @@
 B3: directed runs at the edges of each reset
 ============================================
 
-Run B3 adds two bench runs, ``+test=run_reset`` and ``+test=first_access``, a reset length for ``+test=reset_min`` and a probe behind the bench (commits 4477e1a and 3799387, on the RTL frozen at d30bad4). Each run times a reset by the logic and not by the input, as the interface specification does (section Clocks and resets): the logic is in reset from the second edge of its own clock after the input falls until the second edge after it rises. The bench keyed three of its judgements to the input instead, which a pulse of one cycle exposed, and now keys them to the logic. On that RTL every run of design.json passes, ``make probe`` fails on two RUN writes, and the workload's lane utilization stays at or above 85% at seeds 2 to 6. On the RTL of the F1 fix (b496fd9), which answers a RUN only once it has acted, ``run_reset`` failed on a fault of the bench's model, and with the model corrected every run and the probe pass (section RUN refused after a reset has begun).
+Run B3 adds two bench runs, ``+test=run_reset`` and ``+test=first_access``, a reset length for ``+test=reset_min`` and a probe behind the bench (commits fa3265e and 9574b27, on the RTL frozen at d30bad4). Each run times a reset by the logic and not by the input, as the interface specification does (section Clocks and resets): the logic is in reset from the second edge of its own clock after the input falls until the second edge after it rises. The bench keyed three of its judgements to the input instead, which a pulse of one cycle exposed, and now keys them to the logic. On that RTL every run of design.json passes, ``make probe`` fails on two RUN writes, and the workload's lane utilization stays at or above 85% at seeds 2 to 6. On the RTL of the F1 fix (b496fd9), which answers a RUN only once it has acted, ``run_reset`` failed on a fault of the bench's model, and with the model corrected every run and the probe pass (section RUN refused after a reset has begun).
 
 On the RTL of d30bad4 under the sign-off command (``signoff run signoff/roif.toml -j 4 --only lock,design,bench,coverage,mutants``) the twelve runs pass, coverage is 100% of 770 lines and 279 branches, and the mutant draw is caught 27 of 30 over all modules and 18 of 20 in control logic. The five survivors are those that run M1 left standing.
 
@@ -135,8 +135,8 @@ Reset length
    :header-rows: 1
 
    * - Length (cycles)
-     - Bench before 4477e1a, seed 1
-     - Bench of 4477e1a, seeds 1 to 3
+     - Bench before fa3265e, seed 1
+     - Bench of fa3265e, seeds 1 to 3
    * - 1
      - fail, 3 errors
      - pass
@@ -195,7 +195,7 @@ The sign-off command adds ``+verilator+seed+1`` to every run, so its ``reset_min
 Workload across seeds
 ---------------------
 
-``+test=workload`` (200 events) at bench seeds 2 to 6, from the bench of 4477e1a:
+``+test=workload`` (200 events) at bench seeds 2 to 6, from the bench of fa3265e:
 
 .. list-table::
    :header-rows: 1

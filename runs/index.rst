@@ -147,7 +147,7 @@ One row for each run that decided something. Figures are at the slow corner with
      - 0
      - die 6.904 mm2; skew 0.649 ns; trunk complies
    * - B3
-     - 1df34e6
+     - f2cc91b
      - roif
      - bench, directed reset runs and the run-state probe
      -
