@@ -6,7 +6,7 @@ The project's drop check had only run at the timer's default activity, and gave 
 Activity
 --------
 
-``make workload-activity`` (commit b810033) runs the bench's ``+test=workload`` on the final netlists of both levels of run R3, with the kit's cell models and no cell timing, and the simulator writes the toggle counts of every net under ``roif_tb.dut`` as SAIF (12 MB). The run took 10 minutes 15 seconds at three threads and printed the same figures as the sign-off's own workload run:
+``make workload-activity`` (commit 47caab0) runs the bench's ``+test=workload`` on the final netlists of both levels of run R3, with the kit's cell models and no cell timing, and the simulator writes the toggle counts of every net under ``roif_tb.dut`` as SAIF (12 MB). The run took 10 minutes 15 seconds at three threads and printed the same figures as the sign-off's own workload run:
 
 .. code-block:: text
 
@@ -15,7 +15,7 @@ Activity
    bench: test workload seed 1, 200 frames checked, 5199 records, 0 errors
    BENCH PASS
 
-A first run of the check on that file gave 27.2 mW and 0.238% / 0.302% in the partition, close to the default figures. The timer's SAIF reader matches pins only, and the simulator names nets, so only the partition's 142 ports were annotated (``Annotated 142 pin activities``) and the activity inside was propagated from them as by default. Nothing in the check's output showed it. The check now gives each net's record to the cell pins that drive it, states the share of driving cell pins that carry the workload's activity, and fails below 95% (commit 601cac2). It failed, as it should, on the RTL workload's SAIF, whose names the netlist does not have, and on the final netlist's SAIF read for the partition at the top's scope, where only the generated net names that both netlists share matched:
+A first run of the check on that file gave 27.2 mW and 0.238% / 0.302% in the partition, close to the default figures. The timer's SAIF reader matches pins only, and the simulator names nets, so only the partition's 142 ports were annotated (``Annotated 142 pin activities``) and the activity inside was propagated from them as by default. Nothing in the check's output showed it. The check now gives each net's record to the cell pins that drive it, states the share of driving cell pins that carry the workload's activity, and fails below 95% (commit 3896558). It failed, as it should, on the RTL workload's SAIF, whose names the netlist does not have, and on the final netlist's SAIF read for the partition at the top's scope, where only the generated net names that both netlists share matched:
 
 .. code-block:: text
 

@@ -1,7 +1,7 @@
 I1: clock insertion delay for integration
 =========================================
 
-The chip's clock tree has to balance the block, and cfg_clk has to arrive in phase with clk_core, but no run had measured either from the block's clock pins. ``scripts/clock_insertion.tcl`` (``make clock-insertion``, commit 601cac2) reads the final netlists of run R3 with the parasitics extracted from their final databases, the top flat with its four partition copies, in a timing session of its own for each corner, in the functional mode with the long-life set-up. Each clock port is driven by ``sg13g2_buf_2``, as the constraints set it. For every flip-flop and latch of a clock it reads the clock's arrival from the edge at the port, and lists the SRAM clock pins apart, since they are advanced on purpose (plan, section Clocking). It reads the figures again with the derates removed, which gives the nominal insertion delay.
+The chip's clock tree has to balance the block, and cfg_clk has to arrive in phase with clk_core, but no run had measured either from the block's clock pins. ``scripts/clock_insertion.tcl`` (``make clock-insertion``, commit 3896558) reads the final netlists of run R3 with the parasitics extracted from their final databases, the top flat with its four partition copies, in a timing session of its own for each corner, in the functional mode with the long-life set-up. Each clock port is driven by ``sg13g2_buf_2``, as the constraints set it. For every flip-flop and latch of a clock it reads the clock's arrival from the edge at the port, and lists the SRAM clock pins apart, since they are advanced on purpose (plan, section Clocking). It reads the figures again with the derates removed, which gives the nominal insertion delay.
 
 .. list-table:: Arrival at the registers from the clock pin (ns), minimum / mean / maximum
    :header-rows: 1

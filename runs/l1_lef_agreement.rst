@@ -1,7 +1,7 @@
 L1: technology LEF of the kit and of the platform
 =================================================
 
-The long-life set-up derives the trunk rule from the kit's own technology LEF, while the layout, its extraction and the sign-off command read the copy in the installed flow's platform for this kit (record E1). Nothing had compared the two. ``scripts/lef_agreement.tcl`` (``make check-lef``, commit 7628741) now does, on every layer that the trunk and the two grids use: Metal1 to TopMetal2 and the five cuts between them. For each layer it compares the type, direction, pitch, width, maximum width, spacing, spacing table, enclosure and resistance, and for each cut the generated via rule (enclosures, cut size, cut spacing, resistance), matched by its cut layer since the two files name these rules apart.
+The long-life set-up derives the trunk rule from the kit's own technology LEF, while the layout, its extraction and the sign-off command read the copy in the installed flow's platform for this kit (record E1). Nothing had compared the two. ``scripts/lef_agreement.tcl`` (``make check-lef``, commit 549ad14) now does, on every layer that the trunk and the two grids use: Metal1 to TopMetal2 and the five cuts between them. For each layer it compares the type, direction, pitch, width, maximum width, spacing, spacing table, enclosure and resistance, and for each cut the generated via rule (enclosures, cut size, cut spacing, resistance), matched by its cut layer since the two files name these rules apart.
 
 The two agree on 94 of the 98 properties, on all of Metal4 and Metal5 among them, which the trunk rule reads (width 0.20 um, spacing table from 0.21 um, so 0.40 um and 0.42 um for the trunk). They differ in four, which the script lists as known, each with its reason, and it fails on any other difference and on a listed one that no longer differs:
 
