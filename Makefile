@@ -90,6 +90,81 @@ place: place-sector_engine place-roif
 route: route-sector_engine route-roif
 views: $(PARTITION_VIEWS)
 
+# hand-off views of both levels for chip integration, from the final databases
+HANDOFF := build/handoff
+HANDOFF_MODES := func shift
+handoff_views = $(foreach suffix,.gds .lef .v _pg.v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc),$(HANDOFF)/$(1)/$(1)$(suffix))
+handoff_env = $(call flow_env,$(1)) FLOW_HANDOFF_DIR=$(HANDOFF)/$(1) $($(1)_HANDOFF_ENV)
+# $(1) level, $(2) step, $(3) log name, $(4) more settings
+handoff_run = $(call handoff_env,$(1)) $(4) FLOW_STEP=$(2) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/$(1)/logs/$(3).log 2>&1 \
+  || { tail -30 $(HANDOFF)/$(1)/logs/$(3).log; exit 1; }
+PARTITION_HANDOFF := $(filter %.lef %.lib,$(call handoff_views,sector_engine))
+roif_HANDOFF_ENV := FLOW_BLOCK_LEFS=$(HANDOFF)/sector_engine/sector_engine.lef \
+  FLOW_BLOCK_LIBS=$(HANDOFF)/sector_engine/sector_engine_slow_1p08V_125C.lib
+
+define handoff_level
+$(HANDOFF)/$(1)/$(1).gds: build/$(1)/8_final.odb build/$(1)/$(1).gds
+	@mkdir -p $$(@D)
+	cp build/$(1)/$(1).gds $$@
+
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_pg.v &: build/$(1)/8_final.odb flow/handoff.tcl
+	@mkdir -p $(HANDOFF)/$(1)/logs
+	$$(call handoff_run,$(1),netlist,netlist)
+
+$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: build/$(1)/8_final.odb flow/handoff.tcl
+	@mkdir -p $(HANDOFF)/$(1)/logs
+	$$(call handoff_run,$(1),parasitics,parasitics)
+
+$(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc constraints/common.sdc $(LONGLIFE) flow/handoff.tcl \
+    $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) $(if $(filter roif,$(1)),$(PARTITION_HANDOFF))
+	$$(call handoff_run,$(1),constraints,constraints_$$*,FLOW_MODE=$$*)
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+
+# the partition's abstract and timing models are the views that the top was built with
+$(HANDOFF)/sector_engine/sector_engine.lef: build/sector_engine/views/sector_engine.lef
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/sector_engine/sector_engine_%.lib: build/sector_engine/views/sector_engine_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the top's, written the same way
+$(HANDOFF)/roif/roif.lef: build/roif/8_final.odb flow/handoff.tcl
+	@mkdir -p $(HANDOFF)/roif/logs
+	$(call handoff_run,roif,abstract,abstract)
+$(HANDOFF)/roif/roif_%.lib: build/roif/8_final.odb flow/handoff.tcl constraints/roif_func.sdc constraints/common.sdc \
+    $(LONGLIFE) $(HANDOFF)/roif/roif_%.spef $(PARTITION_HANDOFF)
+	$(call handoff_run,roif,timing_model,timing_model_$*,FLOW_CORNER=$(firstword $(subst _, ,$*)))
+
+# pin order, trunk report and long-life set-up as document pages, built here and copied
+# into doc/handoff by handoff-docs
+HANDOFF_DOCS := $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/pin_order.rst $(HANDOFF)/$(level)/trunk.rst) \
+  $(HANDOFF)/longlife.rst
+$(HANDOFF)/%/pin_order.rst: build/%/8_final.odb scripts/pin_order.tcl
+	@mkdir -p $(@D)/logs
+	PIN_LEVEL=$* PIN_ODB=build/$*/8_final.odb PIN_TABLE=$@ $(PNR_RUN) scripts/pin_order.tcl > $(@D)/logs/pin_order.log 2>&1 \
+	  || { tail -20 $(@D)/logs/pin_order.log; exit 1; }
+# the trunk check's verdict stands in make layout-checks; the excerpt takes its report,
+# made afresh, and fails where that report did not run to its end
+$(HANDOFF)/%/trunk.rst: build/%/8_final.odb build/longlife/trunk_rule.tcl scripts/trunk_report.tcl scripts/trunk_excerpt.tcl
+	@mkdir -p $(@D)
+	rm -f $(CHECK_DIR)/$*/trunk.rpt
+	-$(MAKE) --no-print-directory check-trunk-$*
+	$(TCLSH) scripts/trunk_excerpt.tcl $* $(CHECK_DIR)/$*/trunk.rpt $@
+$(HANDOFF)/longlife.rst: $(LONGLIFE) scripts/longlife_table.tcl
+	@mkdir -p $(@D)
+	$(TCLSH) scripts/longlife_table.tcl build/longlife $@
+
+.PHONY: handoff handoff-docs
+handoff: $(foreach level,$(LEVELS),$(call handoff_views,$(level))) $(HANDOFF_DOCS)
+handoff-docs: $(HANDOFF_DOCS)
+	mkdir -p doc/handoff
+	$(foreach level,$(LEVELS),cp $(HANDOFF)/$(level)/pin_order.rst doc/handoff/pin_order_$(level).rst;) \
+	$(foreach level,$(LEVELS),cp $(HANDOFF)/$(level)/trunk.rst doc/handoff/trunk_$(level).rst;) \
+	cp $(HANDOFF)/longlife.rst doc/handoff/longlife.rst
+
 # timing of the finished levels, one corner a session, and the gate that CI holds them to:
 # negative slack or a router marker fails unless signoff/pending lists it
 .PHONY: report-% gate-% gate

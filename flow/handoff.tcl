@@ -1,0 +1,135 @@
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+
+set handoff $::env(FLOW_HANDOFF_DIR)
+file mkdir $handoff
+set stage 8_final
+set rcx_rules [file join $::env(FLOW_HOME) platforms ihp-sg13g2 rcx_patterns.rules]
+
+proc corner_name {corner} {
+  return [lindex [dict get $::corner_liberty $corner] 0]
+}
+
+proc spef_file {corner} {
+  return $::handoff/${::flow_level}_[corner_name $corner].spef
+}
+
+# kit and partition liberty of one corner; the partitions' views carry the kit's corner names
+proc read_corner_liberty {corner {scene ""}} {
+  lassign [dict get $::corner_liberty $corner] cells sram
+  set files [list $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib \
+    $::kit/sg13g2_sram/lib/${::sram_master}_$sram.lib]
+  foreach lib $::block_libs(slow) {
+    set view [string map [list _[corner_name slow].lib _$cells.lib] $lib]
+    if {$corner ne "slow" && $view eq $lib} {
+      error "handoff: no $corner view beside $lib"
+    }
+    lappend files $view
+  }
+  foreach file $files {
+    if {$scene eq ""} {
+      read_liberty $file
+    } else {
+      read_liberty -corner $scene $file
+    }
+  }
+}
+
+switch $::env(FLOW_STEP) {
+  netlist {
+    read_db $flow_dir/$stage.odb
+    # fill cells carry no logic and stay out of the netlist for timing
+    write_verilog -remove_cells $fill_cells $handoff/$flow_level.v
+    write_verilog -include_pwr_gnd $handoff/${flow_level}_pg.v
+    puts "handoff: netlists of $flow_level from $stage"
+  }
+  abstract {
+    read_db $flow_dir/$stage.odb
+    write_abstract_lef -bloat_occupied_layers $handoff/$flow_level.lef
+    puts "handoff: abstract of $flow_level from $stage"
+  }
+  parasitics {
+    read_db $flow_dir/$stage.odb
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef [spef_file typ]
+
+    # the sign-off timing reads the slow corner with the capacitance 12% over the nominal
+    # extraction and the fast corner 12% under it, and states that scale in the unit line,
+    # so the slow and fast files are the nominal one with that line changed
+    set input [open [spef_file typ] r]
+    set text [read $input]
+    close $input
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+      set scaled $text
+      if {[regsub {\n\*C_UNIT 1 PF\n} $scaled "\n*C_UNIT $scale PF\n" scaled] != 1} {
+        error "handoff: no unit line *C_UNIT 1 PF in [spef_file typ]"
+      }
+      set output [open [spef_file $corner] w]
+      puts -nonewline $output $scaled
+      close $output
+    }
+    puts "handoff: parasitics of $flow_level from $stage at [join [dict keys $corner_liberty] {, }]"
+  }
+  constraints {
+    # every corner in one session, and the constraints read after the parasitics as the
+    # sign-off timing reads them, so that each port budget counts from the register nearest
+    # the mean clock arrival with the extracted wires, at all corners at once
+    set mode $::env(FLOW_MODE)
+    # the modes' own case analysis on scan enable and test mode, which the flow leaves free
+    set scan_pins_free 0
+    set corners [dict keys $corner_liberty]
+    define_corners {*}$corners
+    foreach corner $corners {
+      read_corner_liberty $corner $corner
+    }
+    read_db $flow_dir/$stage.odb
+    foreach corner $corners {
+      read_spef -corner $corner [spef_file $corner]
+    }
+    read_sdc [file join [file dirname $::env(FLOW_SDC)] ${flow_level}_$mode.sdc]
+    set sdc_file $handoff/${flow_level}_$mode.sdc
+    write_sdc -digits 4 $sdc_file
+
+    # with several corners loaded the writer names the slow library in set_driving_cell;
+    # the project's constraints name none, so the cell is found at whichever corner is read
+    set input [open $sdc_file r]
+    set text [read $input]
+    close $input
+    regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text
+    set output [open $sdc_file w]
+    puts -nonewline $output $text
+    close $output
+    puts "handoff: constraints of $flow_level in $mode"
+  }
+  timing_model {
+    # one corner a session, from the constraints without the board's driving cell, as
+    # the partition's own views are written
+    set corner $::env(FLOW_CORNER)
+    set sdc_root [file dirname [file dirname $::env(FLOW_SDC)]]
+    set copy $flow_dir/handoff_sdc
+    file mkdir $copy/constraints $copy/build/longlife
+    foreach path [glob $sdc_root/constraints/*.sdc] {
+      set input [open $path r]
+      set output [open $copy/constraints/[file tail $path] w]
+      while {[gets $input line] >= 0} {
+        if {![regexp {^\s*set_driving_cell\s} $line]} {
+          puts $output $line
+        }
+      }
+      close $input
+      close $output
+    }
+    file copy -force $sdc_root/build/longlife/longlife.sdc $copy/build/longlife/longlife.sdc
+
+    read_corner_liberty $corner
+    read_db $flow_dir/$stage.odb
+    read_sdc $copy/constraints/[file tail $::env(FLOW_SDC)]
+    read_spef [spef_file $corner]
+    set library ${flow_level}_[corner_name $corner]
+    write_timing_model -library_name $library $handoff/$library.lib
+    puts "handoff: $library.lib from $stage"
+  }
+  default {
+    error "handoff: FLOW_STEP is netlist, abstract, parasitics, constraints or timing_model"
+  }
+}
