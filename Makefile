@@ -246,7 +246,7 @@ signoff: route views
 	failed=""; \
 	$(SIGNOFF) run signoff/sector_engine.toml || failed="$$failed signoff-sector_engine"; \
 	$(SIGNOFF) run signoff/roif.toml || failed="$$failed signoff-roif"; \
-	for target in gate check-routed layout-checks check-ir-workload clock-insertion equiv-final reset-x scan-shift; do \
+	for target in gate check-routed layout-checks check-ir-workload clock-insertion equiv-final reset-x scan-shift probe readback; do \
 	  $(MAKE) --no-print-directory $$target FLAT_SCOPE=hierarchy \
 	    SCAN_NETLIST_sector_engine=build/sector_engine/8_final.v SCAN_NETLIST_roif=build/roif/8_final.v \
 	    || failed="$$failed $$target"; \

@@ -49,3 +49,27 @@ probe:
 	  || { grep -E 'probe|BENCH' $(PROBE_DIR)/probe.log; exit 1; }
 	grep -E 'probe|BENCH' $(PROBE_DIR)/probe.log
 	grep -q 'PROBE PASS' $(PROBE_DIR)/probe.log
+
+# the hand-off views of each level read back in a fresh timing session, as chip
+# integration reads them, and held to the final database and the flow's own figures;
+# READBACK_VIEWS names another folder to read a changed copy of the views
+READBACK_VIEWS ?= build/handoff
+STA_RUN ?= sta -no_init -exit
+LAYER_MAP ?= $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+sector_engine_READBACK := -supply-layer TopMetal1
+roif_READBACK = -supply-layer TopMetal2 -blocks $(READBACK_VIEWS)/sector_engine \
+  -partition-gds $(READBACK_VIEWS)/sector_engine/sector_engine.gds
+
+.PHONY: readback readback-sector_engine readback-roif
+readback-sector_engine readback-roif: readback-%:
+	$(TCLSH) scripts/readback/run.tcl -level $* -views $(READBACK_VIEWS)/$* -reference build/$*/reports \
+	  -odb build/$*/8_final.odb $($*_READBACK) -map $(LAYER_MAP) -sta "$(STA_RUN)" -pnr "$(PNR_RUN)" \
+	  -python $(PYTHON_EXE) -work $(CHECKS_DIR)/readback/$*
+
+readback: handoff
+	@failed=""; \
+	  for level in sector_engine roif; do \
+	    $(MAKE) --no-print-directory readback-$$level || failed="$$failed readback-$$level"; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "readback FAIL:$$failed"; exit 1; fi; \
+	  echo "readback PASS"
