@@ -198,7 +198,11 @@ proc time_views {name corner mode spef hold_free} {
     miss "$name: the timing session ended with an error, see $log"
   }
   if {[dict get $result gaps] ne ""} {
-    miss "$name: the constraints leave gaps: [string map {\n { / }} [dict get $result gaps]]"
+    set warnings [regexp -all -inline -line {^Warning: .*$} [dict get $result gaps]]
+    if {[llength $warnings] == 0} {
+      set warnings [list [dict get $result gaps]]
+    }
+    miss "$name: the constraints leave gaps: [join $warnings { }]"
   }
   if {[dict get $result unannotated] != 0} {
     miss "$name: [dict get $result unannotated] nets with loads have no parasitics"
@@ -242,31 +246,34 @@ set models {}
 foreach corner [dict keys $corners] {
   dict set models $corner [view _$corner.lib]
 }
+
+# the findings of a session in another tool; one that failed with none printed is a miss too
+proc echo_findings {log failed what} {
+  set channel [open $log r]
+  set found 0
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^ok } $line]} {
+      puts $line
+    } elseif {[regexp {^MISS (.*)$} $line -> message]} {
+      miss $message
+      incr found
+    }
+  }
+  close $channel
+  if {$failed && $found == 0} {
+    miss "$what stopped, see $log"
+  }
+}
+
 set log [file join $work layout.log]
 set environment [list READBACK_LEVEL=$level READBACK_ODB=$odb READBACK_LEF=[view .lef] READBACK_FACTS=$facts \
   READBACK_SUPPLY_LAYER=[dict get $options -supply-layer] READBACK_MODELS=$models]
-if {[catch {exec env {*}$environment {*}[dict get $options -pnr] [file join $here layout.tcl] > $log 2>@1}]} {
-  miss "layout read-back failed, see $log"
-}
-set channel [open $log r]
-foreach line [split [read $channel] \n] {
-  if {[regexp {^(ok|MISS) } $line]} {
-    puts $line
-  }
-}
-close $channel
+set failed [catch {exec env {*}$environment {*}[dict get $options -pnr] [file join $here layout.tcl] > $log 2>@1}]
+echo_findings $log $failed "layout read-back"
 set log [file join $work stream.log]
-if {[catch {exec {*}[dict get $options -python] [file join $here gds.py] $level [view .gds] $facts \
-    [dict get $options -map] {*}[dict get $options -partition-gds] > $log 2>@1}]} {
-  miss "stream read-back failed, see $log"
-}
-set channel [open $log r]
-foreach line [split [read $channel] \n] {
-  if {[regexp {^(ok|MISS) } $line]} {
-    puts $line
-  }
-}
-close $channel
+set failed [catch {exec {*}[dict get $options -python] [file join $here gds.py] $level [view .gds] $facts \
+  [dict get $options -map] {*}[dict get $options -partition-gds] > $log 2>@1}]
+echo_findings $log $failed "stream read-back"
 
 # figures
 set report [open [file join $work readback.rpt] w]
