@@ -242,7 +242,7 @@ ci: check-lef bench place check-floorplan early route gate equiv-sector_engine e
 # sign-off of every level from the routed databases, then the project's own checks;
 # every part runs to its end and the failures are listed together
 .PHONY: signoff
-signoff: route views
+signoff: route views handoff
 	failed=""; \
 	$(SIGNOFF) run signoff/sector_engine.toml || failed="$$failed signoff-sector_engine"; \
 	$(SIGNOFF) run signoff/roif.toml || failed="$$failed signoff-roif"; \

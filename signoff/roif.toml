@@ -44,3 +44,17 @@ reason = "flops become scan flops and chains are stitched in the layout; the RTL
 
 [power]
 workload = "test=workload"
+
+# the pin order, trunk report and long-life set-up pages in doc/handoff stay those of the
+# final layout and the set-up it was built with
+[[rebuilt]]
+committed = "doc/handoff/pin_order_roif.rst"
+built = "build/handoff/roif/pin_order.rst"
+
+[[rebuilt]]
+committed = "doc/handoff/trunk_roif.rst"
+built = "build/handoff/roif/trunk.rst"
+
+[[rebuilt]]
+committed = "doc/handoff/longlife.rst"
+built = "build/handoff/longlife.rst"

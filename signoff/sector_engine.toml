@@ -45,3 +45,12 @@ reason = "flops become scan flops and chains are stitched in the layout; the RTL
 
 [power]
 workload = "test=workload"
+
+# the pin order and trunk report pages in doc/handoff stay those of the final layout
+[[rebuilt]]
+committed = "doc/handoff/pin_order_sector_engine.rst"
+built = "build/handoff/sector_engine/pin_order.rst"
+
+[[rebuilt]]
+committed = "doc/handoff/trunk_sector_engine.rst"
+built = "build/handoff/sector_engine/trunk.rst"
