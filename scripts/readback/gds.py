@@ -51,6 +51,8 @@ def read_facts(path):
                 facts["die"] = (float(words[1]), float(words[2]))
             elif words[0] == "layers":
                 facts["layers"] = read_tcl_list(words[1])
+            elif words[0] == "instances":
+                facts["instances"] = (int(words[1]), int(words[2]))
             elif words[0] == "pin":
                 boxes = [read_tcl_list(item) for item in read_tcl_list(words[3])]
                 facts["pins"].append((words[1], words[2], boxes))

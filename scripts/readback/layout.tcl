@@ -241,6 +241,13 @@ foreach {corner path} $models {
 set channel [open $facts_file w]
 puts $channel [list die [um [$die dx]] [um [$die dy]]]
 puts $channel [list layers [lsort [dict keys $used]]]
+set fill 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    incr fill
+  }
+}
+puts $channel [list instances [llength [$block getInsts]] $fill]
 foreach bterm [$block getBTerms] {
   puts $channel [list pin [$bterm getName] [$bterm getSigType] [bterm_boxes $bterm]]
 }

@@ -275,6 +275,55 @@ set failed [catch {exec {*}[dict get $options -python] [file join $here gds.py] 
   [dict get $options -map] {*}[dict get $options -partition-gds] > $log 2>@1}]
 echo_findings $log $failed "stream read-back"
 
+# netlists: every cell of the database, the fill cells only in the one with supplies, and
+# there every cell on both supplies
+proc netlist_cells {path} {
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  set cells 0
+  set supplied 0
+  foreach statement [split $text ";"] {
+    if {[regexp {^\s*(module|input|output|inout|wire|assign|endmodule)\M} $statement]} {
+      continue
+    }
+    if {[regexp {^\s*\S+\s+\S+\s*\(} $statement]} {
+      incr cells
+      if {[regexp {\(VDD\)} $statement] && [regexp {\(VSS\)} $statement]} {
+        incr supplied
+      }
+    }
+  }
+  return [list $cells $supplied]
+}
+set instances ""
+if {[file isfile $facts]} {
+  set channel [open $facts r]
+  foreach line [split [read $channel] \n] {
+    if {[lindex $line 0] eq "instances"} {
+      set instances [lrange $line 1 2]
+    }
+  }
+  close $channel
+}
+if {[llength $instances] != 2} {
+  miss "the layout read-back wrote no instance count into $facts"
+} else {
+  lassign $instances total fill
+  lassign [netlist_cells [view .v]] cells supplied
+  if {$cells != $total - $fill} {
+    miss "[view .v] has $cells cells, the database [expr {$total - $fill}] without its $fill fill cells"
+  } else {
+    puts "ok   [view .v]: $cells cells, the database's without fill"
+  }
+  lassign [netlist_cells [view _pg.v]] cells supplied
+  if {$cells != $total || $supplied != $total} {
+    miss "[view _pg.v] has $cells cells, $supplied of them on VDD and VSS, the database $total"
+  } else {
+    puts "ok   [view _pg.v]: $cells cells, every one on VDD and VSS"
+  }
+}
+
 # figures
 set report [open [file join $work readback.rpt] w]
 set header [format "%-16s %-16s %-6s %-6s %9s %9s %9s" corner parasitics mode check "read" flow difference]
