@@ -194,3 +194,73 @@ Scan
      - 298
 
 The chains are those that run R3's layout stitched, and the scan shift through all of them passed on its final netlists (run W1). The longest chain takes 1,818 shift cycles, 72.7 us at 25 MHz.
+
+Hand-off views
+--------------
+
+Both levels are delivered as the views below, which ``make handoff`` writes into ``build/handoff/roif/`` and ``build/handoff/sector_engine/`` from each level's final routed database (``build/LEVEL/8_final.odb``). ``LEVEL`` stands for ``roif`` or ``sector_engine``. The top's views stand alone. Its stream holds the partitions' layout, and its netlist, constraints and parasitics name each partition only as the cell ``sector_engine``, whose abstract and timing models are the partition's own views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+     - Corner or mode
+   * - layout stream
+     - ``LEVEL.gds``
+     - the finish stage's stream (``flow/finish.tcl``, KLayout), copied; the top's has the partition's stream merged in
+     - none
+   * - abstract
+     - ``LEVEL.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``: the top's in ``flow/handoff.tcl``, the partition's in ``flow/views.tcl``
+     - none
+   * - timing model
+     - ``LEVEL_slow_1p08V_125C.lib``, ``LEVEL_typ_1p20V_25C.lib``, ``LEVEL_fast_1p32V_m40C.lib``
+     - ``write_timing_model``, one session a corner, from the functional constraints without ``set_driving_cell``: the top's in ``flow/handoff.tcl``, the partition's in ``flow/views.tcl``
+     - its corner
+   * - netlist for timing
+     - ``LEVEL.v``
+     - ``write_verilog`` without the fill cells, ``flow/handoff.tcl``
+     - none
+   * - netlist for LVS
+     - ``LEVEL_pg.v``
+     - ``write_verilog -include_pwr_gnd``, all cells, ``flow/handoff.tcl``
+     - none
+   * - parasitics
+     - ``LEVEL_slow_1p08V_125C.spef``, ``LEVEL_typ_1p20V_25C.spef``, ``LEVEL_fast_1p32V_m40C.spef``
+     - ``extract_parasitics`` with the platform's extraction rules, ``flow/handoff.tcl``
+     - slow: maximum extraction corner; typical: nominal; fast: minimum extraction corner
+   * - constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``write_sdc`` with all three corners loaded, ``flow/handoff.tcl``
+     - its mode
+
+The sign-off timing reads the slow corner with the maximum extraction corner, the fast corner with the minimum and the typical corner with the nominal one, at 1.12, 0.88 and 1.0 times the nominal capacitance with the resistance unchanged. Its parasitics state that scale in their unit line (``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``). The hand-off files are one nominal extraction, and the slow and fast files differ from it in that line alone, so a reader that ignores the unit's factor gets the nominal parasitics at every corner.
+
+The constraints contain every value and need no other file. Each port budget counts from the clock arrival at one register, named with ``-reference_pin``, which lies nearest the mean arrival of the level's registers at all three corners with the extracted wires. The committed constraints find that register in each session instead, through the sign-off command's helper, so on port paths the hand-off constraints can differ from them by some picoseconds (20 ps at most in run H1). Case analysis holds ``scan_en`` and ``test_mode`` at 0 in ``func`` and at 1 in ``shift``. The set-up of the long-life grade (derates and limits) is written into both files.
+
+The partition's timing models are the views that the top was built and timed with. They were characterized on the nominal extraction at every corner, while the top's models use each corner's own parasitics.
+
+``make readback`` reads the views of each level in fresh OpenSTA sessions and checks them against the final database and the flow's own timing report, as run H1 records. Read from the hand-off views with each corner's own parasitics, the functional mode gives these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup, slow (ns)
+     - Hold, slow (ns)
+     - Setup, fast (ns)
+     - Hold, fast (ns)
+   * - ``sector_engine``
+     - +0.110
+     - +0.209
+     - +2.187
+     - +0.055
+   * - ``roif``, partitions by their models
+     - +0.010
+     - +0.222
+     - +2.080
+     - +0.064
+
+The pin order of each level (``doc/handoff/pin_order_roif.rst``, ``doc/handoff/pin_order_sector_engine.rst``), the trunk report excerpt of each level (``doc/handoff/trunk_*.rst``) and the long-life set-up (``doc/handoff/longlife.rst``) are generated from the same build by ``make handoff-docs``. The floorplan check holds the top's south edge to the hit merger's frozen order on the placed and on the routed layout.

@@ -153,6 +153,13 @@ One row for each run that decided something. Figures are at the slow corner with
      -
      -
      -
+   * - H1
+     - 0f7c1b6
+     - both
+     - hand-off views read back, each corner's own parasitics
+     - +0.110, +0.010
+     - 0
+     - +0.055, +0.064 (fast)
      -
      -
      -
@@ -171,6 +178,7 @@ One row for each run that decided something. Figures are at the slow corner with
    c1_check_failures
    w1_whole_signoff
    w2_whole_signoff
+   h1_handoff_readback
    m1_mutants
    m2_partition_mutants
    l1_lef_agreement

@@ -53,7 +53,7 @@ The final netlist of each level is proved equal to its synthesized netlist with 
 | `flow/` | long-life set-up and the layout stages, OpenROAD Tcl; `flow/settings/` holds each level's settings |
 | `scripts/` | the project's own checks, the scan-shift and reset simulations, and the clock insertion report |
 | `signoff/` | sign-off configurations, locked limits, pending list |
-| `doc/` | plan, interface, integration notes, design review, layout pictures |
+| `doc/` | plan, interface, integration notes, design review, layout pictures; generated hand-off pages in `doc/handoff` |
 | `runs/` | run table and records, and the sign-off figures (`runs/signoff.csv`) |
 | `tools/` | the synthesis script and the tool commands; its README gives the tools, their versions and which step each runs |
 | `.ci/run` | the CI entry, which installs the distribution packages and runs `make ci` |
@@ -84,6 +84,9 @@ The build needs the IHP SG13G2 kit in `$PDK_ROOT`, the stock OpenROAD flow's pla
 | `make reset-x` | four-state reset simulation of the RTL |
 | `make scan-shift` | scan shift through every chain of both levels |
 | `make pictures` | the layout pictures in `doc/images/` |
+| `make handoff` | hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/handoff`, listed in the integration notes |
+| `make readback` | reads the hand-off views back in fresh timing sessions and holds them to the final databases and the flow's figures |
+| `make handoff-docs` | copies the generated pin order, trunk report and long-life set-up pages into `doc/handoff` |
 | `make signoff` | the sign-off command at both levels, then every project check |
 | `make ci` | everything that CI runs; this is the test command |
 
