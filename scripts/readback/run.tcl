@@ -128,7 +128,12 @@ foreach mode $modes {
   if {[catch {$sandbox eval $text} result]} {
     miss "$path does not stand alone: $result"
   } else {
-    set total [tcl::mathop::+ {*}[dict values $::sdc_counts]]
+    set total 0
+    dict for {command count} $::sdc_counts {
+      if {![regexp {^(get_|list$)} $command]} {
+        incr total $count
+      }
+    }
     foreach command {set_input_delay set_output_delay} {
       dict incr ::sdc_counts $command 0
     }
