@@ -118,6 +118,8 @@ $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: build/$
 
 $(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc constraints/common.sdc $(LONGLIFE) flow/handoff.tcl \
     $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) $(if $(filter roif,$(1)),$(PARTITION_HANDOFF))
+	$$(call handoff_run,$(1),constraints,constraints_$$*_slow,FLOW_MODE=$$* FLOW_CORNER=slow)
+	$$(call handoff_run,$(1),constraints,constraints_$$*_fast,FLOW_MODE=$$* FLOW_CORNER=fast)
 	$$(call handoff_run,$(1),constraints,constraints_$$*,FLOW_MODE=$$*)
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))

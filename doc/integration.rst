@@ -238,11 +238,11 @@ Both levels are delivered as the views below, which ``make handoff`` writes into
 
 The sign-off timing reads the slow corner with the maximum extraction corner, the fast corner with the minimum and the typical corner with the nominal one, at 1.12, 0.88 and 1.0 times the nominal capacitance with the resistance unchanged. Its parasitics state that scale in their unit line (``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``). The hand-off files are one nominal extraction, and the slow and fast files differ from it in that line alone, so a reader that ignores the unit's factor gets the nominal parasitics at every corner.
 
-The constraints contain every value and need no other file. Each port budget counts from the clock arrival at one register, named with ``-reference_pin``, which lies nearest the mean arrival of the level's registers at all three corners with the extracted wires. The committed constraints find that register in each session instead, through the sign-off command's helper, so on port paths the hand-off constraints can differ from them by some picoseconds (20 ps at most in run H1). Case analysis holds ``scan_en`` and ``test_mode`` at 0 in ``func`` and at 1 in ``shift``. The set-up of the long-life grade (derates and limits) is written into both files.
+The constraints contain every value and need no other file. Each port budget counts from the clock arrival at one register, named with ``-reference_pin``: the maximum budgets from the register that a timing session of the slow corner alone picks nearest the mean arrival of the level's registers, and the minimum budgets from the fast corner's, since the sign-off timing reads setup at the slow corner and hold at the fast one, one corner a session. The committed constraints find those registers in each session, through the sign-off command's helper. Case analysis holds ``scan_en`` and ``test_mode`` at 0 in ``func`` and at 1 in ``shift``. The set-up of the long-life grade (derates and limits) is written into both files.
 
 The partition's timing models are the views that the top was built and timed with. They were characterized on the nominal extraction at every corner, while the top's models use each corner's own parasitics.
 
-``make readback`` reads the views of each level in fresh OpenSTA sessions and checks them against the final database and the flow's own timing report, as run H1 records. Read from the hand-off views with each corner's own parasitics, the functional mode gives these figures:
+``make readback`` reads the views of each level in fresh OpenSTA sessions and checks them against the final database and the flow's own timing report, as run H1 records. Read from the hand-off views of run R4 with each corner's own parasitics, the functional mode gives these figures (run H1, section Run R4):
 
 .. list-table::
    :header-rows: 1
@@ -253,14 +253,14 @@ The partition's timing models are the views that the top was built and timed wit
      - Setup, fast (ns)
      - Hold, fast (ns)
    * - ``sector_engine``
-     - +0.110
-     - +0.209
-     - +2.187
-     - +0.055
+     - +0.062
+     - +0.213
+     - +2.188
+     - +0.054
    * - ``roif``, partitions by their models
-     - +0.010
-     - +0.222
-     - +2.080
+     - +0.221
+     - +0.249
+     - +2.214
      - +0.064
 
 The pin order of each level (``doc/handoff/pin_order_roif.rst``, ``doc/handoff/pin_order_sector_engine.rst``), the trunk report excerpt of each level (``doc/handoff/trunk_*.rst``) and the long-life set-up (``doc/handoff/longlife.rst``) are generated from the same build by ``make handoff-docs``. The floorplan check holds the top's south edge to the hit merger's frozen order on the placed and on the routed layout.

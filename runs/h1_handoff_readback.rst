@@ -132,3 +132,49 @@ Weaknesses
 ----------
 
 A wrong file in a corner's own parasitics slot is caught by the unit line and by the comparison with the nominal file, not by slack: in copy ``spef`` the slow setup with its own parasitics moved from +0.110 to +0.297 ns with no figure to hold it to. The partition's timing models were characterized on the nominal extraction at every corner by the views stage that the top depends on, so they differ from models on each corner's own parasitics. The netlist for LVS was checked for its cells and supplies only, and no LVS was run on it.
+
+Run R4
+------
+
+On run R4's databases the top's slow setup read back 0.300 ns against the flow's 0.332 ns, 2 ps over the tolerance, and ``make readback`` failed. The constraints writer had counted every port budget from one register picked over all three corners. The hand-off constraints now take the maximum budgets from the register that a session of the slow corner alone picks and the minimum budgets from the fast corner's (``flow/handoff.tcl``, three sessions a mode), which is how the sign-off timing reads setup and hold, one corner a session. 609 budgets of the top and 282 of the partition moved. The read-back then passed (``make handoff readback``, 2 minutes 53 seconds):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Check
+     - Routed (flow's report)
+     - Read back, nominal parasitics
+     - Difference
+     - Read back, own parasitics, func
+   * - sector_engine
+     - slow
+     - setup / hold
+     - +0.213 / +0.187
+     - +0.213 / +0.212
+     - 0.000 / +0.025
+     - +0.062 / +0.213
+   * - sector_engine
+     - fast
+     - setup / hold
+     - +2.180 / +0.047
+     - +2.167 / +0.060
+     - -0.013 / +0.013
+     - +2.188 / +0.054
+   * - roif
+     - slow
+     - setup / hold
+     - +0.332 / +0.231
+     - +0.305 / +0.252
+     - -0.027 / +0.021
+     - +0.221 / +0.249
+   * - roif
+     - fast
+     - setup / hold
+     - +2.197 / +0.051
+     - +2.189 / +0.066
+     - -0.008 / +0.015
+     - +2.214 / +0.064
+
+The move gained only 5 ps on the top's setup, so the rest of the port paths' difference is not the reference register. The read-back's hold at the ports stays 13 to 25 ps above the flow's figure, the optimistic side, within the tolerance and not explained here. With its own parasitics the partition keeps 0.062 ns of setup at the slow corner where the sign-off command reported +0.249 ns (run W2); the cause was not looked into.
