@@ -239,7 +239,7 @@ early: early-sector_engine early-roif
 
 # continuous integration
 .PHONY: ci
-ci: check-lef bench place check-floorplan early route gate equiv-sector_engine equiv-roif equiv-final-sector_engine equiv-final-roif reset-x scan-shift
+ci: check-lef bench place check-floorplan early route gate equiv-sector_engine equiv-roif equiv-final-sector_engine equiv-final-roif reset-x probe scan-shift
 
 # sign-off of every level from the routed databases, then the project's own checks;
 # every part runs to its end and the failures are listed together
