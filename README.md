@@ -2,42 +2,42 @@
 
 Pisanite-ROIF is the slow-pion region-of-interest finder of one 45-degree concentrator of the pixel vertex detector. It takes four phi-ordered hit streams and a trigger number per event, searches each of four sectors for triplets of inner, middle and outer hits that lie on a circle through the beam spot and a line in r-z, and sends one frame of ROI records per event to the pixel data filter. It is built in IHP SG13G2 for 150 MHz under a long-life set-up: a `roif` top level with four ROI-bank SRAMs and four `sector_engine` partitions of six SRAMs and five test lanes each.
 
-![Routed top level: four partitions above the south strip](doc/images/roif_routed.png)
+![The whole routed top level from its stream, the partitions' cells and banks drawn](doc/images/roif_layout.png)
 
-**Status: SIGNOFF PASS at both levels** (record W1: whole sign-off runs). Both levels are synthesized, placed, routed and finished to GDS from committed files (run R3), and the RTL is frozen at commit d30bad4 (record F1: RTL freeze). One project target stays open, the trunk's width at two router tapers in the partition, and stands in `signoff/pending` and in the table below.
+**Status: SIGNOFF PASS at both levels on run R4** (record W2: whole sign-off runs of run R4), with every project target met and nothing on the pending list. The RTL is frozen at commit d30bad4 (record F1: RTL freeze), with one change after it, the RUN response of review finding F1 (commit b496fd9). The release run from an empty build, `make ci`, `make signoff` and the sign-off command's release bars, stands in record REL1 (release 1.0).
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clock `clk_core`, slow corner with aging | 6.666 ns | routed setup +0.230 ns (partition), +0.102 ns (top), flat +0.080 ns | R3 |
-| clock `cfg_clk` | 13.332 ns | within the top's figures | R3 |
-| hold, fast corner | no negative slack | +0.046 ns (partition), +0.072 ns (top), flat +0.037 ns | R3 |
-| lane utilization, sustained workload | at least 85% | 86.3% (17.259 tests per cycle at 5 lanes, 200 events) | B2 |
-| lanes per engine | 2 to 7, count nearest 28,000 cells | 5 (29,261 cells) | S1, S2 |
-| cells, partition / top | ceiling 56,000 / 36,000 | 29,261 / 23,356 after synthesis | S2 |
-| outline | at most 7 mm2, about 2.5 to 1 | 4,169.76 x 1,655.64 um, 6.904 mm2, 2.52 to 1 | P2, F1 |
-| partition utilization | 62% | 62.5% routed | R3 |
-| channels between partitions | at most 40 um | 39.84 um | R3 |
-| `clk_core` skew across the hierarchy | at most 0.7 ns over flip-flops and clock gates | 0.550 ns (flip-flops alone 0.350 ns) | R3 |
-| clock slew, every clock-tree pin, all corners and modes | at most 0.5 ns | 0.243 ns (partition, slow), 0.329 ns (top, slow) | R3 |
-| static IR drop per rail, VDD / VSS | 2.0% partition, 1.0% top, 3% in total | partition 0.285% / 0.312%, top 0.261% / 0.197%, 0.546% / 0.509% in total at the default activity; 0.393% / 0.345% in total at the workload's | R3, D1 |
-| trunk on Metal4 and Metal5 at 0.40 / 0.42 um | full compliance, stubs under 10 um aside | top complies; partition has a 0.20 um and a 0.07 um piece at 0.20 um width | R3 |
-| router violations, antennas | none | 0, 0 at both levels | R3 |
-| final netlist against the RTL, scan held off | equivalent | equivalent at both levels, through the synthesized netlist | R3 |
+| clock `clk_core`, slow corner with aging | 6.666 ns | routed setup +0.213 ns (partition), +0.332 ns (top), flat +0.213 ns; sign-off +0.249 / +0.365 ns | R4, W2 |
+| clock `cfg_clk` | 13.332 ns | within the top's figures | R4 |
+| hold, fast corner | no negative slack | +0.047 ns (partition), +0.051 ns (top), flat +0.050 ns; sign-off +0.067 / +0.067 ns | R4, W2 |
+| lane utilization, sustained workload | at least 85% | 86.3% at the bench's seed (17.259 tests per cycle at 5 lanes, 200 events); 85.7% to 87.1% at seeds 2 to 6, mean 86.5% | B2, B3 |
+| lanes per engine | 2 to 7, count nearest 28,000 cells | 5 (29,285 cells) | S1, W2 |
+| cells, partition / top | ceiling 56,000 / 36,000 | 29,285 / 23,273 after synthesis | W2 |
+| outline | at most 7 mm2, about 2.5 to 1; goal 1,327,000 / 6,905,000 um2 | 1,002.72 x 1,323.00 um (1,326,599 um2) and 4,169.76 x 1,655.64 um (6,903,621 um2), 2.52 to 1 | F1, W2 |
+| partition utilization | 62% | 62.5% routed | R4 |
+| channels between partitions | at most 40 um | 39.84 um | R4 |
+| `clk_core` skew across the hierarchy | at most 0.7 ns over flip-flops and clock gates | 0.649 ns (flip-flops alone 0.347 ns) | R4 |
+| clock slew, every clock-tree pin, all corners and modes | at most 0.5 ns | 0.248 ns (partition, slow), 0.220 ns (top, slow) | R4 |
+| static IR drop per rail, VDD / VSS | 2.0% partition, 1.0% top, 3% in total | partition 0.285% / 0.312%, top 0.242% / 0.187%, 0.551% / 0.485% in total at the default activity; 0.393% / 0.345% in total at the workload's on run R3 | R4, D1 |
+| trunk on Metal4 and Metal5 at 0.40 / 0.42 um | full compliance, stubs under 10 um aside | full compliance at both levels | R4 |
+| router violations, antennas, DRC, LVS | none | 0, 0 at both levels; DRC and LVS pass | R4, W2 |
+| final netlist against the RTL, scan held off | equivalent | equivalent at both levels, through the synthesized netlist | R4 |
 
-Runs are recorded in `runs/`, whose index page holds the run table.
+Runs are recorded in `runs/`, whose index page holds the run table. What was left open and the known limitations are in the release note (`doc/release.rst`).
 
 ## Sign-off
 
-The sign-off command `signoff` judges both levels, the partition first, since the top takes its whole run as the partition's proof. The runs of the frozen RTL on run R3's layout (`signoff run signoff/LEVEL.toml --record`) ended as follows:
+The sign-off command `signoff` judges both levels, the partition first, since the top takes its whole run as the partition's proof. The runs on run R4's layout (`signoff run signoff/LEVEL.toml --record`) ended as follows:
 
 ```text
-SIGNOFF PASS sector_engine: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+SIGNOFF PASS sector_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 SIGNOFF PASS roif: 30 passed; not applicable: frozen, rebuilt, faults, record
 ```
 
-Their figures stand in `runs/signoff.csv`, and the record W1 gives the excerpts. The project's own checks, which the command does not make, run under `make signoff` after it: the flow gate, the routed floorplan check, the trunk report, clock slew at every clock-tree pin, skew and timing flat across the hierarchy, static drop against each level's share, TopMetal2 spacing, the final-netlist equivalence, the four-state reset simulation and the scan shift through every chain. Each was seen to fail once on a bad input (record C1: the project's checks on bad inputs). Since run W1, `make signoff` also runs the drop check at the activity of the testbench's workload on the final netlists (run D1) and the clock insertion report (run I1), and CI compares the kit's technology LEF with the platform's copy that the layout reads (run L1). The drop check takes each supply pin shape as an ideal source along its whole strap, so it can't see a strap missing under its pin; record C1 gives the weakness and its size. The trunk report fails on the partition's two router tapers (signoff/pending), so `make signoff` ends in FAIL on `layout-checks` while every other check passes.
+Their figures stand in `runs/signoff.csv`, and the record W2 gives the excerpts. The project's own checks, which the command does not make, run under `make signoff` after it: the flow gate, the routed floorplan check, the trunk report, clock slew at every clock-tree pin, skew and timing flat across the hierarchy, static drop against each level's share at the default and at the workload's activity, TopMetal2 spacing, the clock insertion report, the final-netlist equivalence, the four-state reset simulation, the run-state probe, the scan shift through every chain and the read-back of the hand-off views. Each was seen to fail once on a bad input (records C1, B3, D1, L1 and H1). CI also compares the kit's technology LEF with the platform's copy that the layout reads (run L1). The drop check takes each supply pin shape as an ideal source along its whole strap, so it can't see a strap missing under its pin; record C1 gives the weakness and its size.
 
 The final netlist of each level is proved equal to its synthesized netlist with registers paired by name (`make equiv-final`), and CI proves each synthesized netlist equal to the RTL (`make equiv-LEVEL`), which together prove the final netlist equal to the RTL. A direct comparison of the partition's final netlist with the RTL stayed inconclusive after 1,800 s (run R3, and the Tools notes in `tools/`, section Final-netlist equivalence).
 
@@ -76,7 +76,7 @@ The build needs the IHP SG13G2 kit in `$PDK_ROOT`, the stock OpenROAD flow's pla
 | `make gate` | the flow's own timing reports of both levels, held to the pending list |
 | `make check-routed` | holds the routed levels to the floorplan targets |
 | `make equiv-final` | equivalence of each level's final netlist with its synthesized netlist |
-| `make probe` | the bench's RUN placements under a probe of the clk_core run state (fails on the present RTL, run B3) |
+| `make probe` | the bench's RUN placements under a probe of the `clk_core` run state (failed on the RTL before the F1 fix, passes since, run B3) |
 | `make layout-checks` | the project's layout checks (trunk, clock slew, skew, flat timing, drop, TopMetal2) |
 | `make workload-activity` | the testbench's workload run on both final netlists, which writes the activity for the drop |
 | `make check-ir-workload` | the static drop check at that activity, beside the default activity of `make layout-checks` |
