@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 delivers Pisanite-ROIF as the top level ``roif``, 4,169.76 x 1,655.64 um in IHP SG13G2, with four hardened ``sector_engine`` partitions, closed at 150 MHz under the long-life set-up. The release run from an empty build is recorded in record REL1 (release 1.0), and the layout is run R4.
+Release 1.0 delivers Pisanite-ROIF as the top level ``roif``, 4,169.76 x 1,655.64 um in IHP SG13G2, with four hardened ``sector_engine`` partitions, closed at 150 MHz under the long-life set-up. Release 1.0 is commit 3a8eb0e (tag ``v1.0``). Its release run from an empty build passed ``make ci`` and ``make signoff`` and ended in SIGNOFF PASS at both levels under the release bars (record REL1: release 1.0). The layout is run R4.
 
 Delivered
 ---------
@@ -15,7 +15,7 @@ Known limitations and open items
 --------------------------------
 
 - The skew of ``clk_core`` across the hierarchy is 0.649 ns against 0.7 ns (run R4). The trunk repair of R4 moved the partition's arrivals and took 0.094 ns of the margin.
-- ``cfg_clk`` may arrive between 0.134 ns ahead of and 0.136 ns behind ``clk_core`` at the pins (run I1), which the chip's tree must hold.
+- ``cfg_clk`` may arrive between 0.169 ns ahead of and 0.162 ns behind ``clk_core`` at the pins (release run REL1), which the chip's tree must hold.
 - Where the router tapers a trunk net inside the rule's own metal, the trunk stage puts the rule on that path and changes no metal. The report then reads the path at the rule's width (one piece in the partition, three at the top in run R4).
 - Read back from the hand-off views with each corner's own parasitics, the slow setup is +0.062 ns (partition) and +0.221 ns (top), where the sign-off command reports +0.249 and +0.365 ns (runs H1 and W2). The cause was not looked into. The read-back's hold at the ports is 13 to 25 ps above the flow's, within its tolerance of 30 ps.
 - The partition's timing models are characterized on the nominal extraction at every corner. The hand-off netlist for LVS was checked for its cells and supplies, and was not run through LVS.

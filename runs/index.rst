@@ -163,6 +163,16 @@ One row for each run that decided something. Figures are at the slow corner with
      -
      -
      -
+   * - REL1
+     - 3a8eb0e
+     - both
+     - release 1.0: make ci, make signoff, release bars from an empty build
+     - sign-off +0.249, +0.365
+     - 0
+     - sign-off +0.067, +0.067
+     -
+     - 0
+     - SIGNOFF PASS at both levels; make signoff PASS
 
 .. toctree::
 
@@ -178,6 +188,7 @@ One row for each run that decided something. Figures are at the slow corner with
    c1_check_failures
    w1_whole_signoff
    w2_whole_signoff
+   rel1_release
    h1_handoff_readback
    m1_mutants
    m2_partition_mutants

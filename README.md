@@ -4,7 +4,7 @@ Pisanite-ROIF is the slow-pion region-of-interest finder of one 45-degree concen
 
 ![The whole routed top level from its stream, the partitions' cells and banks drawn](doc/images/roif_layout.png)
 
-**Status: SIGNOFF PASS at both levels on run R4** (record W2: whole sign-off runs of run R4), with every project target met and nothing on the pending list. The RTL is frozen at commit d30bad4 (record F1: RTL freeze), with one change after it, the RUN response of review finding F1 (commit b496fd9). The release run from an empty build, `make ci`, `make signoff` and the sign-off command's release bars, stands in record REL1 (release 1.0).
+**Status: SIGNOFF PASS at both levels on run R4** (record W2: whole sign-off runs of run R4), with every project target met and nothing on the pending list. The RTL is frozen at commit d30bad4 (record F1: RTL freeze), with one change after it, the RUN response of review finding F1 (commit b496fd9). **Release 1.0 is commit 3a8eb0e** (tag `v1.0`): from a fresh clone of it with an empty build, `make ci` passed, `make signoff` ended in `make signoff PASS`, and `signoff run signoff/LEVEL.toml --release` ended in SIGNOFF PASS at both levels (record REL1: release 1.0). The figures below come from runs R4 and W2 on the same layout, which the release run rebuilt byte for byte, and from REL1.
 
 ## Targets
 
@@ -21,7 +21,7 @@ Pisanite-ROIF is the slow-pion region-of-interest finder of one 45-degree concen
 | channels between partitions | at most 40 um | 39.84 um | R4 |
 | `clk_core` skew across the hierarchy | at most 0.7 ns over flip-flops and clock gates | 0.649 ns (flip-flops alone 0.347 ns) | R4 |
 | clock slew, every clock-tree pin, all corners and modes | at most 0.5 ns | 0.248 ns (partition, slow), 0.220 ns (top, slow) | R4 |
-| static IR drop per rail, VDD / VSS | 2.0% partition, 1.0% top, 3% in total | partition 0.285% / 0.312%, top 0.242% / 0.187%, 0.551% / 0.485% in total at the default activity; 0.393% / 0.345% in total at the workload's on run R3 | R4, D1 |
+| static IR drop per rail, VDD / VSS | 2.0% partition, 1.0% top, 3% in total | partition 0.285% / 0.312%, top 0.266% / 0.172%, 0.551% / 0.485% in total at the default activity; 0.399% / 0.312% in total at the workload's | R4, REL1 |
 | trunk on Metal4 and Metal5 at 0.40 / 0.42 um | full compliance, stubs under 10 um aside | full compliance at both levels | R4 |
 | router violations, antennas, DRC, LVS | none | 0, 0 at both levels; DRC and LVS pass | R4, W2 |
 | final netlist against the RTL, scan held off | equivalent | equivalent at both levels, through the synthesized netlist | R4 |
@@ -37,7 +37,7 @@ SIGNOFF PASS sector_engine: 29 passed; not applicable: frozen, rebuilt, levels, 
 SIGNOFF PASS roif: 30 passed; not applicable: frozen, rebuilt, faults, record
 ```
 
-Their figures stand in `runs/signoff.csv`, and the record W2 gives the excerpts. The project's own checks, which the command does not make, run under `make signoff` after it: the flow gate, the routed floorplan check, the trunk report, clock slew at every clock-tree pin, skew and timing flat across the hierarchy, static drop against each level's share at the default and at the workload's activity, TopMetal2 spacing, the clock insertion report, the final-netlist equivalence, the four-state reset simulation, the run-state probe, the scan shift through every chain and the read-back of the hand-off views. Each was seen to fail once on a bad input (records C1, B3, D1, L1 and H1). CI also compares the kit's technology LEF with the platform's copy that the layout reads (run L1). The drop check takes each supply pin shape as an ideal source along its whole strap, so it can't see a strap missing under its pin; record C1 gives the weakness and its size.
+Their figures stand in `runs/signoff.csv`, and the record W2 gives the excerpts. From an empty build of the release commit, `make signoff` took 63 minutes 20 seconds and ended in `make signoff PASS`, with SIGNOFF PASS at both levels (sector_engine 30 passed, roif 31 passed) and every project check passing (record REL1). The project's own checks, which the command does not make, run under `make signoff` after it: the flow gate, the routed floorplan check, the trunk report, clock slew at every clock-tree pin, skew and timing flat across the hierarchy, static drop against each level's share at the default and at the workload's activity, TopMetal2 spacing, the clock insertion report, the final-netlist equivalence, the four-state reset simulation, the run-state probe, the scan shift through every chain and the read-back of the hand-off views. Each was seen to fail once on a bad input (records C1, B3, D1, L1 and H1). CI also compares the kit's technology LEF with the platform's copy that the layout reads (run L1). The drop check takes each supply pin shape as an ideal source along its whole strap, so it can't see a strap missing under its pin; record C1 gives the weakness and its size.
 
 The final netlist of each level is proved equal to its synthesized netlist with registers paired by name (`make equiv-final`), and CI proves each synthesized netlist equal to the RTL (`make equiv-LEVEL`), which together prove the final netlist equal to the RTL. A direct comparison of the partition's final netlist with the RTL stayed inconclusive after 1,800 s (run R3, and the Tools notes in `tools/`, section Final-netlist equivalence).
 
