@@ -112,7 +112,8 @@ $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_pg.v &: build/$(1)/8_final.odb flow/
 	@mkdir -p $(HANDOFF)/$(1)/logs
 	$$(call handoff_run,$(1),netlist,netlist)
 
-$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: build/$(1)/8_final.odb flow/handoff.tcl
+# the final stage writes each corner's parasitics beside its database
+$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: build/$(1)/8_final.odb flow/handoff.tcl flow/extraction.tcl
 	@mkdir -p $(HANDOFF)/$(1)/logs
 	$$(call handoff_run,$(1),parasitics,parasitics)
 

@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 set handoff $::env(FLOW_HANDOFF_DIR)
 file mkdir $handoff
 set stage 8_final
-set rcx_rules [file join $::env(FLOW_HOME) platforms ihp-sg13g2 rcx_patterns.rules]
+source [file join $flow_root extraction.tcl]
 
 proc corner_name {corner} {
   return [lindex [dict get $::corner_liberty $corner] 0]
@@ -12,6 +12,19 @@ proc corner_name {corner} {
 
 proc spef_file {corner} {
   return $::handoff/${::flow_level}_[corner_name $corner].spef
+}
+
+# parasitics of one corner ahead of the constraints, as the sign-off timing reads them;
+# the budgets' reference register is picked from the clock arrivals when the constraints
+# are read, so this order sets the port budgets
+proc read_corner_spef {corner {scene ""}} {
+  set file [spef_file $corner]
+  check_corner_spef $file $corner
+  if {$scene eq ""} {
+    read_spef $file
+  } else {
+    read_spef -corner $scene $file
+  }
 }
 
 # kit and partition liberty of one corner; the partitions' views carry the kit's corner names
@@ -49,24 +62,11 @@ switch $::env(FLOW_STEP) {
     puts "handoff: abstract of $flow_level from $stage"
   }
   parasitics {
-    read_db $flow_dir/$stage.odb
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef [spef_file typ]
-
-    # the sign-off timing reads the slow corner with the capacitance 12% over the nominal
-    # extraction and the fast corner 12% under it, and states that scale in the unit line,
-    # so the slow and fast files are the nominal one with that line changed
-    set input [open [spef_file typ] r]
-    set text [read $input]
-    close $input
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-      set scaled $text
-      if {[regsub {\n\*C_UNIT 1 PF\n} $scaled "\n*C_UNIT $scale PF\n" scaled] != 1} {
-        error "handoff: no unit line *C_UNIT 1 PF in [spef_file typ]"
-      }
-      set output [open [spef_file $corner] w]
-      puts -nonewline $output $scaled
-      close $output
+    # the final stage's own extraction corners, under the hand-off names
+    foreach corner [dict keys $corner_liberty] {
+      set file [corner_spef $flow_dir/$stage $corner]
+      check_corner_spef $file $corner
+      file copy -force $file [spef_file $corner]
     }
     puts "handoff: parasitics of $flow_level from $stage at [join [dict keys $corner_liberty] {, }]"
   }
@@ -82,12 +82,12 @@ switch $::env(FLOW_STEP) {
       set corner $::env(FLOW_CORNER)
       read_corner_liberty $corner
       read_db $flow_dir/$stage.odb
-      read_spef [spef_file $corner]
+      read_corner_spef $corner
       read_sdc [file join [file dirname $::env(FLOW_SDC)] ${flow_level}_$mode.sdc]
       write_sdc -digits 4 $picks/${flow_level}_${mode}_$corner.sdc
       puts "handoff: port budgets of $flow_level in $mode at $corner"
     } else {
-      # every corner in one session, and the constraints read after the parasitics
+      # every corner in one session
       set corners [dict keys $corner_liberty]
       define_corners {*}$corners
       foreach corner $corners {
@@ -95,7 +95,7 @@ switch $::env(FLOW_STEP) {
       }
       read_db $flow_dir/$stage.odb
       foreach corner $corners {
-        read_spef -corner $corner [spef_file $corner]
+        read_corner_spef $corner $corner
       }
       read_sdc [file join [file dirname $::env(FLOW_SDC)] ${flow_level}_$mode.sdc]
       set sdc_file $handoff/${flow_level}_$mode.sdc
@@ -143,8 +143,8 @@ switch $::env(FLOW_STEP) {
     }
   }
   timing_model {
-    # one corner a session, from the constraints without the board's driving cell, as
-    # the partition's own views are written
+    # one corner a session, on the corner's own parasitics and the constraints without the
+    # board's driving cell, as the partition's own views are written
     set corner $::env(FLOW_CORNER)
     set sdc_root [file dirname [file dirname $::env(FLOW_SDC)]]
     set copy $flow_dir/handoff_sdc
@@ -164,8 +164,8 @@ switch $::env(FLOW_STEP) {
 
     read_corner_liberty $corner
     read_db $flow_dir/$stage.odb
+    read_corner_spef $corner
     read_sdc $copy/constraints/[file tail $::env(FLOW_SDC)]
-    read_spef [spef_file $corner]
     set library ${flow_level}_[corner_name $corner]
     write_timing_model -library_name $library $handoff/$library.lib
     puts "handoff: $library.lib from $stage"
