@@ -93,8 +93,8 @@ views: $(PARTITION_VIEWS)
 # hand-off views of both levels for chip integration, from the final databases
 HANDOFF := build/handoff
 HANDOFF_MODES := func shift
-handoff_views = $(foreach suffix,.gds .lef .v _pg.v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc),$(HANDOFF)/$(1)/$(1)$(suffix))
+handoff_views = $(foreach suffix,.gds .lef .v _pg.v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef \
+  $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc)),$(HANDOFF)/$(1)/$(1)$(suffix))
 handoff_env = $(call flow_env,$(1)) FLOW_HANDOFF_DIR=$(HANDOFF)/$(1) $($(1)_HANDOFF_ENV)
 # $(1) level, $(2) step, $(3) log name, $(4) more settings
 handoff_run = $(call handoff_env,$(1)) $(4) FLOW_STEP=$(2) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/$(1)/logs/$(3).log 2>&1 \
@@ -117,11 +117,10 @@ $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: build/$
 	@mkdir -p $(HANDOFF)/$(1)/logs
 	$$(call handoff_run,$(1),parasitics,parasitics)
 
-$(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc constraints/common.sdc $(LONGLIFE) flow/handoff.tcl \
-    $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) $(if $(filter roif,$(1)),$(PARTITION_HANDOFF))
-	$$(call handoff_run,$(1),constraints,constraints_$$*_slow,FLOW_MODE=$$* FLOW_CORNER=slow)
-	$$(call handoff_run,$(1),constraints,constraints_$$*_fast,FLOW_MODE=$$* FLOW_CORNER=fast)
-	$$(call handoff_run,$(1),constraints,constraints_$$*,FLOW_MODE=$$*)
+# constraints of one mode at one corner, named LEVEL_MODE_CORNER.sdc
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) constraints/common.sdc $(LONGLIFE) \
+    flow/handoff.tcl $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) $(if $(filter roif,$(1)),$(PARTITION_HANDOFF))
+	$$(call handoff_run,$(1),constraints,constraints_$$*,FLOW_MODE=$$(word 1,$$(subst _, ,$$*)) FLOW_CORNER=$$(word 2,$$(subst _, ,$$*)))
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 

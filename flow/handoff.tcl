@@ -71,76 +71,29 @@ switch $::env(FLOW_STEP) {
     puts "handoff: parasitics of $flow_level from $stage at [join [dict keys $corner_liberty] {, }]"
   }
   constraints {
+    # one corner a session, as the sign-off timing reads the constraints: every port budget
+    # counts from the register that a session of that corner picks. a port delay holds one
+    # reference register whatever its -min and -max lines name, so each corner has a file
     set mode $::env(FLOW_MODE)
+    set corner $::env(FLOW_CORNER)
     # the modes' own case analysis on scan enable and test mode, which the flow leaves free
     set scan_pins_free 0
-    set picks $flow_dir/handoff_picks
-    file mkdir $picks
-    if {[info exists ::env(FLOW_CORNER)]} {
-      # one corner alone, as the flow's and the sign-off's timing sessions read the
-      # constraints: the register that each port budget counts from at that corner
-      set corner $::env(FLOW_CORNER)
-      read_corner_liberty $corner
-      read_db $flow_dir/$stage.odb
-      read_corner_spef $corner
-      read_sdc [file join [file dirname $::env(FLOW_SDC)] ${flow_level}_$mode.sdc]
-      write_sdc -digits 4 $picks/${flow_level}_${mode}_$corner.sdc
-      puts "handoff: port budgets of $flow_level in $mode at $corner"
-    } else {
-      # every corner in one session
-      set corners [dict keys $corner_liberty]
-      define_corners {*}$corners
-      foreach corner $corners {
-        read_corner_liberty $corner $corner
-      }
-      read_db $flow_dir/$stage.odb
-      foreach corner $corners {
-        read_corner_spef $corner $corner
-      }
-      read_sdc [file join [file dirname $::env(FLOW_SDC)] ${flow_level}_$mode.sdc]
-      set sdc_file $handoff/${flow_level}_$mode.sdc
-      write_sdc -digits 4 $sdc_file
+    read_corner_liberty $corner
+    read_db $flow_dir/$stage.odb
+    read_corner_spef $corner
+    read_sdc [file join [file dirname $::env(FLOW_SDC)] ${flow_level}_$mode.sdc]
+    set sdc_file $handoff/${flow_level}_${mode}_[corner_name $corner].sdc
+    write_sdc -digits 4 $sdc_file
 
-      # with several corners loaded the port budgets count from a register picked over all of
-      # them, and the writer names the slow library in set_driving_cell. the maximum budgets,
-      # which setup reads at the slow corner, count from the register that a session of the
-      # slow corner picks, and the minimum budgets, which hold reads at the fast corner, from
-      # the fast corner's, as the sign-off timing reads them one corner a session
-      set reference_rule {-clock \[get_clocks \{(\S+)\}\] .*-reference_pin \[get_pins \{([^\}]+)\}\]}
-      foreach {corner side} {slow max fast min} {
-        set input [open $picks/${flow_level}_${mode}_$corner.sdc r]
-        foreach line [split [read $input] \n] {
-          if {[regexp {^set_(input|output)_delay } $line] && [string match "* -$side *" $line]
-              && [regexp -- $reference_rule $line -> clock pin]} {
-            if {[info exists pick($side,$clock)] && $pick($side,$clock) ne $pin} {
-              error "handoff: two reference registers of $clock at $corner"
-            }
-            set pick($side,$clock) $pin
-          }
-        }
-        close $input
-      }
-      set input [open $sdc_file r]
-      set lines {}
-      set moved 0
-      foreach line [split [read $input] \n] {
-        regsub {^(set_driving_cell) -library \S+ } $line {\1 } line
-        if {[regexp {^set_(input|output)_delay } $line] && [regexp -- $reference_rule $line -> clock pin]} {
-          set side [expr {[string match "* -max *" $line] ? "max" : [string match "* -min *" $line] ? "min" : ""}]
-          if {$side eq "" || ![info exists pick($side,$clock)]} {
-            error "handoff: no reference register at one corner for: $line"
-          }
-          set line [string map [list "\{$pin\}" "\{$pick($side,$clock)\}"] $line]
-          incr moved [expr {$pin ne $pick($side,$clock)}]
-        }
-        lappend lines $line
-      }
-      close $input
-      set output [open $sdc_file w]
-      puts -nonewline $output [join $lines \n]
-      close $output
-      puts "handoff: constraints of $flow_level in $mode, $moved port budgets moved to the reference register of one corner"
-    }
+    # the writer names the session's library in set_driving_cell
+    set input [open $sdc_file r]
+    set text [read $input]
+    close $input
+    regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text
+    set output [open $sdc_file w]
+    puts -nonewline $output $text
+    close $output
+    puts "handoff: constraints of $flow_level in $mode at $corner"
   }
   timing_model {
     # one corner a session, on the corner's own parasitics and the constraints without the
