@@ -56,7 +56,7 @@ probe:
 READBACK_VIEWS ?= build/handoff
 STA_RUN ?= sta -no_init -exit
 LAYER_MAP ?= $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
-sector_engine_READBACK := -supply-layer TopMetal1
+sector_engine_READBACK := -supply-layer TopMetal1 -boundary 1
 roif_READBACK = -supply-layer TopMetal2 -blocks $(READBACK_VIEWS)/sector_engine \
   -partition-gds $(READBACK_VIEWS)/sector_engine/sector_engine.gds
 

@@ -14,9 +14,9 @@ proc fail {message} {
 }
 
 # options
-set options [dict create -blocks "" -partition-gds ""]
+set options [dict create -blocks "" -partition-gds "" -boundary 0]
 foreach {key value} $argv {
-  if {$key ni {-level -views -reference -odb -supply-layer -blocks -partition-gds -map -sta -pnr -python -work}} {
+  if {$key ni {-level -views -reference -odb -supply-layer -blocks -partition-gds -boundary -map -sta -pnr -python -work}} {
     fail "unknown option $key"
   }
   dict set options $key $value
@@ -24,7 +24,7 @@ foreach {key value} $argv {
 foreach key {-level -views -reference -odb -supply-layer -map -sta -pnr -python -work} {
   if {![dict exists $options $key] || [dict get $options $key] eq ""} {
     fail "option $key is missing; run.tcl -level NAME -views DIR -reference DIR -odb FILE -supply-layer LAYER\
-      -map FILE -sta COMMAND -pnr COMMAND -python COMMAND -work DIR \[-blocks DIRS -partition-gds FILES\]"
+      -map FILE -sta COMMAND -pnr COMMAND -python COMMAND -work DIR \[-blocks DIRS -partition-gds FILES -boundary 0|1\]"
   }
 }
 set level [dict get $options -level]
@@ -35,13 +35,16 @@ set work [dict get $options -work]
 file mkdir $work
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-# slack of the read-back against the flow's own final report. the hand-off constraints
-# count every port budget from one register picked with the extracted wires at all three
-# corners, where the flow's report picks one at each corner before it reads its
-# parasitics; that moves the port paths by up to 20 ps (the partition's hit_drop input
-# holds by 0.187 ns in the flow and 0.207 ns on the same timer with the hand-off views).
-# the read-back's own timer reads such port paths up to 6 ps apart from the layout's
-set tolerance 0.030
+# worst slack of the read-back against the flow's own final report. both read the corner's
+# own parasitics ahead of its own constraints and count the port budgets from the same
+# register, so only the two timers' arithmetic remains: up to 3 ps on run R4's databases
+set tolerance 0.005
+# the flow's endpoint lists give slack to 10 ps
+set report_step 0.005
+# the partition's timing model against its netlist on its own parasitics, port by port. the
+# model's output arcs read up to 43 ps off the netlist at the slow corner (hold at the
+# trip_data outputs), a model characterized on another corner's parasitics 120 ps and more
+set boundary_tolerance 0.050
 
 # corners: the kit's liberty of the cells and banks (the banks have no -40 C view), and
 # the scale on capacitance of the sign-off timing's extraction corner
@@ -53,7 +56,7 @@ set corners {
   fast_1p32V_m40C {cells sg13g2_stdcell_fast_1p32V_m40C sram RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C
     flow fast extraction 0.88}
 }
-set timed_corners {slow_1p08V_125C fast_1p32V_m40C}
+set timed_corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
 set nominal typ_1p20V_25C
 set modes {func shift}
 
@@ -66,7 +69,9 @@ foreach corner [dict keys $corners] {
   lappend inputs [view _$corner.lib] [view _$corner.spef]
 }
 foreach mode $modes {
-  lappend inputs [view _$mode.sdc]
+  foreach corner [dict keys $corners] {
+    lappend inputs [view _${mode}_$corner.sdc]
+  }
 }
 foreach block [dict get $options -blocks] {
   foreach corner [dict keys $corners] {
@@ -93,6 +98,35 @@ foreach corner $timed_corners {
     fail "$summary can't be read: $line"
   }
   dict set flow_figures $corner [list setup $setup hold $hold]
+
+  # the endpoint lists of the timing report: setup in the functional mode, hold with the
+  # test pins free, as the summary's figures
+  set path [file join $reference 8_final.[dict get $corners $corner flow].timing.rpt]
+  if {![file isfile $path] || [file mtime $path] < [file mtime $odb]} {
+    fail "$path is missing or older than $odb: make report-$level"
+  }
+  set channel [open $path r]
+  set check ""
+  set listed {setup {} hold {}}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(?:max|min)_delay/(setup|hold) group \S+$} $line -> check]} {
+      continue
+    }
+    if {[regexp {^Startpoint:} $line]} {
+      set check ""
+    } elseif {$check ne "" && [regexp {^(\S+) \([^)]*\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+) \((?:MET|VIOLATED)\)\s*$} $line -> name slack]} {
+      if {![dict exists $listed $check $name] || $slack < [dict get $listed $check $name]} {
+        dict set listed $check $name $slack
+      }
+    }
+  }
+  close $channel
+  foreach check {setup hold} {
+    if {[dict size [dict get $listed $check]] == 0} {
+      fail "$path lists no $check endpoints"
+    }
+  }
+  dict set flow_figures $corner endpoints $listed
 }
 
 # constraints that stand alone: only timing commands, every value written out, no file,
@@ -105,8 +139,7 @@ set sdc_commands {
   set_false_path set_multicycle_path set_disable_timing group_path
   get_ports get_pins get_clocks get_cells get_nets list
 }
-foreach mode $modes {
-  set path [view _$mode.sdc]
+foreach path [lsearch -all -inline -glob $inputs *.sdc] {
   set channel [open $path r]
   set text [read $channel]
   close $channel
@@ -143,11 +176,16 @@ foreach mode $modes {
   interp delete $sandbox
 }
 
-# parasitics: one nominal extraction, each corner's file at its extraction corner's scale
-proc spef_parts {path} {
+# parasitics: the final stage's own file of each corner, which is one nominal extraction
+# at the corner's scale
+proc spef_text {path} {
   set channel [open $path r]
   set text [read $channel]
   close $channel
+  return $text
+}
+proc spef_parts {path} {
+  set text [spef_text $path]
   if {![regexp {^(.*?\n)\*NAME_MAP\n} $text -> head]} {
     return {}
   }
@@ -168,8 +206,12 @@ foreach corner [dict keys $corners] {
       extraction corner at $scale"
   } elseif {$body ne $nominal_body} {
     miss "$path holds other parasitics than the nominal extraction [view _$nominal.spef]"
+  } elseif {![file isfile [set own [file join [file dirname $odb] 8_final.[dict get $corners $corner flow].spef]]]} {
+    miss "the final stage wrote no $own"
+  } elseif {[spef_text $own] ne [spef_text $path]} {
+    miss "$path is not the final stage's own $own"
   } else {
-    puts "ok   $path: the nominal extraction at $scale of its capacitance"
+    puts "ok   $path: the final stage's own file, the nominal extraction at $scale of its capacitance"
   }
   unset -nocomplain unit
 }
@@ -184,13 +226,13 @@ proc liberty {corner} {
   return $files
 }
 
-proc time_views {name corner mode spef hold_free} {
+proc time_views {name corner mode spef hold_free {endpoints ""}} {
   set figures [file join $::work $name.figures]
   set log [file join $::work $name.log]
   file delete $figures
   set environment [list READBACK_LEVEL=$::level READBACK_CORNER=$corner READBACK_FIGURES=$figures \
-    READBACK_LIBERTY=[liberty $corner] READBACK_NETLIST=[view .v] READBACK_SDC=[view _$mode.sdc] \
-    READBACK_SPEF=$spef READBACK_HOLD_FREE=$hold_free]
+    READBACK_LIBERTY=[liberty $corner] READBACK_NETLIST=[view .v] READBACK_SDC=[view _${mode}_$corner.sdc] \
+    READBACK_SPEF=$spef READBACK_HOLD_FREE=$hold_free READBACK_ENDPOINTS=$endpoints]
   set status [catch {exec env {*}$environment {*}$::sta_command [file join $::here timing.tcl] > $log 2>@1}]
   if {![file isfile $figures]} {
     miss "$name: the timing session stopped, see $log"
@@ -216,33 +258,211 @@ proc time_views {name corner mode spef hold_free} {
 }
 set sta_command [dict get $options -sta]
 
+proc slack_text {value} {
+  if {[string is double -strict $value]} {
+    return [format %.3f $value]
+  }
+  return $value
+}
+
 set rows {}
 foreach corner $timed_corners {
-  # the flow's own figures: nominal extraction at every corner, functional setup, and
-  # hold with the test pins free
-  set name reproduce_$corner
-  set result [time_views $name $corner func [view _$nominal.spef] 1]
-  if {[llength $result]} {
-    foreach {figure key} {setup setup hold hold_free} {
-      set flow [dict get $flow_figures $corner $figure]
+  set flow [dict get $flow_figures $corner]
+  set endpoints [file join $work endpoints_$corner.txt]
+  set channel [open $endpoints w]
+  puts $channel [dict map {check listed} [dict get $flow endpoints] {dict keys $listed}]
+  close $channel
+
+  # each mode on the corner's own parasitics; the functional session also gives the flow's
+  # figures, setup with the test pins at 0 and hold with them free
+  foreach mode $modes {
+    set functional [expr {$mode eq "func"}]
+    set result [time_views ${mode}_$corner $corner $mode [view _$corner.spef] $functional \
+      [expr {$functional ? $endpoints : ""}]]
+    if {![llength $result]} {
+      continue
+    }
+    lappend rows [list $corner $mode setup [dict get $result setup] "" ""]
+    lappend rows [list $corner $mode hold [dict get $result hold] "" ""]
+    if {!$functional} {
+      continue
+    }
+    foreach {check key} {setup setup hold hold_free} {
+      set figure [dict get $flow $check]
       set read [dict get $result $key]
-      set difference [expr {$read - $flow}]
+      set difference [expr {$read - $figure}]
       if {abs($difference) > $tolerance} {
         miss [format "%s %s: %.3f ns read back, %.3f ns in the flow's report, %+.3f ns over the %.3f ns allowed" \
-          $corner $figure $read $flow $difference $tolerance]
+          $corner $check $read $figure $difference $tolerance]
       }
-      lappend rows [list $corner $nominal func $figure $read $flow $difference]
-    }
-  }
+      lappend rows [list $corner flow $check $read $figure $difference]
 
-  # the views as delivered: each corner's own parasitics, in each mode
-  foreach mode $modes {
-    set result [time_views ${mode}_$corner $corner $mode [view _$corner.spef] 0]
-    if {[llength $result]} {
-      lappend rows [list $corner $corner $mode setup [dict get $result setup] "" ""]
-      lappend rows [list $corner $corner $mode hold [dict get $result hold] "" ""]
+      # every endpoint that the flow's report lists must be found; their slacks are shown
+      # against the report and not held, since the two timers count an output budget from
+      # the reference register's clock differently (early with the common path's pessimism
+      # removed in the layout tool's, late in this one), up to 0.130 ns at the typical corner
+      set listed [dict get $flow endpoints $check]
+      set worst ""
+      set beyond 0
+      foreach {name slack} [dict get $result ${check}_endpoints] {
+        if {![string is double -strict $slack]} {
+          miss "$corner $check: the read-back finds no endpoint $name of the flow's report"
+          continue
+        }
+        set difference [expr {$slack - [dict get $listed $name]}]
+        if {abs($difference) > $tolerance + $report_step} {
+          incr beyond
+        }
+        if {$worst eq "" || abs($difference) > abs([lindex $worst 2])} {
+          set worst [list $name $slack $difference]
+        }
+      }
+      lassign $worst name slack difference
+      puts [format "ok   %s %s: %d endpoints of the flow's report found, %d over %.3f ns from it, largest %+.3f ns at %s" \
+        $corner $check [dict size $listed] $beyond [expr {$tolerance + $report_step}] $difference $name]
     }
   }
+}
+
+# the level's timing models against its own netlist and parasitics, port by port, under its
+# functional constraints with each budget counted from the clock's edge at the port, since
+# the model has no register to count from. the board's driving cell is left out, as the
+# models are written without it, and so are commands that name inner pins
+proc boundary_constraints {path corner} {
+  set text [spef_text $path]
+  regsub -all {\\\n\s*} $text " " text
+  set lines {}
+  set dropped 0
+  foreach line [split $text \n] {
+    regsub { -reference_pin \[get_pins \{[^\}]*\}\]} $line {} line
+    if {[regexp {^set_driving_cell } $line]} {
+      continue
+    }
+    if {[regexp {get_(pins|cells|nets)} $line]} {
+      incr dropped
+      continue
+    }
+    lappend lines $line
+  }
+  set output [file join $::work boundary_$corner.sdc]
+  set channel [open $output w]
+  puts $channel [join $lines \n]
+  close $channel
+  return [list $output $dropped]
+}
+
+# a wrapper of the level's ports around one instance of its model
+proc boundary_wrapper {netlist} {
+  set channel [open $netlist r]
+  set inside 0
+  set declarations {}
+  set names {}
+  while {[gets $channel line] >= 0} {
+    if {!$inside} {
+      set inside [regexp "^\\s*module\\s+$::level\\M" $line]
+    } elseif {[regexp {^\s*(?:input|output|inout)\s+(?:\[\d+:\d+\]\s+)?(\S+);} $line -> name]} {
+      lappend declarations [string trim $line]
+      lappend names $name
+    } elseif {[regexp {^\s*(wire|endmodule|\S+\s+\S+\s*\()} $line]} {
+      break
+    }
+  }
+  close $channel
+  if {[llength $names] == 0} {
+    fail "$netlist declares no ports of a module $::level"
+  }
+  set output [file join $::work boundary_wrapper.v]
+  set channel [open $output w]
+  puts $channel "module ${::level}_boundary ([join $names {, }]);"
+  foreach declaration $declarations {
+    puts $channel "  $declaration"
+  }
+  puts $channel "  $::level model ([join [lmap name $names {format ".%s(%s)" $name $name}] {, }]);"
+  puts $channel "endmodule"
+  close $channel
+  return $output
+}
+
+proc time_boundary {name corner libraries netlist top spef sdc} {
+  set figures [file join $::work $name.figures]
+  set log [file join $::work $name.log]
+  file delete $figures
+  set environment [list READBACK_LEVEL=$::level READBACK_CORNER=$corner READBACK_FIGURES=$figures \
+    READBACK_LIBERTY=$libraries READBACK_NETLIST=$netlist READBACK_TOP=$top \
+    READBACK_SDC=$sdc READBACK_SPEF=$spef]
+  catch {exec env {*}$environment {*}$::sta_command [file join $::here boundary.tcl] > $log 2>@1}
+  if {![file isfile $figures]} {
+    miss "$name: the boundary session stopped, see $log"
+    return {}
+  }
+  set result {}
+  foreach line [split [string trim [spef_text $figures]] \n] {
+    lassign $line port setup hold
+    dict set result $port [list $setup $hold]
+  }
+  return $result
+}
+
+set boundary_corners [expr {[dict get $options -boundary] ? [dict keys $corners] : {}}]
+if {[llength $boundary_corners]} {
+  set wrapper [boundary_wrapper [view .v]]
+}
+foreach corner $boundary_corners {
+  lassign [boundary_constraints [view _func_$corner.sdc] $corner] sdc dropped
+  set cells [lrange [liberty $corner] 0 1]
+  set from_netlist [time_boundary boundary_netlist_$corner $corner [liberty $corner] [view .v] $level \
+    [view _$corner.spef] $sdc]
+  set from_model [time_boundary boundary_model_$corner $corner [concat $cells [list [view _$corner.lib]]] \
+    $wrapper ${level}_boundary "" $sdc]
+  if {![llength $from_netlist] || ![llength $from_model]} {
+    continue
+  }
+  foreach {index check} {0 setup 1 hold} {
+    set worst ""
+    set beyond 0
+    set compared 0
+    dict for {port slacks} $from_netlist {
+      set own [lindex $slacks $index]
+      if {![dict exists $from_model $port]} {
+        miss "$corner boundary: the model of $level has no port $port"
+        continue
+      }
+      set modelled [lindex [dict get $from_model $port] $index]
+      set timed [expr {[string is double -strict $own] && abs($own) < 1e20}]
+      if {$timed != ([string is double -strict $modelled] && abs($modelled) < 1e20)} {
+        miss "$corner boundary $check at $port: [slack_text $own] ns from the netlist, [slack_text $modelled] ns from the model"
+        continue
+      }
+      if {!$timed} {
+        continue
+      }
+      incr compared
+      set difference [expr {$modelled - $own}]
+      if {abs($difference) > $boundary_tolerance} {
+        incr beyond
+      }
+      if {$worst eq "" || abs($difference) > abs([lindex $worst 3])} {
+        set worst [list $port $modelled $own $difference]
+      }
+    }
+    if {$compared == 0} {
+      miss "$corner boundary $check: no port of $level is timed"
+      continue
+    }
+    lassign $worst port modelled own difference
+    set line [format "%s boundary %s: %d of %d ports of the model %s over %.3f ns from the netlist on its own\
+      parasitics, worst %s at %.3f ns against %.3f ns (%+.3f ns)" $corner $check $beyond $compared \
+      [file tail [view _$corner.lib]] $boundary_tolerance $port $modelled $own $difference]
+    if {$beyond > 0} {
+      miss $line
+    } else {
+      puts "ok   $line"
+    }
+    lappend rows [list $corner boundary $check $modelled $own $difference]
+  }
+}
+if {[llength $boundary_corners]} {
+  puts "ok   boundary constraints without the driving cells and $dropped commands that name inner pins, cells or nets"
 }
 
 # abstract, timing models and stream
@@ -331,16 +551,16 @@ if {[llength $instances] != 2} {
 
 # figures
 set report [open [file join $work readback.rpt] w]
-set header [format "%-16s %-16s %-6s %-6s %9s %9s %9s" corner parasitics mode check "read" flow difference]
+set header [format "%-16s %-9s %-6s %9s %9s %9s" corner session check "read" reference difference]
 puts $header
 puts $report $header
 foreach row $rows {
-  lassign $row corner parasitics mode check read flow difference
-  if {$flow ne ""} {
-    set flow [format %.3f $flow]
+  lassign $row corner session check read figure difference
+  if {$figure ne ""} {
+    set figure [format %.3f $figure]
     set difference [format %+.3f $difference]
   }
-  set line [format "%-16s %-16s %-6s %-6s %9.3f %9s %9s" $corner $parasitics $mode $check $read $flow $difference]
+  set line [format "%-16s %-9s %-6s %9s %9s %9s" $corner $session $check [slack_text $read] $figure $difference]
   puts $line
   puts $report $line
 }

@@ -31,8 +31,10 @@ foreach lib $libraries {
 }
 run read_verilog $netlist
 run link_design $level
-run read_sdc $sdc
+
+# parasitics ahead of the constraints, as the sign-off timing reads them
 run read_spef $spef
+run read_sdc $sdc
 
 # the constraints as an integrator reads them: every port timed, every register clocked,
 # every net annotated
@@ -68,15 +70,42 @@ foreach line [split $annotation \n] {
 set setup [run worst_slack -max]
 set hold [run worst_slack -min]
 
+# slack at the endpoints that the flow's report lists, by pin or port name
+set endpoints {}
+if {[info exists ::env(READBACK_ENDPOINTS)] && $::env(READBACK_ENDPOINTS) ne ""} {
+  set channel [open $::env(READBACK_ENDPOINTS) r]
+  set endpoints [read $channel]
+  close $channel
+}
+proc endpoint_slacks {names side} {
+  set slacks {}
+  foreach name $names {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      set pin [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {[llength $pin] != 1} {
+      lappend slacks $name ""
+    } else {
+      lappend slacks $name [run get_property $pin slack_$side]
+    }
+  }
+  return $slacks
+}
+set setup_endpoints [endpoint_slacks [expr {[dict exists $endpoints setup] ? [dict get $endpoints setup] : {}}] max]
+
 # the flow's own report times hold with scan enable and test mode free
 set hold_free ""
+set hold_endpoints {}
 if {[info exists ::env(READBACK_HOLD_FREE)] && $::env(READBACK_HOLD_FREE)} {
   run unset_case_analysis [get_ports {scan_en test_mode}]
   set hold_free [run worst_slack -min]
+  set hold_endpoints [endpoint_slacks [expr {[dict exists $endpoints hold] ? [dict get $endpoints hold] : {}}] min]
 }
 
 set channel [open $figures w]
 puts $channel [list setup $setup hold $hold hold_free $hold_free unannotated $unannotated \
+  setup_endpoints $setup_endpoints hold_endpoints $hold_endpoints \
   gaps [string trim $gaps] annotation [string trim $annotation]]
 close $channel
 puts [format "readback %s %s from %s: setup %.3f ns, hold %.3f ns" $level $corner [file tail $spef] $setup $hold]
