@@ -26,7 +26,7 @@ include scripts/checks.mk
 
 # layout stages
 LEVELS := sector_engine roif
-LEVEL_INPUTS = $(PNR_HOOKS) flow/common.tcl flow/clock_nets.tcl flow/rc.tcl flow/settings/$(1).tcl constraints/common.sdc constraints/$(1)_func.sdc $(LONGLIFE)
+LEVEL_INPUTS = $(PNR_HOOKS) flow/common.tcl flow/clock_nets.tcl flow/rc.tcl flow/extraction.tcl flow/settings/$(1).tcl constraints/common.sdc constraints/$(1)_func.sdc $(LONGLIFE)
 PLACED_VIEWS := build/sector_engine/sector_engine.lef build/sector_engine/sector_engine_slow.lib
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 PARTITION_VIEWS := build/sector_engine/views/sector_engine.lef build/sector_engine/views/sector_engine_clock.txt \

@@ -8,6 +8,7 @@ if {[info exists ::env(FLOW_ECO_FROM)]} {
 # the slow and the fast corner together, so that hold is repaired where it is tightest;
 # the design has no divided clock whose latency the two could mix
 define_corners slow fast
+set rc_corners {slow fast}
 set slow_cells [lindex [dict get $corner_liberty slow] 0]
 foreach corner {slow fast} {
   lassign [dict get $corner_liberty $corner] cells sram
@@ -18,13 +19,25 @@ foreach corner {slow fast} {
   }
 }
 read_db $flow_dir/$stage.odb
+set block [ord::get_db_block]
+
+# each corner times its own extracted wires, and the constraints are read after them, as
+# the sign-off timing reads them
+source [file join $flow_root extraction.tcl]
+proc read_corner_parasitics {prefix} {
+  extract_corners $prefix
+  foreach corner $::rc_corners {
+    set file [corner_spef $prefix $corner]
+    check_corner_spef $file $corner
+    read_spef -corner $corner $file
+  }
+}
+read_corner_parasitics $flow_dir/$stage
 if {[info exists eco_output_hold_margin]} {
   set ::output_hold_margin $eco_output_hold_margin
 }
 flow_read_constraints
-set block [ord::get_db_block]
 set_dont_use $dont_use_cells
-set rcx_rules [file join $::env(FLOW_HOME) platforms ihp-sg13g2 rcx_patterns.rules]
 set longlife_dir [file join [file dirname [file dirname $::env(FLOW_SDC)]] build longlife]
 source [file join $longlife_dir trunk_rule.tcl]
 set test_ports [get_ports {scan_en test_mode}]
@@ -58,11 +71,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the repair times the extracted wires through a spef; extraction alone leaves the
-# repair on placement estimates
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $flow_dir/$stage.spef
-read_spef $flow_dir/$stage.spef
 set lines [list [report_slacks "routed $stage"]]
 
 set before [dict create]
@@ -120,6 +128,30 @@ if {[info exists ::env(FLOW_BLOCK_CLOCKS)] && $::env(FLOW_BLOCK_CLOCKS) ne ""} {
     set block_target [expr {[tcl::mathop::+ {*}$top_registers] / [llength $top_registers]
       - [dict get $block_clock registers_mean]}]
   }
+  set row_height [[core_site] getHeight]
+  proc place_on_row {inst x y} {
+    set best ""
+    foreach row [[ord::get_db_block] getRows] {
+      set bounds [$row getBBox]
+      if {$x < [$bounds xMin] || $x > [$bounds xMax]} {
+        continue
+      }
+      set distance [expr {abs([$bounds yMin] - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $row
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "eco: no row under [$inst getName] at x $x"
+    }
+    set bounds [$best getBBox]
+    set site [[$best getSite] getWidth]
+    set x [expr {[$bounds xMin] + round(double($x - [$bounds xMin]) / $site) * $site}]
+    $inst setOrient [$best getOrient]
+    $inst setLocation $x [$bounds yMin]
+    $inst setPlacementStatus FIRM
+  }
   set block_report [open $rpt.blocks.rpt w]
   puts $block_report [format "top: gates from %.3f ns, registers %.3f to %.3f ns; block clock pins wanted at %.3f ns" \
     [tcl::mathfunc::min {*}$top_gates] [tcl::mathfunc::min {*}$top_registers] \
@@ -145,6 +177,26 @@ if {[info exists ::env(FLOW_BLOCK_CLOCKS)] && $::env(FLOW_BLOCK_CLOCKS) ne ""} {
       hook_net_layers [lindex $trunk_layers 0] [lindex $trunk_layers end] [get_nets [$net getName]]
       incr pads
     }
+
+    # the pads stand in one column off the pin's edge, the last one nearest, each with its
+    # output over the pin, so that their nets run straight on the trunk layers; legalized side
+    # by side in one row, the jog into the pin went onto Metal3 (run R5)
+    set pin_iterm [$block findITerm $pin]
+    set box [$pin_iterm getBBox]
+    set outline [[$pin_iterm getInst] getBBox]
+    set south [expr {[$box yCenter] - [$outline yMin] < [$outline yMax] - [$box yCenter]}]
+    set load $pin_iterm
+    for {set rank 0} {$rank < $pads} {incr rank} {
+      set driver [[$load getNet] getFirstOutput]
+      set inst [$driver getInst]
+      if {$south} {
+        set y [expr {[$outline yMin] - [dbu [expr {2 * $macro_halo}]] - ($rank + 1) * $row_height}]
+      } else {
+        set y [expr {[$outline yMax] + [dbu [expr {2 * $macro_halo}]] + $rank * $row_height}]
+      }
+      place_on_row $inst [expr {[$box xCenter] - [[[$driver getMTerm] getBBox] xCenter]}] $y
+      set load [$inst findITerm A]
+    }
     set line [format "%s: %.3f ns, %d buffers, %.3f ns" $pin $before_arrival $pads \
       [get_property [get_pins $pin] arrival_max_rise]]
     puts $block_report $line
@@ -158,6 +210,9 @@ set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_case_analysis $test_ports
 set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] [get_pins $bank_clock_pins]
+if {[info exists block_pins] && [llength $block_pins] > 0} {
+  set_clock_uncertainty -hold [expr {0.05 + $block_hold_margin}] [get_pins $block_pins]
+}
 repair_timing -hold -hold_margin $hold_margin
 # where hold buffers at a port went onto paths that setup needs, setup is repaired again
 # with the hold margin kept
@@ -167,6 +222,9 @@ for {set round 0} {$round < $eco_setup_rounds} {incr round} {
   unset_case_analysis $test_ports
 }
 unset_clock_uncertainty -hold [get_pins $bank_clock_pins]
+if {[info exists block_pins] && [llength $block_pins] > 0} {
+  unset_clock_uncertainty -hold [get_pins $block_pins]
+}
 detailed_placement
 check_placement -verbose
 
@@ -199,7 +257,7 @@ foreach marker_category [$block getMarkerCategories] {
 }
 
 # the router's patches are saved above, since extraction drops them
-extract_parasitics -ext_model_file $rcx_rules
+read_corner_parasitics $flow_dir/7_3_eco
 lappend lines [report_slacks "after the repair"]
 set summary [open $rpt.summary.rpt w]
 puts $summary [join $lines \n]

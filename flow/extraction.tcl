@@ -3,8 +3,8 @@
 # technology LEF's resistance of each cut, written at nominal for the typical corner and
 # with the capacitance scaled by the unit line for the slow and the fast corner. Resistance
 # is not scaled. Every timing session after routing reads its corner's own file.
-set extraction_rules [file join $::env(FLOW_HOME) platforms ihp-sg13g2 rcx_patterns.rules]
-set extraction_scale {slow 1.12 typ 1 fast 0.88}
+set ::extraction_rules [file join $::env(FLOW_HOME) platforms ihp-sg13g2 rcx_patterns.rules]
+set ::extraction_scale {slow 1.12 typ 1 fast 0.88}
 
 # resistance of each cut layer in the technology LEF, in ohm a cut
 proc lef_cut_resistance {lef} {

@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 
-set rcx_rules [file join $::env(FLOW_HOME) platforms ihp-sg13g2 rcx_patterns.rules]
 set longlife_dir [file join [file dirname [file dirname $::env(FLOW_SDC)]] build longlife]
 set rpt $flow_dir/reports/8_final
 
@@ -118,8 +117,8 @@ switch $::env(FLOW_STEP) {
     flow_save 8_final
 
     # parasitics after the save, since extraction drops the router's patches
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $flow_dir/8_final.spef
+    source [file join $flow_root extraction.tcl]
+    extract_corners $flow_dir/8_final
 
     # stream: the cells' and banks' layouts, and the blocks', merged into the routed design
     set platform [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
@@ -194,8 +193,13 @@ print("stream: %s with %d cells" % (gds_file, len(list(top.called_cells())) + 1)
     }
     read_corner $corner
     read_db $flow_dir/8_final.odb
+    # the corner's own parasitics ahead of the constraints, as the sign-off timing reads them
+    source [file join $flow_root extraction.tcl]
+    set spef [corner_spef $flow_dir/8_final $corner]
+    check_corner_spef $spef $corner
+    read_spef $spef
+    set rc_corner $corner
     flow_read_constraints
-    read_spef $flow_dir/8_final.spef
     set block [ord::get_db_block]
     set test_ports [get_ports {scan_en test_mode}]
     set out $rpt.$corner

@@ -33,9 +33,15 @@ lassign [dict get $corner_liberty $corner] cells sram
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
 read_liberty $kit/sg13g2_sram/lib/${sram_master}_$sram.lib
 read_db $flow_dir/$stage.odb
+
+# the corner's own parasitics ahead of the constraints, as the sign-off timing reads them
+source $flow_root/extraction.tcl
+set spef [corner_spef $flow_dir/$stage $corner]
+check_corner_spef $spef $corner
+read_spef $spef
 read_sdc $copy/constraints/[file tail $::env(FLOW_SDC)]
+set rc_corner $corner
 source $flow_root/rc.tcl
-read_spef $flow_dir/$stage.spef
 
 set views $flow_dir/views
 file mkdir $views

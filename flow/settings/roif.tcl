@@ -92,8 +92,13 @@ set setup_margin 0.05
 set eco_setup_margin 0.1
 # setup again after hold repair: hold buffers at the hit ports sat on the valid inputs' setup paths (run R2)
 set eco_setup_rounds 1
-# flat timing across the hierarchy read hold 1 ps under the views (run R2)
+# flat timing across the hierarchy read hold 1 ps under the views (run R2), and the layout's
+# extraction read fast-corner hold up to 17 ps above the sign-off extraction (run R5)
 set hold_margin 0.02
+# with 0.02 ns the sign-off timing read 0.017 ns of hold into the partitions' inputs; 0.04 ns
+# everywhere took the hit valid inputs' setup from 0.109 to 0.009 ns through shared hold
+# buffers (run R5), so the partitions' clock pins get the margin alone
+set block_hold_margin 0.04
 set sram_hold_margin 0.1
 # the two-corner repair read the roi outputs' hold at +0.074 ns where the fast corner
 # alone read -0.013 ns (run R4), since its budgets count from another reference register

@@ -84,7 +84,9 @@ set setup_margin 0.05
 # extraction in the flat checks reads about 0.05 ns worse than the repair after routing
 set eco_setup_margin 0.1
 set eco_setup_rounds 0
-set hold_margin 0.0
+# the layout's extraction read fast-corner hold up to 4 ps above the sign-off extraction in
+# the partition and 17 ps at the top (run R5)
+set hold_margin 0.02
 set sram_hold_margin 0.1
 set trunk_stub_span 8.0
 set trunk_local_span 60.0
