@@ -36,6 +36,24 @@ proc setting {name} {
   return $::env($name)
 }
 
+# extraction corners of the project's flow
+if {[catch {source [file join [file dirname [file dirname [file normalize [info script]]]] flow extraction.tcl]} result]} {
+  give_up "extraction corners: $result"
+}
+
+# one corner's file of a list "corner file ...", held to that corner's capacitance unit
+proc corner_file {name corner} {
+  set files [setting $name]
+  if {[llength $files] % 2} {
+    give_up "$name is no list of corners and files: $files"
+  }
+  if {![dict exists $files $corner]} {
+    give_up "$name has no file for the $corner corner"
+  }
+  run check_corner_spef [dict get $files $corner] $corner
+  return [dict get $files $corner]
+}
+
 set corner [setting CHECK_CORNER]
 set check "clock insertion $corner"
 set report_file [setting CHECK_REPORT]
@@ -57,21 +75,24 @@ switch -- $corner {
 foreach path $libs {
   run read_liberty [readable $path]
 }
+set top_spef [corner_file CHECK_TOP_SPEF $corner]
+set partition_spef [corner_file CHECK_PARTITION_SPEF $corner]
 run read_verilog [readable [setting CHECK_TOP_NETLIST]]
 run read_verilog [readable [setting CHECK_PARTITION_NETLIST]]
 if {![run link_design $top]} {
   give_up "cannot link $top"
 }
-set ::clock_tree_built 1
-run read_sdc [readable [file join $constraints ${top}_func.sdc]]
-run read_spef [readable [setting CHECK_TOP_SPEF]]
-set partition_spef [readable [setting CHECK_PARTITION_SPEF]]
+
+# the corner's own parasitics before the constraints, as the sign-off timing reads them
+run read_spef $top_spef
 foreach copy $copies {
   if {[llength [get_cells -quiet $copy]] != 1} {
     give_up "no partition copy $copy in $top"
   }
   run read_spef -path $copy $partition_spef
 }
+set ::clock_tree_built 1
+run read_sdc [readable [file join $constraints ${top}_func.sdc]]
 
 # clock arrival at the active edge of a sink, early and late, from the edge at the port
 proc arrival {clock pin edge} {
@@ -172,6 +193,7 @@ foreach derated {1 0} {
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
 puts $report "clock insertion from the clock ports at the $corner corner, functional mode, flat over $top with $partition as [join $copies {, }]"
+puts $report "parasitics: $top_spef, $partition_spef"
 puts $report "arrivals in ns from the clock edge at the port: minimum / mean / maximum"
 puts $report ""
 foreach line $lines {

@@ -43,15 +43,33 @@ proc setting {name} {
   return $::env($name)
 }
 
+# extraction corners of the project's flow
+if {[catch {source [file join [file dirname [file dirname [file normalize [info script]]]] flow extraction.tcl]} result]} {
+  give_up "extraction corners: $result"
+}
+
+# one corner's file of a list "corner file ...", held to that corner's capacitance unit
+proc corner_file {name corner} {
+  set files [setting $name]
+  if {[llength $files] % 2} {
+    give_up "$name is no list of corners and files: $files"
+  }
+  if {![dict exists $files $corner]} {
+    give_up "$name has no file for the $corner corner"
+  }
+  run check_corner_spef [dict get $files $corner] $corner
+  return [dict get $files $corner]
+}
+
 set report_file [setting CHECK_REPORT]
 
 # the top with its partition copies, or the partition alone until the top is routed
 set partition_netlist [readable [setting CHECK_PARTITION_NETLIST]]
-set partition_spef [readable [setting CHECK_PARTITION_SPEF]]
+set partition_spef [corner_file CHECK_PARTITION_SPEF slow]
 if {[info exists ::env(CHECK_TOP_NETLIST)] && $::env(CHECK_TOP_NETLIST) ne ""} {
   set top roif
   set top_netlist [readable $::env(CHECK_TOP_NETLIST)]
-  set top_spef [readable [setting CHECK_TOP_SPEF]]
+  set top_spef [corner_file CHECK_TOP_SPEF slow]
   set scope "$top with $partition as [join $copies {, }]"
 } else {
   set top $partition
@@ -71,8 +89,8 @@ run read_verilog $partition_netlist
 if {![run link_design $top]} {
   give_up "cannot link $top"
 }
-set ::clock_tree_built 1
-run read_sdc [readable [file join $constraints ${top}_func.sdc]]
+
+# parasitics before the constraints, as the sign-off timing reads them
 if {$top eq $partition} {
   run read_spef $partition_spef
 } else {
@@ -84,6 +102,8 @@ if {$top eq $partition} {
     run read_spef -path $copy $partition_spef
   }
 }
+set ::clock_tree_built 1
+run read_sdc [readable [file join $constraints ${top}_func.sdc]]
 
 # every driver of a net with loads carries parasitics
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
@@ -183,6 +203,7 @@ lassign [spread $registers 2] register_first register_last register_mean
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
 puts $report "$clock skew at the slow corner in functional mode, flat over $scope"
+puts $report "parasitics: $partition_spef[expr {$top eq $partition ? "" : ", $top_spef"}]"
 puts $report [format "sinks: %d flip-flops and latches, %d clock gates" [llength $registers] $gates]
 puts $report "parasitics: $unannotated drivers without them; $bare drivers of loaded nets without them, partly annotated ones included"
 puts $report ""

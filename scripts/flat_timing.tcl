@@ -34,13 +34,22 @@ proc setting {name} {
   return $::env($name)
 }
 
-# parasitics of one level from its routed database, for the flat runs
+# extraction corners of the project's flow
+if {[catch {source [file join [file dirname [file dirname [file normalize [info script]]]] flow extraction.tcl]} result]} {
+  give_up "extraction corners: $result"
+}
+
+# parasitics of one level from its routed database, a file for each corner
 if {[info exists ::env(CHECK_STEP)] && $::env(CHECK_STEP) eq "extract"} {
   set check "extraction"
+  set ::tech_lef [readable [setting FLOW_HOME]/platforms/ihp-sg13g2/lef/sg13g2_tech.lef]
+  set prefix [setting CHECK_SPEF_PREFIX]
   run read_db [readable [setting CHECK_ODB]]
-  run extract_parasitics -ext_model_file [readable [setting FLOW_HOME]/platforms/ihp-sg13g2/rcx_patterns.rules]
-  run write_spef [setting CHECK_SPEF]
-  puts "extracted $::env(CHECK_ODB) into $::env(CHECK_SPEF)"
+  run extract_corners $prefix
+  foreach corner [dict keys $::extraction_scale] {
+    run check_corner_spef [corner_spef $prefix $corner] $corner
+  }
+  puts "extracted $::env(CHECK_ODB) into [join [lmap corner [dict keys $::extraction_scale] {corner_spef $prefix $corner}] {, }]"
   exit 0
 }
 
@@ -55,13 +64,32 @@ set modes {func shift}
 set corners {slow fast}
 set_thread_count 4
 
+# one corner's file of a list "corner file ...", held to that corner's capacitance unit
+proc corner_file {name corner} {
+  set files [setting $name]
+  if {[llength $files] % 2} {
+    give_up "$name is no list of corners and files: $files"
+  }
+  if {![dict exists $files $corner]} {
+    give_up "$name has no file for the $corner corner"
+  }
+  run check_corner_spef [dict get $files $corner] $corner
+  return [dict get $files $corner]
+}
+
 # the top with its partition copies, or the partition alone until the top is routed
 set partition_netlist [readable [setting CHECK_PARTITION_NETLIST]]
-set partition_spef [setting CHECK_PARTITION_SPEF]
+set partition_spef {}
+foreach corner $corners {
+  dict set partition_spef $corner [corner_file CHECK_PARTITION_SPEF $corner]
+}
 if {[info exists ::env(CHECK_TOP_NETLIST)] && $::env(CHECK_TOP_NETLIST) ne ""} {
   set top roif
   set top_netlist [readable $::env(CHECK_TOP_NETLIST)]
-  set top_spef [setting CHECK_TOP_SPEF]
+  set top_spef {}
+  foreach corner $corners {
+    dict set top_spef $corner [corner_file CHECK_TOP_SPEF $corner]
+  }
   set scope "$top with $partition as [join $copies {, }]"
 } else {
   set top $partition
@@ -86,43 +114,40 @@ if {![run link_design $top]} {
   give_up "cannot link $top"
 }
 
-# scenes of each mode, then its constraints
+# partition copies
+if {$top ne $partition} {
+  foreach copy $copies {
+    if {[llength [get_cells -quiet $copy]] != 1} {
+      give_up "no partition copy $copy in $top"
+    }
+  }
+}
+
+# scenes of each mode, their corner's parasitics, then the constraints, in the order of the
+# sign-off timing: the port budgets count from a reference register that the constraints
+# find with the parasitics already read. A name given to read_spef keeps only the last file
+# read under it, so the top and its copies are read into each scene by -corner
 set ::clock_tree_built 1
 foreach mode $modes {
   set_mode $mode
   foreach corner $corners {
     define_scene ${mode}_$corner -mode $mode -liberty $libs($corner)
   }
-  run read_sdc -mode $mode [readable [file join $constraints ${top}_$mode.sdc]]
 }
-
-# parasitics after the constraints, since a port load set later is timed wrongly until
-# they are read again; a SPEF is one file for all corners or pairs of corner and file
-proc read_parasitics {files path} {
-  global modes corners
-  if {[llength $files] == 1} {
-    run read_spef {*}$path [readable $files]
-    return
-  }
-  foreach {corner file} $files {
-    if {$corner ni $corners} {
+foreach mode $modes {
+  foreach corner $corners {
+    if {$top eq $partition} {
+      run read_spef -corner ${mode}_$corner [dict get $partition_spef $corner]
       continue
     }
-    foreach mode $modes {
-      run read_spef -corner ${mode}_$corner {*}$path [readable $file]
+    run read_spef -corner ${mode}_$corner [dict get $top_spef $corner]
+    foreach copy $copies {
+      run read_spef -corner ${mode}_$corner -path $copy [dict get $partition_spef $corner]
     }
   }
 }
-if {$top eq $partition} {
-  read_parasitics $partition_spef {}
-} else {
-  read_parasitics $top_spef {}
-  foreach copy $copies {
-    if {[llength [get_cells -quiet $copy]] != 1} {
-      give_up "no partition copy $copy in $top"
-    }
-    read_parasitics $partition_spef [list -path $copy]
-  }
+foreach mode $modes {
+  run read_sdc -mode $mode [readable [file join $constraints ${top}_$mode.sdc]]
 }
 
 # every driver of a net with loads carries parasitics
@@ -174,7 +199,9 @@ proc endpoints {scene side limit} {
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
 puts $report "flat timing of $scope"
-puts $report "parasitics: $partition_spef[expr {$top eq $partition ? "" : ", $top_spef"}]"
+foreach corner $corners {
+  puts $report "$corner parasitics: [dict get $partition_spef $corner][expr {$top eq $partition ? "" : ", [dict get $top_spef $corner]"}]"
+}
 puts $report ""
 puts $report [format "%-12s %10s %10s %8s %10s %10s %8s" scene "setup WNS" "setup TNS" failing "hold WNS" "hold TNS" failing]
 foreach mode $modes {

@@ -6,6 +6,11 @@ CHECK_SPEF_DIR ?= $(CHECK_DIR)
 PYTHON_EXE ?= python3
 CHECK_LEVELS := sector_engine roif
 
+# parasitics of a level, one file a corner, and as "corner file ..." for the scripts
+CHECK_CORNERS := slow typ fast
+check_spef = $(foreach corner,$(CHECK_CORNERS),$(CHECK_SPEF_DIR)/$(1)/$(1).$(corner).spef)
+check_spef_pairs = $(foreach corner,$(2),$(corner) $(CHECK_SPEF_DIR)/$(1)/$(1).$(corner).spef)
+
 # final views of each level
 $(foreach level,$(CHECK_LEVELS),$(eval FINAL_ODB_$(level) ?= build/$(level)/8_final.odb))
 $(foreach level,$(CHECK_LEVELS),$(eval FINAL_DEF_$(level) ?= build/$(level)/8_final.def))
@@ -47,10 +52,10 @@ define check_run
 endef
 
 define layout_check_rules
-# parasitics of the final database, for the timing checks
-$(CHECK_SPEF_DIR)/$(1)/$(1).spef: $(FINAL_ODB_$(1)) scripts/flat_timing.tcl
+# parasitics of the final database at each corner, for the timing checks
+$(call check_spef,$(1)) &: $(FINAL_ODB_$(1)) scripts/flat_timing.tcl flow/extraction.tcl
 	@mkdir -p $(CHECK_SPEF_DIR)/$(1)
-	CHECK_STEP=extract CHECK_ODB=$(FINAL_ODB_$(1)) CHECK_SPEF=$$@ $$(PNR_RUN) scripts/flat_timing.tcl \
+	CHECK_STEP=extract CHECK_ODB=$(FINAL_ODB_$(1)) CHECK_SPEF_PREFIX=$(CHECK_SPEF_DIR)/$(1)/$(1) $$(PNR_RUN) scripts/flat_timing.tcl \
 	  > $(CHECK_SPEF_DIR)/$(1)/extract.log 2>&1 || { tail -20 $(CHECK_SPEF_DIR)/$(1)/extract.log; exit 1; }
 
 .PHONY: check-trunk-$(1) check-clock-slew-$(1) check-ir-$(1) check-tm2-$(1)
@@ -58,12 +63,12 @@ check-trunk-$(1): build/longlife/trunk_rule.tcl
 	$$(call check_run,CHECK_LEVEL=$(1) CHECK_ODB=$(FINAL_ODB_$(1)) CHECK_REPORT=$(CHECK_DIR)/$(1)/trunk.rpt \
 	  $$(PNR_RUN) scripts/trunk_report.tcl,$(CHECK_DIR)/$(1)/trunk.log)
 
-check-clock-slew-$(1): $(CHECK_SPEF_DIR)/$(1)/$(1).spef build/longlife/longlife.sdc
-	$$(call check_run,CHECK_LEVEL=$(1) CHECK_ODB=$(FINAL_ODB_$(1)) CHECK_SPEF=$(CHECK_SPEF_DIR)/$(1)/$(1).spef \
+check-clock-slew-$(1): $(CHECK_SPEF_DIR)/$(1)/$(1).typ.spef build/longlife/longlife.sdc
+	$$(call check_run,CHECK_LEVEL=$(1) CHECK_ODB=$(FINAL_ODB_$(1)) CHECK_SPEF=$(CHECK_SPEF_DIR)/$(1)/$(1).typ.spef \
 	  CHECK_REPORT=$(CHECK_DIR)/$(1)/clock_slew.rpt $$($(1)_CHECK_ENV) $$(PNR_RUN) scripts/clock_slew.tcl,$(CHECK_DIR)/$(1)/clock_slew.log)
 
-check-ir-$(1): $(CHECK_SPEF_DIR)/$(1)/$(1).spef build/longlife/longlife.sdc
-	$$(call check_run,CHECK_LEVEL=$(1) CHECK_ODB=$(FINAL_ODB_$(1)) CHECK_SPEF=$(CHECK_SPEF_DIR)/$(1)/$(1).spef \
+check-ir-$(1): $(CHECK_SPEF_DIR)/$(1)/$(1).typ.spef build/longlife/longlife.sdc
+	$$(call check_run,CHECK_LEVEL=$(1) CHECK_ODB=$(FINAL_ODB_$(1)) CHECK_SPEF=$(CHECK_SPEF_DIR)/$(1)/$(1).typ.spef \
 	  CHECK_REPORT=$(CHECK_DIR)/$(1)/ir.rpt CHECK_PARTITION_REPORT=$(CHECK_DIR)/sector_engine/ir.rpt \
 	  CHECK_ACTIVITY="$$(CHECK_ACTIVITY)" CHECK_ACTIVITY_SCOPE="$$($(1)_ACTIVITY_SCOPE)" \
 	  $$(PNR_RUN) scripts/ir_share.tcl,$(CHECK_DIR)/$(1)/ir.log)
@@ -78,22 +83,23 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call layout_check_rules,$(level))))
 # the top's drop adds to the partition's, which its run reads
 check-ir-roif: check-ir-sector_engine
 
-# flat runs: the partition's netlist and parasitics for each copy, with the top's once it is routed
-flat_env = CHECK_PARTITION_NETLIST=$(FINAL_NETLIST_sector_engine) CHECK_PARTITION_SPEF=$(CHECK_SPEF_DIR)/sector_engine/sector_engine.spef
-flat_top_env = CHECK_TOP_NETLIST=$(FINAL_NETLIST_roif) CHECK_TOP_SPEF=$(CHECK_SPEF_DIR)/roif/roif.spef
+# flat runs: the partition's netlist and parasitics for each copy, with the top's once it is
+# routed; each script reads the corners it times
+flat_env = CHECK_PARTITION_NETLIST=$(FINAL_NETLIST_sector_engine) \
+  CHECK_PARTITION_SPEF="$(call check_spef_pairs,sector_engine,$(CHECK_CORNERS))"
+flat_top_env = CHECK_TOP_NETLIST=$(FINAL_NETLIST_roif) CHECK_TOP_SPEF="$(call check_spef_pairs,roif,$(CHECK_CORNERS))"
 
 # $(1) script, $(2) report name
 define flat_check
 @scope=$(FLAT_SCOPE); \
   if [ $$scope = auto ]; then if [ -e $(FINAL_ODB_roif) ]; then scope=hierarchy; else scope=partition; fi; fi; \
   echo "$@: scope $$scope"; \
-  top=""; \
   if [ $$scope = hierarchy ]; then \
-    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(CHECK_SPEF_DIR)/roif/roif.spef || exit 1; \
-    top="$(flat_top_env)"; \
+    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(call check_spef,roif) || exit 1; \
+    export $(flat_top_env); \
   fi; \
   mkdir -p $(CHECK_DIR)/flat; \
-  env $(flat_env) $$top CHECK_REPORT=$(CHECK_DIR)/flat/$(2).rpt $(PNR_RUN) $(1) > $(CHECK_DIR)/flat/$(2).log 2>&1 \
+  env $(flat_env) CHECK_REPORT=$(CHECK_DIR)/flat/$(2).rpt $(PNR_RUN) $(1) > $(CHECK_DIR)/flat/$(2).log 2>&1 \
     && status=0 || status=$$?; \
   grep '^MISS' $(CHECK_DIR)/flat/$(2).log | head -40 || true; \
   grep -E '$(CHECK_SUMMARY)' $(CHECK_DIR)/flat/$(2).log || true; \
@@ -103,10 +109,10 @@ define flat_check
 endef
 
 .PHONY: check-skew check-flat-timing
-check-skew: $(CHECK_SPEF_DIR)/sector_engine/sector_engine.spef build/longlife/longlife.sdc
+check-skew: $(call check_spef,sector_engine) build/longlife/longlife.sdc
 	$(call flat_check,scripts/clock_skew.tcl,clock_skew)
 
-check-flat-timing: $(CHECK_SPEF_DIR)/sector_engine/sector_engine.spef build/longlife/longlife.sdc
+check-flat-timing: $(call check_spef,sector_engine) build/longlife/longlife.sdc
 	$(call flat_check,scripts/flat_timing.tcl,flat_timing)
 
 # static drop at the activity of the testbench's workload run on the final netlists, engine 0
@@ -121,8 +127,8 @@ check-ir-workload: $(WORKLOAD_ACTIVITY)
 # session, and the phase window that the crossings leave cfg_clk
 .PHONY: clock-insertion clock-insertion-slow clock-insertion-fast
 clock-insertion: clock-insertion-slow clock-insertion-fast
-clock-insertion-slow clock-insertion-fast: clock-insertion-%: $(CHECK_SPEF_DIR)/sector_engine/sector_engine.spef \
-  $(CHECK_SPEF_DIR)/roif/roif.spef build/longlife/longlife.sdc
+clock-insertion-slow clock-insertion-fast: clock-insertion-%: $(call check_spef,sector_engine) $(call check_spef,roif) \
+  build/longlife/longlife.sdc
 	$(call check_run,CHECK_CORNER=$* CHECK_REPORT=$(CHECK_DIR)/insertion/clock_insertion_$*.rpt $(flat_env) $(flat_top_env) \
 	  $(PNR_RUN) scripts/clock_insertion.tcl,$(CHECK_DIR)/insertion/clock_insertion_$*.log)
 
