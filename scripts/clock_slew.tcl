@@ -45,6 +45,24 @@ proc setting {name} {
   return $::env($name)
 }
 
+# extraction corners of the project's flow
+if {[catch {source [file join [file dirname [file dirname [file normalize [info script]]]] flow extraction.tcl]} result]} {
+  give_up "extraction corners: $result"
+}
+
+# one corner's file of a list "corner file ...", held to that corner's capacitance unit
+proc corner_file {name corner} {
+  set files [setting $name]
+  if {[llength $files] % 2} {
+    give_up "$name is no list of corners and files: $files"
+  }
+  if {![dict exists $files $corner]} {
+    give_up "$name has no file for the $corner corner"
+  }
+  run check_corner_spef [dict get $files $corner] $corner
+  return [dict get $files $corner]
+}
+
 set level [setting CHECK_LEVEL]
 set check "clock slew $level"
 set odb_file [setting CHECK_ODB]
@@ -88,26 +106,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-# extracted parasitics, or a given SPEF
-if {[info exists ::env(CHECK_SPEF)]} {
-  set spef [readable [setting CHECK_SPEF]]
-} else {
-  set spef [file rootname $report_file].spef
-  run extract_parasitics -ext_model_file [readable [setting FLOW_HOME]/platforms/ihp-sg13g2/rcx_patterns.rules]
-  run write_spef $spef
+# each corner's parasitics under its name
+set spef {}
+foreach corner $corners {
+  dict set spef $corner [corner_file CHECK_SPEF $corner]
+  run read_spef -name $corner [dict get $spef $corner]
 }
 
-# one scene for each mode and corner; the parasitics follow the constraints, since a port
-# load set later is timed wrongly until they are read again
+# one scene for each mode and corner on that corner's parasitics, then the constraints, in
+# the order of the sign-off timing
 set ::clock_tree_built 1
 foreach mode $modes {
   set_mode $mode
   foreach corner $corners {
-    define_scene ${mode}_$corner -mode $mode -liberty $libs($corner)
+    define_scene ${mode}_$corner -mode $mode -liberty $libs($corner) -spef $corner
   }
   run read_sdc -mode $mode [readable [file join $constraints ${level}_$mode.sdc]]
 }
-run read_spef $spef
 
 # clock trees from every clock's source port: nets reached through buffers, inverters,
 # clock gates and other logic, up to register, macro and partition pins
@@ -245,7 +260,7 @@ foreach line [split $annotation \n] {
 # slew at every pin in each scene
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
-puts $report "clock-tree slew in $level, from $odb_file with parasitics from $spef"
+puts $report "clock-tree slew in $level, from $odb_file with parasitics from [join [dict values $spef] {, }]"
 puts $report [format "limit %.3f ns from the long-life set-up, %d pins, %d clock pins of registers, gates and macros, %d of them on no tree" \
   $limit [llength $pins] $clock_pins $orphans]
 puts $report ""

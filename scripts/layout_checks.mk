@@ -63,8 +63,8 @@ check-trunk-$(1): build/longlife/trunk_rule.tcl
 	$$(call check_run,CHECK_LEVEL=$(1) CHECK_ODB=$(FINAL_ODB_$(1)) CHECK_REPORT=$(CHECK_DIR)/$(1)/trunk.rpt \
 	  $$(PNR_RUN) scripts/trunk_report.tcl,$(CHECK_DIR)/$(1)/trunk.log)
 
-check-clock-slew-$(1): $(CHECK_SPEF_DIR)/$(1)/$(1).typ.spef build/longlife/longlife.sdc
-	$$(call check_run,CHECK_LEVEL=$(1) CHECK_ODB=$(FINAL_ODB_$(1)) CHECK_SPEF=$(CHECK_SPEF_DIR)/$(1)/$(1).typ.spef \
+check-clock-slew-$(1): $(call check_spef,$(1)) build/longlife/longlife.sdc
+	$$(call check_run,CHECK_LEVEL=$(1) CHECK_ODB=$(FINAL_ODB_$(1)) CHECK_SPEF="$(call check_spef_pairs,$(1),slow typ fast)" \
 	  CHECK_REPORT=$(CHECK_DIR)/$(1)/clock_slew.rpt $$($(1)_CHECK_ENV) $$(PNR_RUN) scripts/clock_slew.tcl,$(CHECK_DIR)/$(1)/clock_slew.log)
 
 check-ir-$(1): $(CHECK_SPEF_DIR)/$(1)/$(1).typ.spef build/longlife/longlife.sdc
