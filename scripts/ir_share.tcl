@@ -47,6 +47,24 @@ proc setting {name} {
   return $::env($name)
 }
 
+# extraction corners of the project's flow
+if {[catch {source [file join [file dirname [file dirname [file normalize [info script]]]] flow extraction.tcl]} result]} {
+  give_up "extraction corners: $result"
+}
+
+# one corner's file of a list "corner file ...", held to that corner's capacitance unit
+proc corner_file {name corner} {
+  set files [setting $name]
+  if {[llength $files] % 2} {
+    give_up "$name is no list of corners and files: $files"
+  }
+  if {![dict exists $files $corner]} {
+    give_up "$name has no file for the $corner corner"
+  }
+  run check_corner_spef [dict get $files $corner] $corner
+  return [dict get $files $corner]
+}
+
 set level [setting CHECK_LEVEL]
 set check "ir share $level"
 set odb_file [setting CHECK_ODB]
@@ -79,16 +97,11 @@ if {$block eq "NULL"} {
   give_up "$odb_file holds no design"
 }
 
-if {[info exists ::env(CHECK_SPEF)]} {
-  set spef [readable [setting CHECK_SPEF]]
-} else {
-  set spef [file rootname $report_file].spef
-  run extract_parasitics -ext_model_file [readable [setting FLOW_HOME]/platforms/ihp-sg13g2/rcx_patterns.rules]
-  run write_spef $spef
-}
+# the typical corner's own parasitics before the constraints, as the sign-off timing reads them
+set spef [corner_file CHECK_SPEF typ]
+run read_spef $spef
 set ::clock_tree_built 1
 run read_sdc [readable [file join $constraints ${level}_func.sdc]]
-run read_spef $spef
 
 # the simulator's activity names nets, while the timer's reader matches pins alone, so each
 # net's record is also given to the cell pins that drive it

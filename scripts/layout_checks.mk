@@ -68,7 +68,7 @@ check-clock-slew-$(1): $(call check_spef,$(1)) build/longlife/longlife.sdc
 	  CHECK_REPORT=$(CHECK_DIR)/$(1)/clock_slew.rpt $$($(1)_CHECK_ENV) $$(PNR_RUN) scripts/clock_slew.tcl,$(CHECK_DIR)/$(1)/clock_slew.log)
 
 check-ir-$(1): $(CHECK_SPEF_DIR)/$(1)/$(1).typ.spef build/longlife/longlife.sdc
-	$$(call check_run,CHECK_LEVEL=$(1) CHECK_ODB=$(FINAL_ODB_$(1)) CHECK_SPEF=$(CHECK_SPEF_DIR)/$(1)/$(1).typ.spef \
+	$$(call check_run,CHECK_LEVEL=$(1) CHECK_ODB=$(FINAL_ODB_$(1)) CHECK_SPEF="$(call check_spef_pairs,$(1),typ)" \
 	  CHECK_REPORT=$(CHECK_DIR)/$(1)/ir.rpt CHECK_PARTITION_REPORT=$(CHECK_DIR)/sector_engine/ir.rpt \
 	  CHECK_ACTIVITY="$$(CHECK_ACTIVITY)" CHECK_ACTIVITY_SCOPE="$$($(1)_ACTIVITY_SCOPE)" \
 	  $$(PNR_RUN) scripts/ir_share.tcl,$(CHECK_DIR)/$(1)/ir.log)
