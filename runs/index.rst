@@ -196,3 +196,4 @@ One row for each run that decided something. Figures are at the slow corner with
    d1_drop_activity
    i1_clock_insertion
    b3_reset_directed
+   c2_corner_checks
