@@ -81,6 +81,11 @@ set clock_gate_buffer sg13g2_buf_2
 set clock_pad_buffer sg13g2_buf_2
 # buffers in front of a partition's clock pin, which line its sinks up with the top's
 set block_clock_buffer sg13g2_buf_4
+set block_clock_trims {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set block_clock_tolerance 0.015
+# the estimates of the pads' new nets read the pins 0.017 ns late to 0.064 ns early against
+# the extracted wires (run R5)
+set block_clock_bias 0.025
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set sram_clock_pin A_CLK
 set sram_clock_advance 0.5
@@ -101,8 +106,10 @@ set hold_margin 0.02
 set block_hold_margin 0.04
 set sram_hold_margin 0.1
 # the two-corner repair read the roi outputs' hold at +0.074 ns where the fast corner
-# alone read -0.013 ns (run R4), since its budgets count from another reference register
-set eco_output_hold_margin 0.1
+# alone read -0.013 ns (run R4), since its budgets count from another reference register;
+# flat timing across the hierarchy counts them from a partition register, which sat later
+# at the fast corner, and read hit2_ready's hold at -0.030 ns with 0.1 (run R5)
+set eco_output_hold_margin 0.15
 set trunk_stub_span 8.0
 set trunk_local_span 60.0
 

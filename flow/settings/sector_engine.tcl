@@ -72,8 +72,8 @@ set clock_pin_transition_typ 0.15
 set clock_gate_buffer sg13g2_buf_2
 set clock_pad_buffer sg13g2_buf_2
 # slew at the partition's clock pin that its clock arrivals are written for: the top's
-# tree gives it 0.11 to 0.22 ns at the slow corner (run R2)
-set block_clock_slew 0.15
+# clock pads give it 0.031 to 0.032 ns at the slow corner (run R5)
+set block_clock_slew 0.035
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set sram_clock_pin A_CLK
 set sram_clock_advance 0.5
