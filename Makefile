@@ -108,9 +108,12 @@ $(HANDOFF)/$(1)/$(1).gds: build/$(1)/8_final.odb build/$(1)/$(1).gds
 	@mkdir -p $$(@D)
 	cp build/$(1)/$(1).gds $$@
 
-$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_pg.v &: build/$(1)/8_final.odb flow/handoff.tcl
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_pg.v &: build/$(1)/8_final.odb build/$(1)/8_final.def flow/handoff.tcl \
+    $(if $(filter roif,$(1)),$(HANDOFF)/sector_engine/sector_engine.lef)
 	@mkdir -p $(HANDOFF)/$(1)/logs
 	$$(call handoff_run,$(1),netlist,netlist)
+	$$(call handoff_run,$(1),netlist,netlist_check,FLOW_PG_NETLIST=$(HANDOFF)/$(1)/$(1)_pg.v)
+	@grep -h 'matches' $(HANDOFF)/$(1)/logs/netlist_check.log
 
 $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: build/$(1)/8_final.odb flow/handoff.tcl
 	@mkdir -p $(HANDOFF)/$(1)/logs

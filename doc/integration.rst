@@ -225,7 +225,7 @@ Both levels are delivered as the views below, which ``make handoff`` writes into
      - none
    * - netlist for LVS
      - ``LEVEL_pg.v``
-     - ``write_verilog -include_pwr_gnd``, all cells, ``flow/handoff.tcl``
+     - ``write_verilog -include_pwr_gnd``, all cells, from the final DEF (``build/LEVEL/8_final.def``), ``flow/handoff.tcl``
      - none
    * - parasitics
      - ``LEVEL_slow_1p08V_125C.spef``, ``LEVEL_typ_1p20V_25C.spef``, ``LEVEL_fast_1p32V_m40C.spef``
@@ -235,6 +235,8 @@ Both levels are delivered as the views below, which ``make handoff`` writes into
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - ``write_sdc`` with all three corners loaded, ``flow/handoff.tcl``
      - its mode
+
+The sign-off command's LVS extracts the stream with Magic and compares it with the final DEF as read over the platform's technology and cell LEF, the SRAM's LEF and, at the top, the partition's abstract: every pin of every cell, fill and antenna cells and supplies included, and every port. The netlist for LVS is written from that same read. ``make handoff`` then reads the netlist back and holds it to the DEF port by port and pin by pin, and fails on any difference. On run R4's final databases it matched in 78,907 cells, 144 ports and 278,237 pins (partition) and 84,117 cells, 363 ports and 283,825 pins (top). The top's netlist names each partition as the cell ``sector_engine``, which the top's LVS takes as a black box checked at its edge, since the partition's own LVS covers its contents.
 
 The sign-off timing reads the slow corner with the maximum extraction corner, the fast corner with the minimum and the typical corner with the nominal one, at 1.12, 0.88 and 1.0 times the nominal capacitance with the resistance unchanged. Its parasitics state that scale in their unit line (``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``). The hand-off files are one nominal extraction, and the slow and fast files differ from it in that line alone, so a reader that ignores the unit's factor gets the nominal parasitics at every corner.
 

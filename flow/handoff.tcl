@@ -35,13 +35,89 @@ proc read_corner_liberty {corner {scene ""}} {
   }
 }
 
+# a line a port and a line a cell, with the net on every pin, supplies included
+proc net_name {net} {
+  if {$net eq "NULL"} {
+    return -
+  }
+  return [$net getName]
+}
+
+proc connection_table {} {
+  set block [ord::get_db_block]
+  set lines {}
+  foreach port [$block getBTerms] {
+    lappend lines [list port [$port getName] [$port getIoType] [net_name [$port getNet]]]
+  }
+  foreach inst [$block getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      lappend pins [[$iterm getMTerm] getName] [net_name [$iterm getNet]]
+    }
+    lappend lines [list cell [$inst getName] [[$inst getMaster] getName] {*}[lsort -stride 2 -index 0 $pins]]
+  }
+  return [lsort $lines]
+}
+
 switch $::env(FLOW_STEP) {
   netlist {
-    read_db $flow_dir/$stage.odb
-    # fill cells carry no logic and stay out of the netlist for timing
-    write_verilog -remove_cells $fill_cells $handoff/$flow_level.v
-    write_verilog -include_pwr_gnd $handoff/${flow_level}_pg.v
-    puts "handoff: netlists of $flow_level from $stage"
+    # the sign-off's lvs holds the stream to the final def read over these lef files, so
+    # the netlist for lvs is written from that same read, every cell kept
+    foreach lef [concat [list $tech_lef $cell_lef $sram_lef] $block_lefs] {
+      read_lef $lef
+    }
+    set connections $flow_dir/handoff_connections.txt
+    if {![info exists ::env(FLOW_PG_NETLIST)]} {
+      read_def $flow_dir/$stage.def
+      # fill cells carry no logic and stay out of the netlist for timing
+      write_verilog -remove_cells $fill_cells $handoff/$flow_level.v
+      write_verilog -include_pwr_gnd $handoff/${flow_level}_pg.v
+      set output [open $connections w]
+      puts $output [join [connection_table] \n]
+      close $output
+      puts "handoff: netlists of $flow_level from $stage.def"
+    } else {
+      # read the netlist for lvs back and hold it to the def, port by port and pin by pin
+      set netlist $::env(FLOW_PG_NETLIST)
+      read_verilog $netlist
+      link_design $flow_level
+      set input [open $connections r]
+      set expected [dict create]
+      foreach line [split [string trimright [read $input] \n] \n] {
+        dict set expected [lrange $line 0 1] $line
+      }
+      close $input
+      if {[dict size $expected] == 0} {
+        error "handoff: $connections holds no port or cell"
+      }
+      set found [dict create]
+      foreach line [connection_table] {
+        dict set found [lrange $line 0 1] $line
+      }
+      set differences {}
+      dict for {key line} $expected {
+        if {![dict exists $found $key]} {
+          lappend differences [list "only in $stage.def:" $line]
+        } elseif {[dict get $found $key] ne $line} {
+          lappend differences [list "$stage.def:" $line "netlist:" [dict get $found $key]]
+        }
+      }
+      dict for {key line} $found {
+        if {![dict exists $expected $key]} {
+          lappend differences [list "only in the netlist:" $line]
+        }
+      }
+      foreach difference [lrange $differences 0 9] {
+        foreach {source line} $difference {
+          puts "handoff: $source [string range $line 0 299]"
+        }
+      }
+      if {[llength $differences] > 0} {
+        error "handoff: $netlist differs from $stage.def at [llength $differences] ports or cells"
+      }
+      set pins [tcl::mathop::+ {*}[lmap line [dict values $found] {expr {([llength $line] - 3) / 2}}]]
+      puts "handoff: $netlist matches $stage.def in [dict size $found] ports and cells and $pins pins"
+    }
   }
   abstract {
     read_db $flow_dir/$stage.odb
