@@ -198,11 +198,11 @@ doc/images/%_congestion.png: build/%/7_1_groute.odb flow/picture.tcl
 	$(call flow_env,$*) FLOW_PICTURE=7_1_groute QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl > build/$*/picture.log 2>&1 < /dev/null
 	cp build/$*/reports/7_1_groute.congestion.png $@
 
-# the whole top from its stream, the partitions' cells and banks drawn: Activ, GatPoly and
-# Metal1 to Metal3, since the grid above them would cover everything
+# the whole top from its stream: partition outlines, the cells of each level, the banks,
+# the clock trunk and the south edge's pins
 doc/images/roif_layout.png: build/roif/roif.gds flow/gds_picture.py
 	mkdir -p doc/images
-	$(PYTHON_EXE) flow/gds_picture.py $< $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $@ 1000 1,5,8,10,30
+	$(PYTHON_EXE) flow/gds_picture.py $< $@ 1000 sector_engine RM_IHPSG13_1P_256x32_c2_bm_bist
 
 .PHONY: pictures
 pictures: doc/images/sector_engine_placed.png doc/images/roif_placed.png doc/images/sector_engine_routed.png doc/images/roif_routed.png \

@@ -2,7 +2,9 @@
 
 Pisanite-ROIF is the slow-pion region-of-interest finder of one 45-degree concentrator of the pixel vertex detector. It takes four phi-ordered hit streams and a trigger number per event, searches each of four sectors for triplets of inner, middle and outer hits that lie on a circle through the beam spot and a line in r-z, and sends one frame of ROI records per event to the pixel data filter. It is built in IHP SG13G2 for 150 MHz under a long-life set-up: a `roif` top level with four ROI-bank SRAMs and four `sector_engine` partitions of six SRAMs and five test lanes each.
 
-![The whole routed top level from its stream, the partitions' cells and banks drawn](doc/images/roif_layout.png)
+![The whole routed top level from its stream](doc/images/roif_layout.png)
+
+Run R4's top level, drawn from its stream by `make pictures`: partitions outlined in white with their cells in teal, the top's strip cells in violet, SRAM banks in blue, the `clk_core` trunk in yellow and the south edge's pins in green.
 
 **Status: SIGNOFF PASS at both levels on run R4** (record W2: whole sign-off runs of run R4), with every project target met and nothing on the pending list. The RTL is frozen at commit d30bad4 (record F1: RTL freeze), with one change after it, the RUN response of review finding F1 (commit b496fd9). **Release 1.0 is commit 3a8eb0e** (tag `v1.0`): from a fresh clone of it with an empty build, `make ci` passed, `make signoff` ended in `make signoff PASS`, and `signoff run signoff/LEVEL.toml --release` ended in SIGNOFF PASS at both levels (record REL1: release 1.0). The figures below come from runs R4 and W2 on the same layout, which the release run rebuilt byte for byte, and from REL1.
 
