@@ -1,10 +1,25 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 delivers Pisanite-ROIF as the top level ``roif``, 4,169.76 x 1,655.64 um in IHP SG13G2, with four hardened ``sector_engine`` partitions, closed at 150 MHz under the long-life set-up. Release 1.0 is commit 3a8eb0e (tag ``v1.0``). Its release run from an empty build passed ``make ci`` and ``make signoff`` and ended in SIGNOFF PASS at both levels under the release bars (record REL1: release 1.0). The layout is run R4.
+Pisanite-ROIF is released as the top level ``roif`` with its four hardened ``sector_engine`` partitions. A release is named by its number and the commit that it was built and judged from. The repository carries no tags, so a release is checked out by its commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Record
+   * - 1.0
+     - ``3a8eb0e``
+     - REL1: release 1.0
+
+Release 1.0
+-----------
+
+Release 1.0 delivers Pisanite-ROIF as the top level ``roif``, 4,169.76 x 1,655.64 um in IHP SG13G2, with four hardened ``sector_engine`` partitions, closed at 150 MHz under the long-life set-up. Release 1.0 is commit 3a8eb0e. Its release run from an empty build passed ``make ci`` and ``make signoff`` and ended in SIGNOFF PASS at both levels under the release bars (record REL1: release 1.0). The layout is run R4.
 
 Delivered
----------
+~~~~~~~~~
 
 - The RTL, the reference model and the self-checking testbench, with the interface specification, the plan and the design review (``rtl/``, ``model/``, ``tb/``, ``doc/``).
 - Constraints of both levels in the modes ``func`` and ``shift``, and the long-life set-up that derives the derates, limits and trunk rule from the kit (``constraints/``, ``flow/longlife.tcl``, ``doc/handoff/longlife.rst``).
@@ -12,7 +27,7 @@ Delivered
 - The pin order of each level and the trunk report excerpts, generated from the final layout (``doc/handoff/``).
 
 Known limitations and open items
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The skew of ``clk_core`` across the hierarchy is 0.649 ns against 0.7 ns (run R4). The trunk repair of R4 moved the partition's arrivals and took 0.094 ns of the margin.
 - ``cfg_clk`` may arrive between 0.169 ns ahead of and 0.162 ns behind ``clk_core`` at the pins (release run REL1), which the chip's tree must hold.
@@ -27,12 +42,13 @@ Known limitations and open items
 - The project's drop check takes each supply pin as an ideal source along its strap, so a strap missing under a pin shape goes unseen (record C1, estimated under 0.01%).
 
 Rebuilding
-----------
+~~~~~~~~~~
 
-The build needs the IHP SG13G2 kit in ``$PDK_ROOT``, the stock OpenROAD flow's platform files in ``$FLOW_HOME``, the tools named in the Tools notes in ``tools/`` and the sign-off command ``signoff``. From a clone at the release commit, with ``build/`` empty or a link to an empty folder:
+The build needs the IHP SG13G2 kit in ``$PDK_ROOT``, the stock OpenROAD flow's platform files in ``$FLOW_HOME``, the tools named in the Tools notes in ``tools/`` and the sign-off command ``signoff``. From a clone checked out at the release's commit, with ``build/`` empty or a link to an empty folder:
 
 .. code-block:: sh
 
+   git checkout 3a8eb0e
    make ci        # lock, bench, both levels to GDS, equivalence, reset and scan simulations
    make signoff   # the sign-off command at both levels, then every project check
    make handoff   # the hand-off views in build/handoff

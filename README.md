@@ -6,7 +6,7 @@ Pisanite-ROIF is the slow-pion region-of-interest finder of one 45-degree concen
 
 Run R4's top level, drawn from its stream by `make pictures`: partitions outlined in white with their cells in teal, the top's strip cells in violet, SRAM banks in blue, the `clk_core` trunk in yellow and the south edge's pins in green.
 
-**Status: SIGNOFF PASS at both levels on run R4** (record W2: whole sign-off runs of run R4), with every project target met and nothing on the pending list. The RTL is frozen at commit d30bad4 (record F1: RTL freeze), with one change after it, the RUN response of review finding F1 (commit b496fd9). **Release 1.0 is commit 3a8eb0e** (tag `v1.0`): from a fresh clone of it with an empty build, `make ci` passed, `make signoff` ended in `make signoff PASS`, and `signoff run signoff/LEVEL.toml --release` ended in SIGNOFF PASS at both levels (record REL1: release 1.0). The figures below come from runs R4 and W2 on the same layout, which the release run rebuilt byte for byte, and from REL1.
+**Status: SIGNOFF PASS at both levels on run R4** (record W2: whole sign-off runs of run R4), with every project target met and nothing on the pending list. The RTL is frozen at commit d30bad4 (record F1: RTL freeze), with one change after it, the RUN response of review finding F1 (commit b496fd9). **Release 1.0 is commit 3a8eb0e** (releases are named by commit and listed in the release note): from a fresh clone of it with an empty build, `make ci` passed, `make signoff` ended in `make signoff PASS`, and `signoff run signoff/LEVEL.toml --release` ended in SIGNOFF PASS at both levels (record REL1: release 1.0). The figures below come from runs R4 and W2 on the same layout, which the release run rebuilt byte for byte, and from REL1.
 
 ## Targets
 
