@@ -108,9 +108,12 @@ $(HANDOFF)/$(1)/$(1).gds: build/$(1)/8_final.odb build/$(1)/$(1).gds
 	@mkdir -p $$(@D)
 	cp build/$(1)/$(1).gds $$@
 
-$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_pg.v &: build/$(1)/8_final.odb flow/handoff.tcl
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_pg.v &: build/$(1)/8_final.odb build/$(1)/8_final.def flow/handoff.tcl \
+    $(if $(filter roif,$(1)),$(HANDOFF)/sector_engine/sector_engine.lef)
 	@mkdir -p $(HANDOFF)/$(1)/logs
 	$$(call handoff_run,$(1),netlist,netlist)
+	$$(call handoff_run,$(1),netlist,netlist_check,FLOW_PG_NETLIST=$(HANDOFF)/$(1)/$(1)_pg.v)
+	@grep -h 'matches' $(HANDOFF)/$(1)/logs/netlist_check.log
 
 $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: build/$(1)/8_final.odb flow/handoff.tcl
 	@mkdir -p $(HANDOFF)/$(1)/logs
@@ -195,11 +198,11 @@ doc/images/%_congestion.png: build/%/7_1_groute.odb flow/picture.tcl
 	$(call flow_env,$*) FLOW_PICTURE=7_1_groute QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl > build/$*/picture.log 2>&1 < /dev/null
 	cp build/$*/reports/7_1_groute.congestion.png $@
 
-# the whole top from its stream, the partitions' cells and banks drawn: Activ, GatPoly and
-# Metal1 to Metal3, since the grid above them would cover everything
+# the whole top from its stream: partition outlines, the cells of each level, the banks,
+# the clock trunk and the south edge's pins
 doc/images/roif_layout.png: build/roif/roif.gds flow/gds_picture.py
 	mkdir -p doc/images
-	$(PYTHON_EXE) flow/gds_picture.py $< $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $@ 1000 1,5,8,10,30
+	$(PYTHON_EXE) flow/gds_picture.py $< $@ 1000 sector_engine RM_IHPSG13_1P_256x32_c2_bm_bist
 
 .PHONY: pictures
 pictures: doc/images/sector_engine_placed.png doc/images/roif_placed.png doc/images/sector_engine_routed.png doc/images/roif_routed.png \
