@@ -212,6 +212,14 @@ Corners
 
 The hold corner reads the cells at 1.32 V and -40 C but the SRAM models at -55 C, because -55 C is the only fast view that the kit ships for the SRAM. Hold at the SRAM pins and on their read registers is therefore judged against an SRAM that is colder than the cells around it. No SRAM view at -40 C exists to measure the difference.
 
+The wires of each corner come from one extraction of the routed layout with the extraction rules of the installed flow's platform and each cut layer's resistance from its technology LEF (22 ohm a contact, 20 ohm on Via1 to Via4, 4 and 2.2 ohm on TopVia1 and TopVia2). The typical corner takes it at nominal, the slow corner with the capacitance scaled by 1.12 (maximum RC) and the fast corner by 0.88 (minimum RC), and the resistance is not scaled. This is how the sign-off command makes its corners for this kit (``signoff help timing``, corners and parasitics, and the note of its corners check that the platform's rules are nominal only). Each file states its scale in its unit line (``*C_UNIT 1.12 PF``), and every session that reads one checks that line against its corner (``flow/extraction.tcl``).
+
+Every timing session after routing reads its own corner's file, and reads it before the constraints, as the sign-off timing does, since the port budgets count from a register picked with the wires in place: the repair after routing and the ECO (slow and fast), the final reports, the partition's timing models (one session a corner), the flat timing, skew, clock insertion and clock-slew checks, and the hand-off views and their read-back.
+
+Before routing there are no extracted wires. Placement and the tree's repairs time the slow corner alone, with the platform's fitted wire values and their capacitance scaled by the slow corner's 1.12, so that setup is repaired against the corner that signs it off. Hold at the fast corner is first repaired after routing, on the fast corner's extraction, because the estimates of short wires are too coarse for hold.
+
+The flow and the sign-off timing differ in two places that are kept on purpose. The layout tool's extraction reads 3.5% more capacitance on the partition and 4.6% more at the top than the sign-off command's, with the same rules and cuts, so setup is closed on the more pessimistic figure and hold gets a margin (run R5). The flow reads the kit's cell Liberty (revision 0.1.4), while the sign-off timing reads the copy in the installed flow's platform (revision 0.1.3), which is up to 0.18 ns faster on the partition's worst path and gives 0.02 to 0.03 ns more hold, so every flow figure is the more pessimistic one (run R5).
+
 Long-life set-up
 ----------------
 

@@ -146,6 +146,26 @@ One row for each run that decided something. Figures are at the slow corner with
      - 11 gcells at global route
      - 0
      - die 6.904 mm2; skew 0.649 ns; trunk complies
+   * - R5
+     - d9d91a5
+     - sector_engine
+     - routed and finished, each corner on its own extraction
+     - +0.135
+     - 0
+     - +0.047 (fast, minimum RC)
+     - 121 gcells at global route
+     - 0
+     - 62.5% utilization; trunk complies
+   * - R5
+     - d9d91a5
+     - roif
+     - routed and finished, each corner on its own extraction
+     - +0.107; flat +0.063
+     - 0
+     - +0.066 (fast, minimum RC); flat +0.066
+     - 8 gcells at global route
+     - 0
+     - die 6.904 mm2; skew 0.641 ns; trunk complies
    * - B3
      - f2cc91b
      - roif
@@ -197,3 +217,4 @@ One row for each run that decided something. Figures are at the slow corner with
    i1_clock_insertion
    b3_reset_directed
    c2_corner_checks
+   r5_corner_closure
