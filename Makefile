@@ -26,7 +26,7 @@ include scripts/checks.mk
 
 # layout stages
 LEVELS := sector_engine roif
-LEVEL_INPUTS = $(PNR_HOOKS) flow/common.tcl flow/clock_nets.tcl flow/rc.tcl flow/settings/$(1).tcl constraints/common.sdc constraints/$(1)_func.sdc $(LONGLIFE)
+LEVEL_INPUTS = $(PNR_HOOKS) flow/common.tcl flow/clock_nets.tcl flow/rc.tcl flow/extraction.tcl flow/settings/$(1).tcl constraints/common.sdc constraints/$(1)_func.sdc $(LONGLIFE)
 PLACED_VIEWS := build/sector_engine/sector_engine.lef build/sector_engine/sector_engine_slow.lib
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 PARTITION_VIEWS := build/sector_engine/views/sector_engine.lef build/sector_engine/views/sector_engine_clock.txt \
@@ -108,9 +108,12 @@ $(HANDOFF)/$(1)/$(1).gds: build/$(1)/8_final.odb build/$(1)/$(1).gds
 	@mkdir -p $$(@D)
 	cp build/$(1)/$(1).gds $$@
 
-$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_pg.v &: build/$(1)/8_final.odb flow/handoff.tcl
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_pg.v &: build/$(1)/8_final.odb build/$(1)/8_final.def flow/handoff.tcl \
+    $(if $(filter roif,$(1)),$(HANDOFF)/sector_engine/sector_engine.lef)
 	@mkdir -p $(HANDOFF)/$(1)/logs
 	$$(call handoff_run,$(1),netlist,netlist)
+	$$(call handoff_run,$(1),netlist,netlist_check,FLOW_PG_NETLIST=$(HANDOFF)/$(1)/$(1)_pg.v)
+	@grep -h 'matches' $(HANDOFF)/$(1)/logs/netlist_check.log
 
 # the final stage writes each corner's parasitics beside its database
 $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: build/$(1)/8_final.odb flow/handoff.tcl flow/extraction.tcl
@@ -195,11 +198,11 @@ doc/images/%_congestion.png: build/%/7_1_groute.odb flow/picture.tcl
 	$(call flow_env,$*) FLOW_PICTURE=7_1_groute QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl > build/$*/picture.log 2>&1 < /dev/null
 	cp build/$*/reports/7_1_groute.congestion.png $@
 
-# the whole top from its stream, the partitions' cells and banks drawn: Activ, GatPoly and
-# Metal1 to Metal3, since the grid above them would cover everything
+# the whole top from its stream: partition outlines, the cells of each level, the banks,
+# the clock trunk and the south edge's pins
 doc/images/roif_layout.png: build/roif/roif.gds flow/gds_picture.py
 	mkdir -p doc/images
-	$(PYTHON_EXE) flow/gds_picture.py $< $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $@ 1000 1,5,8,10,30
+	$(PYTHON_EXE) flow/gds_picture.py $< $@ 1000 sector_engine RM_IHPSG13_1P_256x32_c2_bm_bist
 
 .PHONY: pictures
 pictures: doc/images/sector_engine_placed.png doc/images/roif_placed.png doc/images/sector_engine_routed.png doc/images/roif_routed.png \
