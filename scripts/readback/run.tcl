@@ -176,16 +176,17 @@ foreach path [lsearch -all -inline -glob $inputs *.sdc] {
   interp delete $sandbox
 }
 
-# parasitics: the final stage's own file of each corner, which is one nominal extraction
-# at the corner's scale
-proc spef_text {path} {
+proc file_text {path} {
   set channel [open $path r]
   set text [read $channel]
   close $channel
   return $text
 }
+
+# parasitics: the final stage's own file of each corner, which is one nominal extraction
+# at the corner's scale
 proc spef_parts {path} {
-  set text [spef_text $path]
+  set text [file_text $path]
   if {![regexp {^(.*?\n)\*NAME_MAP\n} $text -> head]} {
     return {}
   }
@@ -208,7 +209,7 @@ foreach corner [dict keys $corners] {
     miss "$path holds other parasitics than the nominal extraction [view _$nominal.spef]"
   } elseif {![file isfile [set own [file join [file dirname $odb] 8_final.[dict get $corners $corner flow].spef]]]} {
     miss "the final stage wrote no $own"
-  } elseif {[spef_text $own] ne [spef_text $path]} {
+  } elseif {[file_text $own] ne [file_text $path]} {
     miss "$path is not the final stage's own $own"
   } else {
     puts "ok   $path: the final stage's own file, the nominal extraction at $scale of its capacitance"
@@ -329,7 +330,7 @@ foreach corner $timed_corners {
 # the model has no register to count from. the board's driving cell is left out, as the
 # models are written without it, and so are commands that name inner pins
 proc boundary_constraints {path corner} {
-  set text [spef_text $path]
+  set text [file_text $path]
   regsub -all {\\\n\s*} $text " " text
   set lines {}
   set dropped 0
@@ -396,7 +397,7 @@ proc time_boundary {name corner libraries netlist top spef sdc} {
     return {}
   }
   set result {}
-  foreach line [split [string trim [spef_text $figures]] \n] {
+  foreach line [split [string trim [file_text $figures]] \n] {
     lassign $line port setup hold
     dict set result $port [list $setup $hold]
   }
