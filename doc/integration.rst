@@ -229,22 +229,22 @@ Both levels are delivered as the views below, which ``make handoff`` writes into
      - none
    * - parasitics
      - ``LEVEL_slow_1p08V_125C.spef``, ``LEVEL_typ_1p20V_25C.spef``, ``LEVEL_fast_1p32V_m40C.spef``
-     - ``extract_parasitics`` with the platform's extraction rules, ``flow/handoff.tcl``
+     - the finish stage's own extraction corners (``build/LEVEL/8_final.CORNER.spef``, ``flow/extraction.tcl``), copied by ``flow/handoff.tcl``
      - slow: maximum extraction corner; typical: nominal; fast: minimum extraction corner
    * - constraints
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - ``write_sdc`` with all three corners loaded, ``flow/handoff.tcl``
-     - its mode
+     - ``LEVEL_MODE_CORNER.sdc`` for the modes ``func`` and ``shift`` at the three corners, for example ``sector_engine_func_slow_1p08V_125C.sdc``
+     - ``write_sdc``, one session a corner on that corner's parasitics, ``flow/handoff.tcl``
+     - its mode and corner
 
 The sign-off command's LVS extracts the stream with Magic and compares it with the final DEF as read over the platform's technology and cell LEF, the SRAM's LEF and, at the top, the partition's abstract: every pin of every cell, fill and antenna cells and supplies included, and every port. The netlist for LVS is written from that same read. ``make handoff`` then reads the netlist back and holds it to the DEF port by port and pin by pin, and fails on any difference. On run R4's final databases it matched in 78,907 cells, 144 ports and 278,237 pins (partition) and 84,117 cells, 363 ports and 283,825 pins (top). The top's netlist names each partition as the cell ``sector_engine``, which the top's LVS takes as a black box checked at its edge, since the partition's own LVS covers its contents.
 
 The sign-off timing reads the slow corner with the maximum extraction corner, the fast corner with the minimum and the typical corner with the nominal one, at 1.12, 0.88 and 1.0 times the nominal capacitance with the resistance unchanged. Its parasitics state that scale in their unit line (``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``). The hand-off files are one nominal extraction, and the slow and fast files differ from it in that line alone, so a reader that ignores the unit's factor gets the nominal parasitics at every corner.
 
-The constraints contain every value and need no other file. Each port budget counts from the clock arrival at one register, named with ``-reference_pin``: the maximum budgets from the register that a timing session of the slow corner alone picks nearest the mean arrival of the level's registers, and the minimum budgets from the fast corner's, since the sign-off timing reads setup at the slow corner and hold at the fast one, one corner a session. The committed constraints find those registers in each session, through the sign-off command's helper. Case analysis holds ``scan_en`` and ``test_mode`` at 0 in ``func`` and at 1 in ``shift``. The set-up of the long-life grade (derates and limits) is written into both files.
+The constraints contain every value and need no other file. Each port budget counts from the clock arrival at one register, named with ``-reference_pin``: the register that a timing session of that corner alone picks nearest the mean arrival of the level's registers, with the corner's parasitics read before the constraints, as the sign-off timing reads them. Each corner therefore has its own file. OpenSTA keeps one reference register a port, so one file with the slow corner's register on the maximum budgets and the fast corner's on the minimum budgets would count both from one of them. The committed constraints find the register in each session, through the sign-off command's helper. Case analysis holds ``scan_en`` and ``test_mode`` at 0 in ``func`` and at 1 in ``shift``. The set-up of the long-life grade (derates and limits) is written into both files.
 
-The partition's timing models are the views that the top was built and timed with. They were characterized on the nominal extraction at every corner, while the top's models use each corner's own parasitics.
+The partition's timing models are the views that the top was built and timed with. Like the top's, each is characterized on its corner's own parasitics, read before the constraints.
 
-``make readback`` reads the views of each level in fresh OpenSTA sessions and checks them against the final database and the flow's own timing report, as run H1 records. Read from the hand-off views of run R4 with each corner's own parasitics, the functional mode gives these figures (run H1, section Run R4):
+``make readback`` reads the views of each level in fresh OpenSTA sessions and checks them against the final database and the flow's own timing report, as runs H1 and H2 record. Read from the hand-off views of run R4's databases with each corner's own parasitics and constraints, the functional mode gives these figures (run H2):
 
 .. list-table::
    :header-rows: 1
@@ -255,14 +255,14 @@ The partition's timing models are the views that the top was built and timed wit
      - Setup, fast (ns)
      - Hold, fast (ns)
    * - ``sector_engine``
-     - +0.062
-     - +0.213
-     - +2.188
-     - +0.054
+     - +0.047
+     - +0.214
+     - +2.162
+     - +0.042
    * - ``roif``, partitions by their models
-     - +0.221
-     - +0.249
-     - +2.214
-     - +0.064
+     - +0.163
+     - +0.253
+     - +2.196
+     - +0.062
 
 The pin order of each level (``doc/handoff/pin_order_roif.rst``, ``doc/handoff/pin_order_sector_engine.rst``), the trunk report excerpt of each level (``doc/handoff/trunk_*.rst``) and the long-life set-up (``doc/handoff/longlife.rst``) are generated from the same build by ``make handoff-docs``. The floorplan check holds the top's south edge to the hit merger's frozen order on the placed and on the routed layout.

@@ -178,3 +178,5 @@ On run R4's databases the top's slow setup read back 0.300 ns against the flow's
      - +2.214 / +0.064
 
 The move gained only 5 ps on the top's setup, so the rest of the port paths' difference is not the reference register. The read-back's hold at the ports stays 13 to 25 ps above the flow's figure, the optimistic side, within the tolerance and not explained here. With its own parasitics the partition keeps 0.062 ns of setup at the slow corner where the sign-off command reported +0.249 ns (run W2); the cause was not looked into.
+
+Run H2 replaces this read-back: each corner is now timed on its own parasitics and constraints, the port hold difference is explained there, and the tolerance is 5 ps.

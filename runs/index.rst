@@ -183,6 +183,16 @@ One row for each run that decided something. Figures are at the slow corner with
      -
      -
      -
+   * - H2
+     - be6a7a5
+     - both
+     - hand-off views of run R4's databases read back, each corner's own parasitics and constraints
+     - +0.047, +0.163
+     - 0
+     - +0.042, +0.062 (fast)
+     -
+     -
+     -
    * - REL1
      - 3a8eb0e
      - both
@@ -210,6 +220,7 @@ One row for each run that decided something. Figures are at the slow corner with
    w2_whole_signoff
    rel1_release
    h1_handoff_readback
+   h2_corner_readback
    m1_mutants
    m2_partition_mutants
    l1_lef_agreement
