@@ -224,6 +224,7 @@ One row for each run that decided something. Figures are at the slow corner with
    m1_mutants
    m2_partition_mutants
    l1_lef_agreement
+   l2_lvs_view
    d1_drop_activity
    i1_clock_insertion
    b3_reset_directed
