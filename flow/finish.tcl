@@ -90,6 +90,36 @@ proc read_corner {corner} {
   }
 }
 
+# worst slack at register and macro endpoints and at output ports apart: the two timers count
+# an output budget from its reference register's clock differently, so the read-back holds
+# each side to its own tolerance. every path group lists one path more than there are
+# output ports, so each group's worst endpoint that is not a port is among them
+proc worst_by_endpoint {delay} {
+  set outputs {}
+  foreach port [all_outputs] {
+    dict set outputs [get_full_name $port] 1
+  }
+  set registers ""
+  foreach path [find_timing_paths -path_delay $delay -group_path_count [expr {[dict size $outputs] + 1}] \
+      -endpoint_path_count 1 -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {![dict exists $outputs [get_full_name [get_property $path endpoint]]] && ($registers eq "" || $slack < $registers)} {
+      set registers $slack
+    }
+  }
+  set ports ""
+  foreach path [find_timing_paths -path_delay $delay -to [all_outputs] -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$ports eq "" || $slack < $ports} {
+      set ports $slack
+    }
+  }
+  if {$registers eq "" || $ports eq ""} {
+    error "finish: no $delay paths to registers or to output ports"
+  }
+  return [list $registers $ports]
+}
+
 switch $::env(FLOW_STEP) {
   final {
     set stage 7_4_trunk
@@ -211,6 +241,7 @@ print("stream: %s with %d cells" % (gds_file, len(list(top.called_cells())) + 1)
     report_checks -path_delay max -group_path_count 100 -format end >> $out.timing.rpt
     set setup [worst_slack -max]
     set setup_tns [total_negative_slack -max]
+    lassign [worst_by_endpoint max] setup_registers setup_ports
     unset_case_analysis $test_ports
     report_worst_slack -min -digits 3 >> $out.timing.rpt
     report_tns -min -digits 3 >> $out.timing.rpt
@@ -218,6 +249,7 @@ print("stream: %s with %d cells" % (gds_file, len(list(top.called_cells())) + 1)
     report_checks -path_delay min -group_path_count 100 -format end >> $out.timing.rpt
     set hold [worst_slack -min]
     set hold_tns [total_negative_slack -min]
+    lassign [worst_by_endpoint min] hold_registers hold_ports
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $out.electrical.rpt
     report_clock_latency -digits 3 > $out.clock.rpt
     report_clock_skew -digits 3 >> $out.clock.rpt
@@ -293,6 +325,8 @@ print("stream: %s with %d cells" % (gds_file, len(list(top.called_cells())) + 1)
       $corner $setup $setup_tns $hold $hold_tns $worst $sink_worst $low $high]
     set summary [open $out.summary.rpt w]
     puts $summary $line
+    puts $summary [format "split in ns: registers setup %.3f hold %.3f, output ports setup %.3f hold %.3f" \
+      $setup_registers $hold_registers $setup_ports $hold_ports]
     close $summary
     puts "finish: $line"
     if {$over > 0} {

@@ -35,10 +35,17 @@ set work [dict get $options -work]
 file mkdir $work
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-# worst slack of the read-back against the flow's own final report. both read the corner's
-# own parasitics ahead of its own constraints and count the port budgets from the same
-# register, so only the two timers' arithmetic remains: up to 3 ps on run R4's databases
+# worst slack at registers and macros, read back against the flow's own final report. both
+# read the corner's own parasitics ahead of its own constraints and count the input budgets
+# from the same register, so only the two timers' arithmetic remains: up to 3 ps on run R4's
+# databases
 set tolerance 0.005
+# worst slack at output ports: the layout tool counts an output budget from the reference
+# register's early clock arrival for setup and its late one for hold, with the common path's
+# pessimism removed; this timer, the sign-off timing's, the other way round and without it.
+# so this one reads more slack at an output port, by at most the spread of the reference
+# register's late and early arrivals (0.202 ns against 0.123 ns at the worst port, run R5's
+# partition at the typical corner). it may read no less than the flow, nor more than that
 # the flow's endpoint lists give slack to 10 ps
 set report_step 0.005
 # the partition's timing model against its netlist on its own parasitics, port by port. the
@@ -93,11 +100,17 @@ foreach corner $timed_corners {
   }
   set channel [open $summary r]
   set line [gets $channel]
+  set split [gets $channel]
   close $channel
   if {![regexp {setup (-?[0-9.]+) ns .*, hold (-?[0-9.]+) ns} $line -> setup hold]} {
     fail "$summary can't be read: $line"
   }
-  dict set flow_figures $corner [list setup $setup hold $hold]
+  if {![regexp {^split in ns: registers setup (-?[0-9.]+) hold (-?[0-9.]+), output ports setup (-?[0-9.]+) hold (-?[0-9.]+)$} \
+      $split -> setup_registers hold_registers setup_ports hold_ports]} {
+    fail "$summary gives no worst slack at registers and at output ports apart: $split"
+  }
+  dict set flow_figures $corner [list setup $setup hold $hold \
+    setup_split [list $setup_registers $setup_ports] hold_split [list $hold_registers $hold_ports]]
 
   # the endpoint lists of the timing report: setup in the functional mode, hold with the
   # test pins free, as the summary's figures
@@ -289,14 +302,29 @@ foreach corner $timed_corners {
       continue
     }
     foreach {check key} {setup setup hold hold_free} {
+      # the worst slack of all, shown; held apart at registers and at output ports below
       set figure [dict get $flow $check]
       set read [dict get $result $key]
-      set difference [expr {$read - $figure}]
+      lappend rows [list $corner flow $check $read $figure [expr {$read - $figure}]]
+      lassign [dict get $flow ${check}_split] flow_registers flow_ports
+      lassign [dict get $result ${check}_split] read_registers read_ports
+      set difference [expr {$read_registers - $flow_registers}]
       if {abs($difference) > $tolerance} {
-        miss [format "%s %s: %.3f ns read back, %.3f ns in the flow's report, %+.3f ns over the %.3f ns allowed" \
-          $corner $check $read $figure $difference $tolerance]
+        miss [format "%s %s at registers: %.3f ns read back, %.3f ns in the flow's report, %+.3f ns over the %.3f ns allowed" \
+          $corner $check $read_registers $flow_registers $difference $tolerance]
       }
-      lappend rows [list $corner flow $check $read $figure $difference]
+      lappend rows [list $corner registers $check $read_registers $flow_registers $difference]
+      # at output ports this timer may read more slack than the layout tool's, never less
+      set port_window [expr {[dict get $result reference_spread] + $tolerance}]
+      set difference [expr {$read_ports - $flow_ports}]
+      if {$difference < -$tolerance || $difference > $port_window} {
+        miss [format "%s %s at output ports: %.3f ns read back, %.3f ns in the flow's report, %+.3f ns outside %+.3f to %+.3f ns (the reference register's clock spread)" \
+          $corner $check $read_ports $flow_ports $difference -$tolerance $port_window]
+      } else {
+        puts [format "ok   %s %s at output ports: %+.3f ns from the flow's report, within %+.3f to %+.3f ns (the reference register's clock spread)" \
+          $corner $check $difference -$tolerance $port_window]
+      }
+      lappend rows [list $corner outputs $check $read_ports $flow_ports $difference]
 
       # every endpoint that the flow's report lists must be found; their slacks are shown
       # against the report and not held, since the two timers count an output budget from
