@@ -4,35 +4,35 @@ roif,bench_lanes,5
 roif,bench_triplet_tests_per_cycle,17.259
 roif,bench_window_end_ns,1.35498e+06
 roif,bench_window_start_ns,24237.6
-roif,cell_area_um2,638609
+roif,cell_area_um2,643580
 roif,core_area_um2,6.80908e+06
 roif,die_area_um2,6.90362e+06
 roif,excepted_endpoints,8
 roif,exceptions,10
-roif,hold_slack_ns,0.067307
+roif,hold_slack_ns,0.084077
 roif,lane_utilization_pct,86.295
 roif,max_delays_ns,59.998
 roif,period_ns,6.666
-roif,power_mw,149.971
-roif,setup_slack_ns,0.365099
+roif,power_mw,150.63
+roif,setup_slack_ns,0.230342
 roif,synth_cells,23273
-roif,timed_endpoints,27442
+roif,timed_endpoints,27380
 roif,triplet_tests_per_cycle,17.259
-roif,wire_length_um,2.17958e+06
+roif,wire_length_um,2.18034e+06
 sector_engine,bench_cycles,207448
 sector_engine,bench_lanes,5
 sector_engine,bench_triplet_tests_per_cycle,17.259
 sector_engine,bench_window_end_ns,1.35498e+06
 sector_engine,bench_window_start_ns,24237.6
-sector_engine,cell_area_um2,506894
+sector_engine,cell_area_um2,511254
 sector_engine,core_area_um2,1.28633e+06
 sector_engine,die_area_um2,1.3266e+06
 sector_engine,excepted_endpoints,0
 sector_engine,exceptions,2
-sector_engine,hold_slack_ns,0.067124
+sector_engine,hold_slack_ns,0.069607
 sector_engine,period_ns,6.666
-sector_engine,power_mw,30.2678
-sector_engine,setup_slack_ns,0.249438
+sector_engine,power_mw,30.3993
+sector_engine,setup_slack_ns,0.329979
 sector_engine,synth_cells,29285
-sector_engine,timed_endpoints,14596
-sector_engine,wire_length_um,1.49964e+06
+sector_engine,timed_endpoints,14618
+sector_engine,wire_length_um,1.51576e+06
