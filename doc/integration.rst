@@ -236,7 +236,7 @@ Both levels are delivered as the views below, which ``make handoff`` writes into
      - ``write_sdc``, one session a corner on that corner's parasitics, ``flow/handoff.tcl``
      - its mode and corner
 
-The sign-off command's LVS extracts the stream with Magic and compares it with the final DEF as read over the platform's technology and cell LEF, the SRAM's LEF and, at the top, the partition's abstract: every pin of every cell, fill and antenna cells and supplies included, and every port. The netlist for LVS is written from that same read. ``make handoff`` then reads the netlist back and holds it to the DEF port by port and pin by pin, and fails on any difference. On run R4's final databases it matched in 78,907 cells, 144 ports and 278,237 pins (partition) and 84,117 cells, 363 ports and 283,825 pins (top). The top's netlist names each partition as the cell ``sector_engine``, which the top's LVS takes as a black box checked at its edge, since the partition's own LVS covers its contents.
+The sign-off command's LVS extracts the stream with Magic and compares it with the final DEF as read over the platform's technology and cell LEF, the SRAM's LEF and, at the top, the partition's abstract: every pin of every cell, fill and antenna cells and supplies included, and every port. The netlist for LVS is written from that same read. ``make handoff`` then reads the netlist back and holds it to the DEF port by port and pin by pin, and fails on any difference. On run R5's final databases it matched in 79,459 cells, 144 ports and 280,089 pins (partition) and 84,664 cells, 363 ports and 285,720 pins (top) (record H3's build). The top's netlist names each partition as the cell ``sector_engine``, which the top's LVS takes as a black box checked at its edge, since the partition's own LVS covers its contents.
 
 The sign-off timing reads the slow corner with the maximum extraction corner, the fast corner with the minimum and the typical corner with the nominal one, at 1.12, 0.88 and 1.0 times the nominal capacitance with the resistance unchanged. Its parasitics state that scale in their unit line (``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``). The hand-off files are one nominal extraction, and the slow and fast files differ from it in that line alone, so a reader that ignores the unit's factor gets the nominal parasitics at every corner.
 
@@ -244,25 +244,27 @@ The constraints contain every value and need no other file. Each port budget cou
 
 The partition's timing models are the views that the top was built and timed with. Like the top's, each is characterized on its corner's own parasitics, read before the constraints.
 
-``make readback`` reads the views of each level in fresh OpenSTA sessions and checks them against the final database and the flow's own timing report, as runs H1 and H2 record. Read from the hand-off views of run R4's databases with each corner's own parasitics and constraints, the functional mode gives these figures (run H2):
+``make readback`` reads the views of each level in fresh OpenSTA sessions and checks them against the final database and the flow's own timing report, as runs H1, H2 and H3 record. It holds the worst slack at registers and macros to the flow's within 5 ps. At output ports OpenSTA reads more slack than the layout tool's timer, which counts an output budget from the reference register's early arrival for setup and its late one for hold; the read-back holds that difference between -5 ps and the reference register's clock spread (run H3). Read from the hand-off views of run R5's databases with each corner's own parasitics and constraints, the functional mode gives these figures (run H3):
 
-.. list-table::
+.. list-table:: Worst slack read back (ns), at registers and macros and, in brackets, at output ports
    :header-rows: 1
 
    * - Level
-     - Setup, slow (ns)
-     - Hold, slow (ns)
-     - Setup, fast (ns)
-     - Hold, fast (ns)
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
    * - ``sector_engine``
-     - +0.047
-     - +0.214
-     - +2.162
-     - +0.042
+     - +0.136 (+0.807)
+     - +0.229 (+0.628)
+     - +2.157 (+2.305)
+     - +0.048 (+0.216)
    * - ``roif``, partitions by their models
-     - +0.163
-     - +0.253
-     - +2.196
-     - +0.062
+     - +0.107 (+0.839)
+     - +0.258 (+0.910)
+     - +2.086 (+2.452)
+     - +0.067 (+0.333)
+
+The partition's models agree with its netlist on its own parasitics within 23 ps on setup and 47 ps on hold at every port and corner (run H3), against a tolerance of 50 ps.
 
 The pin order of each level (``doc/handoff/pin_order_roif.rst``, ``doc/handoff/pin_order_sector_engine.rst``), the trunk report excerpt of each level (``doc/handoff/trunk_*.rst``) and the long-life set-up (``doc/handoff/longlife.rst``) are generated from the same build by ``make handoff-docs``. The floorplan check holds the top's south edge to the hit merger's frozen order on the placed and on the routed layout.

@@ -203,6 +203,26 @@ One row for each run that decided something. Figures are at the slow corner with
      -
      - 0
      - SIGNOFF PASS at both levels; make signoff PASS
+   * - H3
+     - 4f04465
+     - both
+     - hand-off views of run R5 read back, registers and output ports held apart
+     - +0.136, +0.107 at registers
+     - 0
+     - +0.048, +0.067 (fast) at registers
+     -
+     -
+     -
+   * - W4
+     - 8f0ba7b
+     - both
+     - whole sign-off runs of run R5 with --record
+     - sign-off +0.330, +0.230
+     - 0
+     - sign-off +0.070, +0.084
+     -
+     - 0
+     - SIGNOFF PASS at both levels
 
 .. toctree::
 
@@ -230,3 +250,5 @@ One row for each run that decided something. Figures are at the slow corner with
    b3_reset_directed
    c2_corner_checks
    r5_corner_closure
+   h3_readback_r5
+   w4_whole_signoff
