@@ -17,7 +17,7 @@ Clocks
 
 Both clock pins are on Metal4 at the north edge, ``cfg_clk`` at x = 2,087.04 um and ``clk_core`` at x = 2,102.40 um. ``cfg_clk`` must be ``clk_core`` divided by two from the same source, with its rising edges on every second rising edge of ``clk_core``. The block times every path between the two clocks as a synchronous path and has no synchronizer between them, so a ``cfg_clk`` of another phase or frequency breaks it.
 
-The insertion delay from each clock pin to the registers, flat over the block with its partitions, one corner a timing session, with the pin driven by ``sg13g2_buf_2`` (``make clock-insertion`` in the release run REL1, on run R4's layout; the method is run I1's):
+The insertion delay from each clock pin to the registers, flat over the block with its partitions, one corner a timing session, with the pin driven by ``sg13g2_buf_2`` (``make clock-insertion`` in the release run REL2, on run R5's layout; the method is run I1's):
 
 .. list-table:: Arrival at the registers from the clock pin (ns), minimum / mean / maximum
    :header-rows: 1
@@ -28,32 +28,32 @@ The insertion delay from each clock pin to the registers, flat over the block wi
      - Long-life set-up, early to late
    * - ``clk_core``, 17,754 flip-flops
      - slow
-     - 2.543 / 2.684 / 2.847
-     - 2.289 to 3.219
+     - 2.725 / 2.910 / 3.086
+     - 2.457 to 3.469
    * -
      - fast
-     - 1.084 / 1.140 / 1.205
-     - 0.971 to 1.357
+     - 1.106 / 1.249 / 1.357
+     - 0.993 to 1.512
    * - ``clk_core``, 28 SRAM clock pins
      - slow
-     - 2.094 / 2.182 / 2.260
+     - 2.322 / 2.446 / 2.660
      -
    * -
      - fast
-     - 0.906 / 0.934 / 0.974
+     - 0.959 / 1.067 / 1.137
      -
    * - ``cfg_clk``, 298 flip-flops
      - slow
-     - 2.413 / 2.459 / 2.495
-     - 2.168 to 2.819
+     - 2.578 / 2.645 / 2.689
+     - 2.322 to 3.032
    * -
      - fast
-     - 1.061 / 1.081 / 1.097
-     - 0.951 to 1.234
+     - 1.133 / 1.158 / 1.183
+     - 1.014 to 1.327
 
-The SRAM clock pins are advanced on purpose for their read path (plan, section Clocking) and are not to be balanced. The port budgets below count from the mean arrival at the block's registers, so the chip's registers on the block's ports should be balanced to the ``clk_core`` mean (2.684 ns at the slow corner and 1.140 ns at the fast corner) or to the ``cfg_clk`` mean for the AXI4-Lite port.
+The SRAM clock pins are advanced on purpose for their read path (plan, section Clocking) and are not to be balanced. The port budgets below count from the mean arrival at the block's registers, so the chip's registers on the block's ports should be balanced to the ``clk_core`` mean (2.910 ns at the slow corner and 1.249 ns at the fast corner) or to the ``cfg_clk`` mean for the AXI4-Lite port.
 
-Inside the block the ``cfg_clk`` tree is matched to ``clk_core`` at the registers that cross between them, so the chip must deliver the two clocks in phase at the pins, not each balanced to its own insertion delay. The crossing paths leave ``cfg_clk`` between 0.169 ns ahead of and 0.162 ns behind ``clk_core`` at the pins, set by hold at the fast corner (release run REL1). The slow corner alone would allow 0.377 ns ahead and 0.628 ns behind.
+Inside the block the ``cfg_clk`` tree is matched to ``clk_core`` at the registers that cross between them, so the chip must deliver the two clocks in phase at the pins, not each balanced to its own insertion delay. The crossing paths leave ``cfg_clk`` between 0.184 ns ahead of and 0.114 ns behind ``clk_core`` at the pins, set by hold at the fast corner (release run REL2). The slow corner alone would allow 0.377 ns ahead and 0.589 ns behind.
 
 Resets
 ------
@@ -81,17 +81,17 @@ The block's static drop is taken at the typical corner with every TopMetal2 pin 
      - Block, VDD / VSS
      - Run
    * - the timer's default
-     - 0.285% / 0.312%
-     - 0.266% / 0.172%
-     - 0.551% / 0.485%
-     - R4
+     - 0.281% / 0.264%
+     - 0.216% / 0.187%
+     - 0.497% / 0.451%
+     - R5, REL2
    * - the testbench's workload
-     - 0.133% / 0.172%
-     - 0.266% / 0.139%
-     - 0.399% / 0.312%
-     - REL1 (the method of D1)
+     - 0.202% / 0.159%
+     - 0.216% / 0.159%
+     - 0.418% / 0.318%
+     - REL2 (the method of D1)
 
-The block's shares are 2.0% in a partition and 1.0% at the top level, and it uses at most 0.551%, so at least 2.44% of the 3% is left for the chip's grid from the chip's supply to the block's TopMetal2 straps. That part includes the drop along the straps themselves if the chip feeds them from their ends. Fed from both ends, a strap of 4,150 um (about 15 ohm from the kit's 0.0145 ohm per square) drops about 6.4 mV (0.53%) at its middle at the workload's 130.2 mW (run D1) and about 21 mV (1.8%) at the default's 433.2 mW (run R3), by an estimate that spreads each rail's current evenly over its straps and that no run has measured.
+The block's shares are 2.0% in a partition and 1.0% at the top level, and it uses at most 0.497%, so at least 2.50% of the 3% is left for the chip's grid from the chip's supply to the block's TopMetal2 straps. That part includes the drop along the straps themselves if the chip feeds them from their ends. Fed from both ends, a strap of 4,150 um (about 15 ohm from the kit's 0.0145 ohm per square) drops about 6.4 mV (0.53%) at its middle at the workload's 130.2 mW (run D1) and about 21 mV (1.8%) at the default's 433.2 mW (run R3), by an estimate that spreads each rail's current evenly over its straps and that no run has measured.
 
 Port budgets
 ------------

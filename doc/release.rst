@@ -9,9 +9,59 @@ Pisanite-ROIF is released as the top level ``roif`` with its four hardened ``sec
    * - Release
      - Commit
      - Record
+   * - 1.1
+     - ``51ab140``
+     - REL2: release 1.1
    * - 1.0
      - ``3a8eb0e``
      - REL1: release 1.0
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 51ab140. It holds the layout of run R5, which closes both levels with every corner on its own extraction: the slow corner with maximum RC and the fast corner with minimum RC, as the sign-off command takes them (plan, section Corners). Its release run from an empty build, in a clone beside the locked limits, passed ``make ci`` and ``make signoff`` and ended in SIGNOFF PASS at both levels under the release bars, with the lock check applied (record REL2: release 1.1). The RTL is that of release 1.0.
+
+Changed since 1.0
+~~~~~~~~~~~~~~~~~
+
+- Corners. The repair after routing, the ECO stages, the final reports, the partition's timing models, flat timing, skew, clock insertion, clock slew, the hand-off views and their read-back read each corner's own parasitics, written by the final stage as ``8_final.slow/typ/fast.spef``, before the constraints. The estimates before routing scale the wire capacitance for the slow corner. Every session checks the scale that the file states against its corner (records R5 and C2).
+- The difference to the sign-off timing is split into its parts on the worst paths of both levels: most of it is the Liberty revision, and the layout's extraction reads 3.6% to 4.6% more capacitance than the sign-off command's (record R5).
+- The partitions' clock pads stand in a column and are sized against the extracted wires, so the partitions' clock pins sit inside the top's window (record R5). Skew across the hierarchy is 0.641 ns, from 0.649 ns.
+- Hand-off constraints are one file a mode and corner (``LEVEL_MODE_CORNER.sdc``), each from a session of that corner alone, and the hand-off parasitics are the final stage's own files (record H2).
+- The netlist for LVS is written from the final DEF over the same LEF files that the sign-off command's LVS reads, and is held to that DEF pin by pin (record L2). The sign-off LVS of run W4 compared the same 79,459 and 84,664 instances.
+- The read-back holds the worst slack at registers and macros within 5 ps of the flow's (30 ps in 1.0), and output ports between -5 ps and the reference register's clock spread; it checks the partition's timing models against its netlist port by port within 50 ps, and fails on a model characterized on the nominal extraction (records H2 and H3).
+- Releases are named by commit; the README's picture shows the partitions, banks, strip, trunk and south pins apart, with a key.
+
+Known limitations and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The skew of ``clk_core`` across the hierarchy is 0.641 ns against 0.7 ns (run R5), a margin of 0.059 ns.
+- ``cfg_clk`` may arrive between 0.184 ns ahead of and 0.114 ns behind ``clk_core`` at the pins (release run REL2), which the chip's tree must hold.
+- Where the router tapers a trunk net inside the rule's own metal, the trunk stage puts the rule on that path and changes no metal, and the report reads the path at the rule's width.
+- The flow reads the kit's Liberty (revision 0.1.4) and the sign-off command the platform's copy (revision 0.1.3), which is less pessimistic, so the flow's setup lies below the sign-off figure (+0.135 / +0.107 ns against +0.330 / +0.230 ns). On the worst paths the flow's extraction reads 3.6% to 4.6% more capacitance than the sign-off command's: more pessimistic for setup, and less for hold by 4 ps in the partition and 13 ps at the top, which the flow's hold margin of 0.02 ns covers (record R5).
+- The two timers count an output budget from its reference register differently, so at output ports the read-back (OpenSTA, as the sign-off timing) reads 0.063 to 0.197 ns more slack than the flow. The read-back bounds that difference by the reference register's clock spread and does not predict it port by port (record H3). At the top the bound is the larger spread of its two reference registers, up to 0.644 ns.
+- Between registers, the read-back and the flow differ by 22 ps at one endpoint (``u_pair_coeff.square_r2[19]``, slow setup), whose cause was not found; the worst slack agrees within 2 ps (records H2 and H3).
+- The partition's timing models read up to 47 ps more hold than its netlist at ``scan_out[2]`` (slow corner), against the boundary check's 50 ps; the cause was not found. The boundary check reads ``clk_core`` in the functional mode alone, and the top's own timing models are not compared with its netlist (records H2 and H3).
+- The pads' second sizing round on the extracted wires runs once and does not iterate, so the partitions' clock pins keep up to 0.04 ns of spread against the 0.015 ns asked (record R5).
+- The direct equivalence of the partition's final netlist with the RTL stayed inconclusive after 1,800 s. Equivalence is proved through the synthesized netlist (run R3).
+- Seven mutants survive, four at the top (record M1) and three in the partition (record M2). Each changes no output that the specification fixes.
+- At the ports, a RUN answered OKAY during the start of a core reset can't be told from one that did not act. The run-state probe checks it inside the design (run B3).
+- The sign-off command starts the minimum-length reset run from one fixed random seed. The project's reset runs pass at seeds 1 to 5 (run B3).
+- The lane utilization is 85.7% at the worst of seeds 2 to 6, against the goal of 85% (run B3).
+- The project's drop check takes each supply pin as an ideal source along its strap, so a strap missing under a pin shape goes unseen (record C1, estimated under 0.01%).
+
+Rebuilding
+~~~~~~~~~~
+
+From a clone checked out at the release's commit, with ``build/`` empty or a link to an empty folder:
+
+.. code-block:: sh
+
+   git checkout 51ab140
+   make ci        # lock, bench, both levels to GDS, equivalence, reset and scan simulations
+   make signoff   # the sign-off command at both levels, then every project check
+   make handoff   # the hand-off views in build/handoff
+
 
 Release 1.0
 -----------

@@ -223,6 +223,16 @@ One row for each run that decided something. Figures are at the slow corner with
      -
      - 0
      - SIGNOFF PASS at both levels
+   * - REL2
+     - 51ab140
+     - both
+     - release 1.1: make ci, make signoff, release bars from an empty build, lock check applied
+     - sign-off +0.330, +0.230
+     - 0
+     - sign-off +0.070, +0.084
+     -
+     - 0
+     - SIGNOFF PASS at both levels; make signoff PASS
 
 .. toctree::
 
@@ -252,3 +262,4 @@ One row for each run that decided something. Figures are at the slow corner with
    r5_corner_closure
    h3_readback_r5
    w4_whole_signoff
+   rel2_release

@@ -199,7 +199,7 @@ Run R5 (commit d9d91a5, ``make route views gate layout-checks``, 8 threads), aga
      - -
      - yes (``make equiv-final``)
 
-The hold figures of the final reports are taken with ``scan_en`` and ``test_mode`` free, so they cover the shift paths too. The flat timing covers both modes (shift: setup +26.1 ns, hold as in the functional mode). The floorplan check passes at both levels (utilization 62.5%, channels 39.84 um, outline unchanged). The skew's margin to its limit of 0.7 ns grows from 0.051 to 0.059 ns, since the partition's clock pins now sit inside the top's window on the extracted wires. The sign-off command's timing of R5 (functional and shift modes, every corner): partition setup +0.330 and hold +0.070 ns, top +0.230 and +0.084 ns. The whole sign-off runs stand in the release record of release 1.1.
+The hold figures of the final reports are taken with ``scan_en`` and ``test_mode`` free, so they cover the shift paths too. The flat timing covers both modes (shift: setup +26.1 ns, hold as in the functional mode). The floorplan check passes at both levels (utilization 62.5%, channels 39.84 um, outline unchanged). The skew's margin to its limit of 0.7 ns grows from 0.051 to 0.059 ns, since the partition's clock pins now sit inside the top's window on the extracted wires. The sign-off command's timing of R5 (functional and shift modes, every corner): partition setup +0.330 and hold +0.070 ns, top +0.230 and +0.084 ns. The whole sign-off runs stand in records W4 and REL2.
 
 Margins
 -------

@@ -4,42 +4,45 @@ Pisanite-ROIF is the slow-pion region-of-interest finder of one 45-degree concen
 
 ![The whole routed top level from its stream](doc/images/roif_layout.png)
 
-Run R4's top level, drawn from its stream by `make pictures`: partitions outlined in white with their cells in teal, the top's strip cells in violet, SRAM banks in blue, the `clk_core` trunk in yellow and the south edge's pins in green.
+Run R5's top level, drawn from its stream by `make pictures`: partitions outlined in white with their cells in teal, the top's strip cells in violet, SRAM banks in blue, the `clk_core` trunk in yellow and the south edge's pins in green.
 
-**Status: SIGNOFF PASS at both levels on run R4** (record W2: whole sign-off runs of run R4), with every project target met and nothing on the pending list. The RTL is frozen at commit d30bad4 (record F1: RTL freeze), with one change after it, the RUN response of review finding F1 (commit b496fd9). **Release 1.0 is commit 3a8eb0e** (releases are named by commit and listed in the release note): from a fresh clone of it with an empty build, `make ci` passed, `make signoff` ended in `make signoff PASS`, and `signoff run signoff/LEVEL.toml --release` ended in SIGNOFF PASS at both levels (record REL1: release 1.0). The figures below come from runs R4 and W2 on the same layout, which the release run rebuilt byte for byte, and from REL1.
+**Status: SIGNOFF PASS at both levels on run R5** (record W4: whole sign-off runs of run R5), with every project target met and nothing on the pending list. Every timing session after routing reads its own corner's extraction: the slow corner with maximum RC, the fast corner with minimum RC (plan, section Corners). The RTL is frozen at commit d30bad4 (record F1: RTL freeze), with one change after it, the RUN response of review finding F1 (commit b496fd9). **Release 1.1 is commit 51ab140**, and release 1.0 is commit 3a8eb0e (releases are named by commit and listed in the release note). From a fresh clone of 51ab140 with an empty build and an empty `HOME`, `make ci` passed, `make signoff` ended in `make signoff PASS`, and `signoff run signoff/LEVEL.toml --release` ended in SIGNOFF PASS at both levels, with the lock check applied (record REL2: release 1.1). The figures below come from runs R5 and W4 on the same layout, from the read-back H3, and from REL2.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clock `clk_core`, slow corner with aging | 6.666 ns | routed setup +0.213 ns (partition), +0.332 ns (top), flat +0.213 ns; sign-off +0.249 / +0.365 ns | R4, W2 |
-| clock `cfg_clk` | 13.332 ns | within the top's figures | R4 |
-| hold, fast corner | no negative slack | +0.047 ns (partition), +0.051 ns (top), flat +0.050 ns; sign-off +0.067 / +0.067 ns | R4, W2 |
-| lane utilization, sustained workload | at least 85% | 86.3% at the bench's seed (17.259 tests per cycle at 5 lanes, 200 events); 85.7% to 87.1% at seeds 2 to 6, mean 86.5% | B2, B3 |
-| lanes per engine | 2 to 7, count nearest 28,000 cells | 5 (29,285 cells) | S1, W2 |
-| cells, partition / top | ceiling 56,000 / 36,000 | 29,285 / 23,273 after synthesis | W2 |
-| outline | at most 7 mm2, about 2.5 to 1; goal 1,327,000 / 6,905,000 um2 | 1,002.72 x 1,323.00 um (1,326,599 um2) and 4,169.76 x 1,655.64 um (6,903,621 um2), 2.52 to 1 | F1, W2 |
-| partition utilization | 62% | 62.5% routed | R4 |
-| channels between partitions | at most 40 um | 39.84 um | R4 |
-| `clk_core` skew across the hierarchy | at most 0.7 ns over flip-flops and clock gates | 0.649 ns (flip-flops alone 0.347 ns) | R4 |
-| clock slew, every clock-tree pin, all corners and modes | at most 0.5 ns | 0.248 ns (partition, slow), 0.220 ns (top, slow) | R4 |
-| static IR drop per rail, VDD / VSS | 2.0% partition, 1.0% top, 3% in total | partition 0.285% / 0.312%, top 0.266% / 0.172%, 0.551% / 0.485% in total at the default activity; 0.399% / 0.312% in total at the workload's | R4, REL1 |
-| trunk on Metal4 and Metal5 at 0.40 / 0.42 um | full compliance, stubs under 10 um aside | full compliance at both levels | R4 |
-| router violations, antennas, DRC, LVS | none | 0, 0 at both levels; DRC and LVS pass | R4, W2 |
-| final netlist against the RTL, scan held off | equivalent | equivalent at both levels, through the synthesized netlist | R4 |
+| clock `clk_core`, slow corner with aging and maximum RC | 6.666 ns | routed setup +0.135 ns (partition), +0.107 ns (top), flat +0.063 ns; sign-off +0.330 / +0.230 ns | R5, W4 |
+| clock `cfg_clk` | 13.332 ns | within the top's figures | R5 |
+| hold, fast corner with minimum RC | no negative slack | +0.047 ns (partition), +0.066 ns (top), flat +0.066 ns; sign-off +0.070 / +0.084 ns | R5, W4 |
+| lane utilization, sustained workload | at least 85% | 86.3% at the bench's seed (17.259 tests per cycle at 5 lanes, 200 events); 85.7% to 87.1% at seeds 2 to 6, mean 86.5% | B2, B3, W4 |
+| lanes per engine | 2 to 7, count nearest 28,000 cells | 5 (29,285 cells) | S1, W4 |
+| cells, partition / top | ceiling 56,000 / 36,000 | 29,285 / 23,273 after synthesis | W4 |
+| outline | at most 7 mm2, about 2.5 to 1; goal 1,327,000 / 6,905,000 um2 | 1,002.72 x 1,323.00 um (1,326,599 um2) and 4,169.76 x 1,655.64 um (6,903,621 um2), 2.52 to 1 | F1, W4 |
+| partition utilization | 62% | 62.5% routed | R5 |
+| channels between partitions | at most 40 um | 39.84 um | R5 |
+| `clk_core` skew across the hierarchy | at most 0.7 ns over flip-flops and clock gates | 0.641 ns (flip-flops alone 0.402 ns) | R5, REL2 |
+| clock slew, every clock-tree pin, all corners and modes | at most 0.5 ns | 0.331 ns (partition, slow), 0.308 ns (top, slow) | R5 |
+| static IR drop per rail, VDD / VSS | 2.0% partition, 1.0% top, 3% in total | partition 0.281% / 0.264%, top 0.216% / 0.187%, 0.497% / 0.451% in total at the default activity; 0.418% / 0.318% in total at the workload's | R5, REL2 |
+| trunk on Metal4 and Metal5 at 0.40 / 0.42 um | full compliance, stubs under 10 um aside | full compliance at both levels | R5 |
+| router violations, antennas, DRC, LVS | none | 0, 0 at both levels; DRC and LVS pass | R5, W4 |
+| final netlist against the RTL, scan held off | equivalent | equivalent at both levels, through the synthesized netlist | R5, REL2 |
+| hand-off views read back, each corner's own parasitics | within 5 ps of the flow at registers | within 2 ps at every corner of both levels; output ports read 0.063 to 0.197 ns more, as the two timers count an output budget differently | H3 |
 
-Runs are recorded in `runs/`, whose index page holds the run table. What was left open and the known limitations are in the release note (`doc/release.rst`).
+Nothing is on the pending list. What stays open is listed with the known limitations in the release note (`doc/release.rst`), among them: the skew's margin of 0.059 ns to its limit; the phase window of `cfg_clk` that the chip's tree must hold; the flow's setup below the sign-off figure, since it reads a more pessimistic Liberty revision; output-port slack read differently by the flow's timer and the sign-off timer (0.063 to 0.197 ns) and bounded, not predicted; the direct final-netlist-to-RTL equivalence left inconclusive; seven surviving mutants.
+
+Runs are recorded in `runs/`, whose index page holds the run table.
 
 ## Sign-off
 
-The sign-off command `signoff` judges both levels, the partition first, since the top takes its whole run as the partition's proof. The runs on run R4's layout (`signoff run signoff/LEVEL.toml --record`) ended as follows:
+The sign-off command `signoff` judges both levels, the partition first, since the top takes its whole run as the partition's proof. The runs on run R5's layout (`signoff run signoff/LEVEL.toml --record`) ended as follows:
 
 ```text
-SIGNOFF PASS sector_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-SIGNOFF PASS roif: 30 passed; not applicable: frozen, rebuilt, faults, record
+SIGNOFF PASS sector_engine: 30 passed; not applicable: frozen, levels, faults, record
+SIGNOFF PASS roif: 31 passed; not applicable: frozen, faults, record
 ```
 
-Their figures stand in `runs/signoff.csv`, and the record W2 gives the excerpts. From an empty build of the release commit, `make signoff` took 63 minutes 20 seconds and ended in `make signoff PASS`, with SIGNOFF PASS at both levels (sector_engine 30 passed, roif 31 passed) and every project check passing (record REL1). The project's own checks, which the command does not make, run under `make signoff` after it: the flow gate, the routed floorplan check, the trunk report, clock slew at every clock-tree pin, skew and timing flat across the hierarchy, static drop against each level's share at the default and at the workload's activity, TopMetal2 spacing, the clock insertion report, the final-netlist equivalence, the four-state reset simulation, the run-state probe, the scan shift through every chain and the read-back of the hand-off views. Each was seen to fail once on a bad input (records C1, B3, D1, L1 and H1). CI also compares the kit's technology LEF with the platform's copy that the layout reads (run L1). The drop check takes each supply pin shape as an ideal source along its whole strap, so it can't see a strap missing under its pin; record C1 gives the weakness and its size.
+Their figures stand in `runs/signoff.csv`, and the record W4 gives the excerpts. From an empty build of the release commit, `make signoff` took 68 minutes 59 seconds and ended in `make signoff PASS`, with SIGNOFF PASS at both levels and every project check passing (record REL2). The project's own checks, which the command does not make, run under `make signoff` after it: the flow gate, the routed floorplan check, the trunk report, clock slew at every clock-tree pin, skew and timing flat across the hierarchy, static drop against each level's share at the default and at the workload's activity, TopMetal2 spacing, the clock insertion report, the final-netlist equivalence, the four-state reset simulation, the run-state probe, the scan shift through every chain and the read-back of the hand-off views. Each was seen to fail once on a bad input (records C1, C2, B3, D1, L1, H1, H2 and H3). CI also compares the kit's technology LEF with the platform's copy that the layout reads (run L1). The drop check takes each supply pin shape as an ideal source along its whole strap, so it can't see a strap missing under its pin; record C1 gives the weakness and its size.
 
 The final netlist of each level is proved equal to its synthesized netlist with registers paired by name (`make equiv-final`), and CI proves each synthesized netlist equal to the RTL (`make equiv-LEVEL`), which together prove the final netlist equal to the RTL. A direct comparison of the partition's final netlist with the RTL stayed inconclusive after 1,800 s (run R3, and the Tools notes in `tools/`, section Final-netlist equivalence).
 
