@@ -1,7 +1,7 @@
 H1: hand-off views and their read-back
 ======================================
 
-The hand-off views of both levels were built from run R3's final databases with ``make handoff THREADS=4`` and read back with ``make readback`` (commit 0f7c1b6). The views, their files and their corners are listed in the integration notes, section Hand-off views.
+The hand-off views of both levels were built from run R3's final databases with ``make handoff THREADS=4`` and read back with ``make readback`` (commit 432a87a). The views, their files and their corners are listed in the integration notes, section Hand-off views.
 
 Stream of the top
 -----------------

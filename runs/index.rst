@@ -174,7 +174,7 @@ One row for each run that decided something. Figures are at the slow corner with
      -
      -
    * - H1
-     - 0f7c1b6
+     - 432a87a
      - both
      - hand-off views read back, each corner's own parasitics
      - +0.110, +0.010
