@@ -27,7 +27,7 @@ Run R5's top level, drawn from its stream by `make pictures`: partitions outline
 | trunk on Metal4 and Metal5 at 0.40 / 0.42 um | full compliance, stubs under 10 um aside | full compliance at both levels | R5 |
 | router violations, antennas, DRC, LVS | none | 0, 0 at both levels; DRC and LVS pass | R5, W4 |
 | final netlist against the RTL, scan held off | equivalent | equivalent at both levels, through the synthesized netlist | R5, REL2 |
-| hand-off views read back, each corner's own parasitics | within 5 ps of the flow at registers | within 2 ps at every corner of both levels; output ports read 0.063 to 0.197 ns more, as the two timers count an output budget differently | H3 |
+| hand-off views read back, each corner's own parasitics | the flow's figures, within the read-back's own tolerance of 5 ps at registers (a project check) | within 2 ps at every corner of both levels; output ports read 0.063 to 0.197 ns more, as the two timers count an output budget differently | H3 |
 
 Nothing is on the pending list. What stays open is listed with the known limitations in the release note (`doc/release.rst`), among them: the skew's margin of 0.059 ns to its limit; the phase window of `cfg_clk` that the chip's tree must hold; the flow's setup below the sign-off figure, since it reads a more pessimistic Liberty revision; output-port slack read differently by the flow's timer and the sign-off timer (0.063 to 0.197 ns) and bounded, not predicted; the direct final-netlist-to-RTL equivalence left inconclusive; seven surviving mutants.
 
