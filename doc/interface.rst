@@ -31,7 +31,7 @@ Each reset passes through a two-stage synchronizer of its own domain, so that th
 
 A reset of ``clk_core`` alone:
 
-- clears the engines, the hit queues, the trigger queue, the ROI banks, the status counters and the run state, so the block is stopped afterwards and must be started again with RUN;
+- clears the engines, the hit queues, the trigger queue, the ROI banks, the status counters (``ROI_DISCARDED`` of release 1.2 included) and the run state, so the block is stopped afterwards and must be started again with RUN;
 - closes every ``clk_core`` port while it lasts (``hitN_ready``, ``trig_ready`` and ``roi_valid`` are low);
 - keeps the configuration registers, which live in ``cfg_clk``;
 - makes the event alignment unclean: the first event whose markers are resolved afterwards is dropped and counted, since part of it may have arrived before the reset (section Event alignment).
@@ -179,15 +179,31 @@ Each kept event gives one frame, in the order of the events. A frame is the trig
      - ``[31:28]``
      - bit N set when engine N dropped a hit of this event because a layer bank was full
    * -
-     - ``[27:20]``
+     - ``[27]``
+     - release 1.2: set when the ROI limit discarded at least one triplet record of the frame (zero in release 1.1)
+   * -
+     - ``[26:20]``
      - zero
    * -
      - ``[19:0]``
-     - number of triplet records in the frame, saturating at 1,048,575
+     - number of triplet records in the frame, saturating at 1,048,575; with a ROI limit, the records that the frame carries
 
 The order of the triplet records within one engine's part of a frame is free. Every triplet of the engine's search set that passes both tolerances gives one record, so an inner hit appears once for each middle and outer pair that it forms a triplet with.
 
 Backpressure is lossless. With ``roi_ready`` low, the ROI banks fill, the engines stop their search, their hit banks stay full, and ``hitN_ready`` falls. Nothing is dropped because of ``roi_ready``.
+
+ROI limit (release 1.2)
+-----------------------
+
+``ROI_LIMIT`` caps the triplet records of a frame at L, its bits ``[11:0]``. L = 0 means no limit, and the block then behaves exactly as release 1.1. With L above 0 a frame carries at most L triplet records: all records of the engines ahead of the engine in whose part the L-th record falls, then the first records of that engine's part as the engine delivers them (in its free order), up to L in all, and no record of a later engine. Trigger record and trailer are always sent.
+
+Each further triplet record of the event is taken from its ROI bank and discarded, at one record a cycle, whether ``roi_ready`` is high or not. A discarded record therefore never holds an engine or a bank, and it is never seen at the port. It is counted in ``ROI_DISCARDED`` and not in ``TRIPLETS``. Kept records are lossless under backpressure as before.
+
+The trailer of a frame that discarded at least one record has bit 27 set and the count L in ``[19:0]``. A frame whose records number exactly L, or fewer, carries them all, and its trailer has bit 27 clear and their number as count.
+
+For example, with L = 5 and engines 0 to 3 giving 2, 4, 0 and 3 records, the frame carries engine 0's two records and three of engine 1's four, then the trailer with bit 27 set and count 5. One record of engine 1 and three of engine 3 are discarded, and ``ROI_DISCARDED`` counts 4.
+
+L is a configuration register. The engines and the collector use the ``clk_core`` copy that RUN loads, so a value written while stopped takes effect at the next RUN.
 
 Engines and overlap
 -------------------
@@ -239,8 +255,8 @@ Registers
    * - 0x000
      - ``ID``
      - read
-     - 0x524F01nn
-     - ``[31:16]`` 0x524F, ``[15:8]`` version 1, ``[7:4]`` zero, ``[3:0]`` LANES
+     - 0x524F02nn
+     - ``[31:16]`` 0x524F, ``[15:8]`` version (1 in release 1.1, 2 in release 1.2), ``[7:4]`` zero, ``[3:0]`` LANES
    * - 0x004
      - ``CONTROL``
      - write
@@ -276,6 +292,11 @@ Registers
      - read, write
      - 0
      - ``[27:16]`` ey, ``[11:0]`` ex of the edge between sectors N-1 and N
+   * - 0x02C
+     - ``ROI_LIMIT``
+     - read, write
+     - 0
+     - release 1.2: ``[11:0]`` most triplet records in a frame, 0 for no limit
    * - 0x040
      - ``FRAMES``
      - read
@@ -311,8 +332,13 @@ Registers
      - read
      - 0
      - hits dropped at a full layer bank, all engines
+   * - 0x05C
+     - ``ROI_DISCARDED``
+     - read
+     - 0
+     - release 1.2: triplet records discarded by the ROI limit
 
-Unused bits of writable registers read as zero and ignore writes. Tolerances and the margin are unsigned. ``HITS_LAYER3`` and ``HITS_OVERFLOW`` count hits when they are dropped, also in events that the alignment drops later. ``FRAMES`` and ``TRIPLETS`` count as the trailer and each triplet record leave the port. The counters are 32 bits, live in ``clk_core`` and wrap. They count every event, also in consecutive ``clk_core`` cycles and in several engines in one cycle, and they read as a value of one ``clk_core`` cycle.
+Unused bits of writable registers read as zero and ignore writes. Tolerances and the margin are unsigned. ``HITS_LAYER3`` and ``HITS_OVERFLOW`` count hits when they are dropped, also in events that the alignment drops later. ``FRAMES`` and ``TRIPLETS`` count as the trailer and each triplet record leave the port, and ``ROI_DISCARDED`` as each record is discarded. The counters are 32 bits, live in ``clk_core`` and wrap. They count every event, also in consecutive ``clk_core`` cycles and in several engines in one cycle, and they read as a value of one ``clk_core`` cycle.
 
 Run control
 -----------
@@ -383,3 +409,17 @@ Requests that meet
      - Independent; the trigger queue holds 16 numbers.
    * - Own hit and neighbor copy at one engine in one cycle
      - One word enters the engine per cycle; the order between sources is free.
+   * - Release 1.2: ``ROI_LIMIT`` written while running or not drained
+     - SLVERR, value unchanged, as for every configuration register.
+   * - Release 1.2: the L-th record is the frame's last triplet record
+     - All records are carried. Trailer bit 27 clear, count L, nothing discarded.
+   * - Release 1.2: the limit falls in the middle of an engine's part
+     - That engine's first records up to L in all are carried, its others and all of later engines are discarded. Bit 27 set, count L.
+   * - Release 1.2: the limit falls in engine 3's part
+     - Engines 0 to 2 complete, the rest of engine 3 discarded. Bit 27 set, count L.
+   * - Release 1.2: L above the frame's count
+     - All records carried, bit 27 clear, count as without a limit.
+   * - Release 1.2: records discarded while ``roi_ready`` is low
+     - Discarding goes on at one record a cycle; the kept records and the trailer wait for ``roi_ready``.
+   * - Release 1.2: ``clk_core`` reset while records are discarded
+     - As any ``clk_core`` reset: the frame is lost, ``ROI_DISCARDED`` reads zero from the reset on, and the ``clk_core`` copy of L returns to 0 until the next RUN. ``ROI_LIMIT`` keeps its value. An access in the first ``cfg_clk`` cycle after the reset is served as any other.
