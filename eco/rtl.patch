@@ -121,8 +121,8 @@ diff -ruN a/rtl/cfg_sync.sv b/rtl/cfg_sync.sv
  
 diff -ruN a/rtl/collector.sv b/rtl/collector.sv
 --- a/rtl/collector.sv	2026-12-25 06:26:30.652215276 +0000
-+++ b/rtl/collector.sv	2026-12-25 06:26:48.638411122 +0000
-@@ -16,9 +16,11 @@
++++ b/rtl/collector.sv	2026-12-25 07:12:27.503994732 +0000
+@@ -16,27 +16,60 @@
    output logic        roi_valid,
    output logic        roi_last,
    input  logic        roi_ready,
@@ -134,68 +134,75 @@ diff -ruN a/rtl/collector.sv b/rtl/collector.sv
    output logic        idle
  );
  
-@@ -92,14 +94,41 @@
-   logic header_next;
-   logic roi_triplet;
+   localparam int FRAMES = 8;
  
-+  // triplet records kept in this frame, and whether the limit cut it; once the limit is
-+  // reached a record is taken and dropped in its cycle, whatever roi_ready does
++  // triplet records of the frame taken from the chain so far, and whether the limit cut it.
++  // a record past the limit is marked as it enters and dropped at the head, and the
++  // frame's token takes the flag and the limit as its count, so that roi_ready reaches
++  // none of this
 +  logic [roif_pkg::LIMIT_W-1:0] kept;
 +  logic truncated;
 +
++  wire chain_take = chain_valid & chain_ready;
 +  wire limited = (roi_limit != '0);
 +  wire at_limit = limited & (kept == roi_limit);
-+
-   wire load = roi_ready | ~roi_valid;
-   wire frame_waiting = (frame_count != 4'd0);
-   wire send_trigger = header_next & frame_waiting;
--  wire send_record = ~header_next & body_valid & ~body_token;
-+  wire body_record = ~header_next & body_valid & ~body_token;
-+  wire discard = body_record & at_limit;
-+  wire send_record = body_record & ~at_limit;
-   wire send_trailer = ~header_next & body_valid & body_token;
- 
-   assign frame_pop = load & send_trigger;
--  assign body_pop = load & ~header_next & body_valid;
-+  assign body_pop = (load & ~header_next & body_valid) | discard;
++  wire chain_drop = ~chain_token & at_limit;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      kept <= '0;
 +      truncated <= 1'b0;
-+    end else if (load & send_trigger) begin
++    end else if (chain_take & chain_token) begin
 +      kept <= '0;
 +      truncated <= 1'b0;
-+    end else begin
-+      if (load & send_record & limited) begin
-+        kept <= kept + 1'b1;
-+      end
-+      if (discard) begin
-+        truncated <= 1'b1;
-+      end
++    end else if (chain_take & chain_drop) begin
++      truncated <= 1'b1;
++    end else if (chain_take & limited) begin
++      kept <= kept + 1'b1;
 +    end
 +  end
++
++  wire [31:0] chain_entry = chain_token
++    ? {chain_data[31:28], truncated, chain_data[26:20], truncated ? roif_pkg::COUNT_W'(roi_limit) : chain_data[19:0]}
++    : chain_data;
++
+   // records of all engines, each event closed by its token
+   logic [31:0] body_data;
+   logic        body_token;
++  logic        body_drop;
+   logic        body_valid;
+   logic        body_pop;
+ 
+-  skid_buffer #(.WIDTH(33)) u_chain (
++  skid_buffer #(.WIDTH(34)) u_chain (
+     .clk,
+     .rst_n,
+-    .in_data({chain_token, chain_data}),
++    .in_data({chain_drop, chain_token, chain_entry}),
+     .in_valid(chain_valid),
+     .in_ready(chain_ready),
+-    .out_data({body_token, body_data}),
++    .out_data({body_drop, body_token, body_data}),
+     .out_valid(body_valid),
+     .out_ready(body_pop)
+   );
+@@ -95,11 +128,13 @@
+   wire load = roi_ready | ~roi_valid;
+   wire frame_waiting = (frame_count != 4'd0);
+   wire send_trigger = header_next & frame_waiting;
+-  wire send_record = ~header_next & body_valid & ~body_token;
++  wire body_record = ~header_next & body_valid & ~body_token;
++  wire discard = body_record & body_drop;
++  wire send_record = body_record & ~body_drop;
+   wire send_trailer = ~header_next & body_valid & body_token;
+ 
+   assign frame_pop = load & send_trigger;
+-  assign body_pop = load & ~header_next & body_valid;
++  assign body_pop = (load & ~header_next & body_valid) | discard;
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -128,12 +157,23 @@
-     .gated_clk(data_clk)
-   );
- 
-+  // a cut frame's trailer carries the flag in bit 27 and the limit as its count
-+  wire [31:0] trailer_data = {body_data[31:28], truncated, body_data[26:20],
-+                              truncated ? roif_pkg::COUNT_W'(roi_limit) : body_data[19:0]};
-+
-   always_ff @(posedge data_clk) begin
--    roi_data <= header_next ? frame_queue[frame_head] : body_data;
-+    if (header_next) begin
-+      roi_data <= frame_queue[frame_head];
-+    end else if (body_token) begin
-+      roi_data <= trailer_data;
-+    end else begin
-+      roi_data <= body_data;
-+    end
-   end
+@@ -134,6 +169,7 @@
  
    assign frame_sent = roi_valid & roi_ready & roi_last;
    assign triplet_sent = roi_valid & roi_ready & roi_triplet;
