@@ -197,7 +197,9 @@ ROI limit (release 1.2)
 
 ``ROI_LIMIT`` caps the triplet records of a frame at L, its bits ``[11:0]``. L = 0 means no limit, and the block then behaves exactly as release 1.1. With L above 0 a frame carries at most L triplet records: all records of the engines ahead of the engine in whose part the L-th record falls, then the first records of that engine's part as the engine delivers them (in its free order), up to L in all, and no record of a later engine. Trigger record and trailer are always sent.
 
-Each further triplet record of the event is taken from its ROI bank and discarded, at one record a cycle, whether ``roi_ready`` is high or not. A discarded record therefore never holds an engine or a bank, and it is never seen at the port. It is counted in ``ROI_DISCARDED`` and not in ``TRIPLETS``. Kept records are lossless under backpressure as before.
+Each further triplet record of the event is taken from its ROI bank and discarded when it reaches the collector, at one record a cycle, whether ``roi_ready`` is high or not. It is never seen at the port, and it is counted in ``ROI_DISCARDED`` and not in ``TRIPLETS``. Kept records are lossless under backpressure as before.
+
+Records reach the collector in the order of the frame. With ``roi_ready`` low, a record to be discarded therefore waits behind the kept records ahead of it, as every record does, but never for ``roi_ready`` itself. Once the last kept record of a frame has entered the output register, the rest of the frame is discarded at one record a cycle, and no engine or bank is held by it, whatever ``roi_ready`` does.
 
 The trailer of a frame that discarded at least one record has bit 27 set and the count L in ``[19:0]``. A frame whose records number exactly L, or fewer, carries them all, and its trailer has bit 27 clear and their number as count.
 
@@ -420,6 +422,6 @@ Requests that meet
    * - Release 1.2: L above the frame's count
      - All records carried, bit 27 clear, count as without a limit.
    * - Release 1.2: records discarded while ``roi_ready`` is low
-     - Discarding goes on at one record a cycle; the kept records and the trailer wait for ``roi_ready``.
+     - Records behind the frame's last kept record are discarded at one record a cycle; the kept records, the records queued behind them and the trailer wait for ``roi_ready``.
    * - Release 1.2: ``clk_core`` reset while records are discarded
      - As any ``clk_core`` reset: the frame is lost, ``ROI_DISCARDED`` reads zero from the reset on, and the ``clk_core`` copy of L returns to 0 until the next RUN. ``ROI_LIMIT`` keeps its value. An access in the first ``cfg_clk`` cycle after the reset is served as any other.

@@ -228,18 +228,20 @@ proc spread {names} {
   return $place
 }
 
-# a new register stands among the registers of its unit, and a strip register beside the
-# register of the same bit of the strip pipeline that runs beside it
-proc register_hint {name} {
+# a new register stands among the registers of its unit, and a register of the westward count
+# pipeline beside the register of the same strip in the pipeline beside it, both moved to the
+# nearest bin of the free area map that holds the unit's new cells
+proc hint_pattern {name} {
   if {[regexp {^(u_[A-Za-z0-9_]+)\.} $name -> unit]} {
-    set pattern "$unit.*"
-  } elseif {[regexp {^strip_roi_limit\\\[(\d+)\\\]} $name -> bit]} {
-    set pattern "strip_margin\\\\\\\[$bit\\\\\\\]*"
+    return "$unit.*"
   } elseif {[regexp {^west_discarded\\\[(\d+)\\\]} $name -> bit]} {
-    set pattern "west_idle\\\\\\\[$bit\\\\\\\]*"
-  } else {
-    error "eco: no place rule for $name"
+    return "west_idle\\\\\\\[$bit\\\\\\\]*"
   }
+  error "eco: no place rule for $name"
+}
+
+proc register_hint {name} {
+  set pattern [hint_pattern $name]
   if {![dict exists $::hint_cache $pattern]} {
     set sx 0
     set sy 0
@@ -255,9 +257,29 @@ proc register_hint {name} {
     if {$count == 0} {
       error "eco: nothing placed matches $pattern for $name"
     }
-    dict set ::hint_cache $pattern [list [expr {$sx / $count}] [expr {$sy / $count}]]
+    dict set ::hint_cache $pattern [free_spot [list [expr {$sx / $count}] [expr {$sy / $count}]] [dict get $::unit_need $pattern]]
   }
   return [dict get $::hint_cache $pattern]
+}
+
+proc free_spot {point need} {
+  set bin [dbu $::eco_bin]
+  set cx [expr {[lindex $point 0] / $bin}]
+  set cy [expr {[lindex $point 1] / $bin}]
+  for {set ring 0} {$ring < 40} {incr ring} {
+    for {set x [expr {$cx - $ring}]} {$x <= $cx + $ring} {incr x} {
+      for {set y [expr {$cy - $ring}]} {$y <= $cy + $ring} {incr y} {
+        if {max(abs($x - $cx), abs($y - $cy)) != $ring || ![dict exists $::free_area [list $x $y]]} {
+          continue
+        }
+        if {[dict get $::free_area [list $x $y]] >= $need} {
+          dict set ::free_area [list $x $y] [expr {[dict get $::free_area [list $x $y]] - $need}]
+          return [list [expr {$x * $bin + $bin / 2}] [expr {$y * $bin + $bin / 2}]]
+        }
+      }
+    }
+  }
+  error "eco: no free area of $need um2 near [um [lindex $point 0]] [um [lindex $point 1]]"
 }
 set hint_cache [dict create]
 
@@ -344,6 +366,25 @@ switch $::env(FLOW_STEP) {
     set block [ord::get_db_block]
     source [file join $longlife_dir trunk_rule.tcl]
     set die [$block getCoreArea]
+
+    # setup slack of every gate output in the start, functional mode
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    set start_slack [dict create]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[sequential $master] || [$master isBlock] || [$inst getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set output [$inst getFirstOutput]
+      if {[$output getNet] eq "NULL"} {
+        continue
+      }
+      set slack [get_property [get_pins [$output getName]] slack_max]
+      if {$slack ne "" && $slack ne "INF"} {
+        dict set start_slack [[$output getNet] getName] $slack
+      }
+    }
+    unset_case_analysis [get_ports {scan_en test_mode}]
     set core_center [list [$die xCenter] [$die yCenter]]
 
     # the start: every cell's place, every net's pins, the trunk's wires
@@ -369,7 +410,63 @@ switch $::env(FLOW_STEP) {
     set removed [sweep [lsort -unique $orphans]]
     puts "eco: [llength $new_insts] cells added ([llength $new_registers] registers), $rewired pins rewired, [llength $removed] cells removed"
 
-    # places, then legal sites with every start cell held
+    set enable_nets {}
+    foreach inst [$block getInsts] {
+      set iterm [$inst findITerm SCE]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend enable_nets [[$iterm getNet] getName]
+      }
+    }
+    set enable_nets [lsort -unique $enable_nets]
+
+    # free area of the top's strip in square bins, less the start's cells, for the units'
+    # points; the strip ends below the partitions
+    set bin [dbu $eco_bin]
+    set free_area [dict create]
+    set core [$block getCoreArea]
+    set strip_top [$core yMax]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] && [$master getName] ne $sram_master} {
+        set strip_top [expr {min($strip_top, [[$inst getBBox] yMin])}]
+      }
+    }
+    for {set x [$core xMin]} {$x + $bin <= [$core xMax]} {incr x $bin} {
+      for {set y [$core yMin]} {$y + $bin <= $strip_top} {incr y $bin} {
+        dict set free_area [list [expr {$x / $bin}] [expr {$y / $bin}]] [expr {$eco_bin * $eco_bin}]
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {![$inst isPlaced] || [lsearch -exact $new_insts [$inst getName]] >= 0} {
+        continue
+      }
+      set box [$inst getBBox]
+      for {set x [expr {[$box xMin] / $bin}]} {$x <= ([$box xMax] - 1) / $bin} {incr x} {
+        for {set y [expr {[$box yMin] / $bin}]} {$y <= ([$box yMax] - 1) / $bin} {incr y} {
+          if {![dict exists $free_area [list $x $y]]} {
+            continue
+          }
+          set dx [expr {min([$box xMax], ($x + 1) * $bin) - max([$box xMin], $x * $bin)}]
+          set dy [expr {min([$box yMax], ($y + 1) * $bin) - max([$box yMin], $y * $bin)}]
+          dict set free_area [list $x $y] [expr {[dict get $free_area [list $x $y]] - [um $dx] * [um $dy]}]
+        }
+      }
+    }
+    # new cells of each unit, its registers with the gates they read, counted by register
+    set unit_need [dict create]
+    foreach entry $new_registers {
+      set pattern [hint_pattern [lindex $entry 0]]
+      set master [[inst_of [lindex $entry 0]] getMaster]
+      if {![dict exists $unit_need $pattern]} {
+        dict set unit_need $pattern 0.0
+      }
+      dict set unit_need $pattern [expr {[dict get $unit_need $pattern] + $eco_unit_room * [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+
+    # places, then legal sites with every start cell held: each new register at its unit's
+    # point, moved to the nearest bin with room for the unit's new cells, each gate at the mean
+    # of what it connects to
+    set registers [lmap entry $new_registers {lindex $entry 0}]
     set place [spread $new_insts]
     foreach name $new_insts {
       set inst [inst_of $name]
@@ -387,56 +484,6 @@ switch $::env(FLOW_STEP) {
     foreach inst $held {
       $inst setPlacementStatus PLACED
     }
-
-    # a reused net is joined at its nearest copy, within the fanout limit
-    set joined 0
-    foreach name $new_insts {
-      set inst [inst_of $name]
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || ![$iterm isInputSignal] || ![dict exists $aliases [$net getName]]} {
-          continue
-        }
-        set candidates [concat [list [$net getName]] [dict get $aliases [$net getName]]]
-        lassign [nearest_net $candidates [center $inst] $max_fanout] choice gap
-        if {$choice ne "" && $choice ne $net} {
-          $iterm disconnect
-          $iterm connect $choice
-          incr joined
-        }
-      }
-    }
-    puts "eco: $joined pins joined at a nearer copy of their net"
-
-    # constants: a tie cell beside each register that reads one
-    set ties 0
-    foreach name $new_insts {
-      set inst [inst_of $name]
-      if {![regexp {^sg13g2_tie(hi|lo)} [[$inst getMaster] getName]]} {
-        continue
-      }
-      set net [[$inst getFirstOutput] getNet]
-      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      foreach iterm [lrange $loads 1 end] {
-        set tie_name "eco_tie_[incr ties]"
-        set tie [new_inst $tie_name [[$inst getMaster] getName]]
-        set tie_net [net_of "${tie_name}_net"]
-        [$tie getFirstOutput] connect $tie_net
-        $iterm disconnect
-        $iterm connect $tie_net
-        $tie setLocation {*}[center [$iterm getInst]]
-        $tie setPlacementStatus PLACED
-      }
-    }
-
-    set enable_nets {}
-    foreach inst [$block getInsts] {
-      set iterm [$inst findITerm SCE]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend enable_nets [[$iterm getNet] getName]
-      }
-    }
-    set enable_nets [lsort -unique $enable_nets]
 
     # clocks: the new registers go in groups of at most gate_copy_size within the gate copies'
     # span behind a new gate copy, held open, which takes one load of a leaf of their clock.
@@ -496,6 +543,20 @@ switch $::env(FLOW_STEP) {
       }
     }
     set gate_delay [expr {[tcl::mathop::+ {*}$gate_delays] / [llength $gate_delays]}]
+    proc leaf_center {net} {
+      set sx 0
+      set sy 0
+      set count 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [center [$iterm getInst]] x y
+          incr sx $x
+          incr sy $y
+          incr count
+        }
+      }
+      return [list [expr {$sx / $count}] [expr {$sy / $count}]]
+    }
     proc arrival_around {clock point} {
       set near {}
       foreach sink [dict get $::start_sinks $clock] {
@@ -510,7 +571,7 @@ switch $::env(FLOW_STEP) {
       foreach name [dict get $::leaves $clock] {
         set net [$::block findNet $name]
         set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
-        if {$loads >= $::max_fanout} {
+        if {$loads >= $::max_fanout || ([dict exists $::leaf_taken $name] && [dict get $::leaf_taken $name] >= $::eco_leaf_copies)} {
           continue
         }
         set driver [[$net getFirstOutput] getInst]
@@ -518,7 +579,8 @@ switch $::env(FLOW_STEP) {
         if {$gap > $::eco_leaf_reach} {
           continue
         }
-        set cost [expr {abs([dict get $::leaf_arrival $name] - $target) + $gap * $::eco_leaf_ns_per_um}]
+        set cost [expr {abs([dict get $::leaf_arrival $name] + $gap * $::eco_leaf_wire_ns_per_um - $target)
+          + $gap * $::eco_leaf_ns_per_um}]
         if {$best eq "" || $cost < $best_cost} {
           set best $net
           set best_cost $cost
@@ -526,6 +588,8 @@ switch $::env(FLOW_STEP) {
       }
       return $best
     }
+    # few gate copies a leaf, since each copy's wire loads the leaf's other sinks
+    set leaf_taken [dict create]
     set gate_master [lindex [lmap inst [$block getInsts] {expr {[string match $clock_gate_pattern [[$inst getMaster] getName]] ? [[$inst getMaster] getName] : [continue]}}] 0]
     set clock_report [open $rpt.clocks.rpt w]
     puts $clock_report [format "gate copies' own delay %.3f ns, mean of %d" $gate_delay [llength $gate_delays]]
@@ -539,14 +603,16 @@ switch $::env(FLOW_STEP) {
       }
       set left [lsort -integer -index 1 $left]
       while {[llength $left] > 0} {
+        # the western register left and its nearest neighbours within the gate copies' span
         set group [list [lindex $left 0]]
         set left [lrange $left 1 end]
-        while {[llength $group] < $gate_copy_size && [llength $left] > 0} {
+        while {[llength $group] < $eco_gate_copy_size && [llength $left] > 0} {
           set best -1
           set best_span 0
           for {set i 0} {$i < [llength $left]} {incr i} {
-            set xs [lmap item [concat $group [list [lindex $left $i]]] {lindex $item 1}]
-            set ys [lmap item [concat $group [list [lindex $left $i]]] {lindex $item 2}]
+            set items [concat $group [list [lindex $left $i]]]
+            set xs [lmap item $items {lindex $item 1}]
+            set ys [lmap item $items {lindex $item 2}]
             set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
             if {$span <= [dbu $gate_copy_span] && ($best < 0 || $span < $best_span)} {
               set best $i
@@ -565,20 +631,21 @@ switch $::env(FLOW_STEP) {
           incr sx [lindex $item 1]
           incr sy [lindex $item 2]
         }
-        set point [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
-        set target [arrival_around $clock $point]
-        set leaf [leaf_for $clock $point [expr {$target - $gate_delay}]]
+        set spot [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+        set target [arrival_around $clock $spot]
+        set leaf [leaf_for $clock $spot [expr {$target - $gate_delay}]]
         if {$leaf eq ""} {
           error "eco: no $clock leaf with room within $eco_leaf_reach um of [lindex $group 0 0]"
         }
+        dict incr leaf_taken [$leaf getName]
         incr copies
         set gate_name "eco_clock_gate_$copies"
         set gate [new_inst $gate_name $gate_master]
         [$gate findITerm CLK] connect $leaf
-        set tie [new_inst "${gate_name}_enable" sg13g2_tiehi]
+        set tie [new_inst "${gate_name}_tie" sg13g2_tiehi]
         [$tie getFirstOutput] connect [net_of "${gate_name}_enable"]
         [$gate findITerm GATE] connect [net_of "${gate_name}_enable"]
-        lassign [nearest_net $enable_nets $point $max_fanout] enable enable_gap
+        lassign [nearest_net $enable_nets $spot $max_fanout] enable enable_gap
         [$gate findITerm SCE] connect $enable
         set gated_net [net_of "${gate_name}_clock"]
         $gated_net setSigType CLOCK
@@ -586,14 +653,14 @@ switch $::env(FLOW_STEP) {
         foreach item $group {
           [[inst_of [lindex $item 0]] findITerm CLK] connect $gated_net
         }
-        $gate setLocation {*}$point
+        $gate setLocation {*}$spot
         $gate setPlacementStatus PLACED
-        $tie setLocation {*}$point
+        $tie setLocation {*}$spot
         $tie setPlacementStatus PLACED
         set driver [[$leaf getFirstOutput] getInst]
         puts $clock_report [format "%s %s: %d registers, leaf %s at %.3f ns for %.3f ns, %.1f um" $gate_name $clock \
           [llength $group] [$leaf getName] [dict get $leaf_arrival [$leaf getName]] [expr {$target - $gate_delay}] \
-          [um [distance [center $driver] $point]]]
+          [um [distance [center $driver] $spot]]]
         foreach item $group {
           puts $clock_report "  [lindex $item 0]"
         }
@@ -601,6 +668,91 @@ switch $::env(FLOW_STEP) {
     }
     close $clock_report
     puts "eco: [llength $new_registers] registers behind $copies new gate copies"
+
+    # a reused net is joined at its nearest copy, within the fanout limit
+    set joined 0
+    foreach name $new_insts {
+      set inst [inst_of $name]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || ![dict exists $aliases [$net getName]]} {
+          continue
+        }
+        set candidates [concat [list [$net getName]] [dict get $aliases [$net getName]]]
+        lassign [nearest_net $candidates [center $inst] $max_fanout] choice gap
+        if {$choice ne "" && $choice ne $net} {
+          $iterm disconnect
+          $iterm connect $choice
+          incr joined
+        }
+      }
+    }
+    puts "eco: $joined pins joined at a nearer copy of their net"
+
+    # the new loads of a start net that a gate drives on a path of little setup slack hang
+    # behind a buffer of their own, so that the start's path sees one small load more and no
+    # new wire to the new cells
+    set new_loads [dict create]
+    foreach name $new_insts {
+      foreach iterm [[inst_of $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"
+            || ![dict exists $before [$net getName]] || [[$iterm getMTerm] getName] in {RESET_B SCE SCD CLK}} {
+          continue
+        }
+        dict lappend new_loads [$net getName] $iterm
+      }
+    }
+    set isolated 0
+    dict for {name iterms} $new_loads {
+      set net [$block findNet $name]
+      set old_loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+      set driver [$net getFirstOutput]
+      if {$old_loads == [llength $iterms] || [llength [$net getBTerms]] > 0 || $driver eq "NULL"
+          || [sequential [[$driver getInst] getMaster]] || [[[$driver getInst] getMaster] isBlock]
+          || ![dict exists $start_slack $name] || [dict get $start_slack $name] > $eco_isolate_slack} {
+        continue
+      }
+      set buffer_name "eco_isolate_[incr isolated]"
+      set buffer [new_inst $buffer_name $eco_isolate_buffer]
+      set out [net_of "${buffer_name}_net"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $out
+      set sx 0
+      set sy 0
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $out
+        lassign [center [$iterm getInst]] x y
+        incr sx $x
+        incr sy $y
+      }
+      $buffer setLocation [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]
+      $buffer setPlacementStatus PLACED
+    }
+    puts "eco: $isolated start nets feed their new loads through a buffer"
+
+    # constants: a tie cell beside each register that reads one
+    set ties 0
+    foreach name $new_insts {
+      set inst [inst_of $name]
+      if {![regexp {^sg13g2_tie(hi|lo)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [[$inst getFirstOutput] getNet]
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      foreach iterm [lrange $loads 1 end] {
+        set tie_name "eco_tie_[incr ties]"
+        set tie [new_inst $tie_name [[$inst getMaster] getName]]
+        set tie_net [net_of "${tie_name}_net"]
+        [$tie getFirstOutput] connect $tie_net
+        $iterm disconnect
+        $iterm connect $tie_net
+        $tie setLocation {*}[center [$iterm getInst]]
+        $tie setPlacementStatus PLACED
+      }
+    }
+
 
     # scan: each group of new registers goes into the nearest link of a chain of its clock
     set chains [chain_report $::env(ECO_CHAINS)]
@@ -700,12 +852,22 @@ switch $::env(FLOW_STEP) {
     }
     close $channel
 
-    # legal again with the ties, every start cell held; no start cell may have moved
+    # the gate copies, ties and buffers made since go into legal sites with every other cell
+    # held, so that the groups behind each gate copy stay as they were formed; no start cell
+    # may have moved
+    set placed_new {}
+    foreach name $new_insts {
+      set inst [inst_of $name]
+      if {![regexp {^eco_(clock_gate|tie|isolate)_} $name]} {
+        $inst setPlacementStatus LOCKED
+        lappend placed_new $inst
+      }
+    }
     foreach inst $held {
       $inst setPlacementStatus LOCKED
     }
     detailed_placement
-    foreach inst $held {
+    foreach inst [concat $held $placed_new] {
       $inst setPlacementStatus PLACED
     }
     check_placement -verbose
@@ -881,6 +1043,24 @@ switch $::env(FLOW_STEP) {
     set_dont_touch [get_cells $held_cells]
     set_dont_touch [get_nets $held_nets]
 
+    # start cells, new registers and their gate copies locked in their sites: the repair's own
+    # legalizing would otherwise nudge start cells and pull the groups behind the gate copies
+    # apart. the patch's gates may move
+    set held {}
+    set start_places [dict create]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set start_cell [dict exists $start_cells $name]
+      if {$start_cell} {
+        dict set start_places $name [list {*}[$inst getLocation] [$inst getOrient]]
+      }
+      if {[$inst getPlacementStatus] eq "PLACED"
+          && ($start_cell || [sequential [$inst getMaster]] || [regexp {^eco_(clock_gate|tie)_} $name])} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+
     set before [signatures]
     global_route -start_incremental
     repair_design -slew_margin $slew_margin
@@ -894,19 +1074,23 @@ switch $::env(FLOW_STEP) {
     unset_dont_touch [get_cells $held_cells]
     unset_dont_touch [get_nets $held_nets]
 
-    # new cells legal with every other cell held, then the changed nets routed again
-    set held {}
-    foreach inst [$block getInsts] {
-      if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-      }
-    }
+    # new cells legal with every start cell held, then the changed nets routed again
     detailed_placement
     foreach inst $held {
       $inst setPlacementStatus PLACED
     }
     check_placement -verbose
+    set moved 0
+    dict for {name place} $start_places {
+      set inst [$block findInst $name]
+      if {[list {*}[$inst getLocation] [$inst getOrient]] ne $place} {
+        puts "eco: $name moved"
+        incr moved
+      }
+    }
+    if {$moved > 0} {
+      error "eco: the repair moved $moved start cells"
+    }
     set changed 0
     foreach net [$block getNets] {
       set name [$net getName]

@@ -62,23 +62,8 @@ diff -ruN a/rtl/axi_regs.sv b/rtl/axi_regs.sv
      for (int i = 0; i < 7; i++) begin
 diff -ruN a/rtl/cfg_sync.sv b/rtl/cfg_sync.sv
 --- a/rtl/cfg_sync.sv	2026-12-25 06:26:30.652116401 +0000
-+++ b/rtl/cfg_sync.sv	2026-12-25 06:26:38.163472076 +0000
-@@ -12,12 +12,14 @@
-   input  logic [RATIO_W-1:0]          radius_ratio,
-   input  logic [MARGIN_W-1:0]         margin,
-   input  logic [2:0][2*EDGE_W-1:0]    edges,
-+  input  logic [LIMIT_W-1:0]          roi_limit,
- 
-   output logic [CIRCLE_TOL_W-1:0]     core_circle_tol,
-   output logic [Z_TOL_W-1:0]          core_z_tol,
-   output logic [RATIO_W-1:0]          core_radius_ratio,
-   output logic [MARGIN_W-1:0]         core_margin,
-   output logic [2:0][2*EDGE_W-1:0]    core_edges,
-+  output logic [LIMIT_W-1:0]          core_roi_limit,
-   output logic                        running,
-   output logic                        run_pulse,
- 
-@@ -28,8 +30,10 @@
++++ b/rtl/cfg_sync.sv	2026-12-25 07:29:31.873658995 +0000
+@@ -28,8 +28,10 @@
    input  logic                        event_dropped,
    input  logic                        trigger_dropped,
    input  logic                        resync,
@@ -89,22 +74,7 @@ diff -ruN a/rtl/cfg_sync.sv b/rtl/cfg_sync.sv
    output logic                        drained
  );
  
-@@ -99,6 +103,14 @@
-     end
-   end
- 
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      core_roi_limit <= '0;
-+    end else if (run_now) begin
-+      core_roi_limit <= roi_limit;
-+    end
-+  end
-+
-   // status counters
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
-@@ -114,6 +126,14 @@
+@@ -114,6 +116,14 @@
      end
    end
  
@@ -121,11 +91,12 @@ diff -ruN a/rtl/cfg_sync.sv b/rtl/cfg_sync.sv
  
 diff -ruN a/rtl/collector.sv b/rtl/collector.sv
 --- a/rtl/collector.sv	2026-12-25 06:26:30.652215276 +0000
-+++ b/rtl/collector.sv	2026-12-25 07:12:27.503994732 +0000
-@@ -16,27 +16,60 @@
++++ b/rtl/collector.sv	2026-12-25 07:29:31.878415264 +0000
+@@ -16,14 +16,62 @@
    output logic        roi_valid,
    output logic        roi_last,
    input  logic        roi_ready,
++  input  logic        run_pulse,
 +  input  logic [roif_pkg::LIMIT_W-1:0] roi_limit,
  
    output logic        frame_sent,
@@ -137,82 +108,77 @@ diff -ruN a/rtl/collector.sv b/rtl/collector.sv
    localparam int FRAMES = 8;
  
 +  // triplet records of the frame taken from the chain so far, and whether the limit cut it.
-+  // a record past the limit is marked as it enters and dropped at the head, and the
-+  // frame's token takes the flag and the limit as its count, so that roi_ready reaches
-+  // none of this
++  // a record past the limit is taken and dropped as it arrives, whatever the receiver holds,
++  // and the frame's token takes the flag and the limit as its count as it enters
 +  logic [roif_pkg::LIMIT_W-1:0] kept;
 +  logic truncated;
++  logic receiver_ready;
 +
-+  wire chain_take = chain_valid & chain_ready;
-+  wire limited = (roi_limit != '0);
-+  wire at_limit = limited & (kept == roi_limit);
-+  wire chain_drop = ~chain_token & at_limit;
++  // clk_core copy of the limit, loaded by RUN as it reaches the east end. the block is
++  // drained when RUN is taken and the register is written only while it is stopped, so the
++  // configuration register is steady from RUN on and no record meets the copy before it loads
++  logic [roif_pkg::LIMIT_W-1:0] limit;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      limit <= '0;
++    end else if (run_pulse) begin
++      limit <= roi_limit;
++    end
++  end
++
++  wire limited = (limit != '0);
++  wire at_limit = limited & (kept == limit);
++  wire chain_drop = chain_valid & ~chain_token & at_limit;
++  wire chain_enter = chain_valid & ~chain_drop & receiver_ready;
++
++  assign chain_ready = receiver_ready | chain_drop;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      kept <= '0;
 +      truncated <= 1'b0;
-+    end else if (chain_take & chain_token) begin
++    end else if (chain_enter & chain_token) begin
 +      kept <= '0;
 +      truncated <= 1'b0;
-+    end else if (chain_take & chain_drop) begin
++    end else if (chain_drop) begin
 +      truncated <= 1'b1;
-+    end else if (chain_take & limited) begin
++    end else if (chain_enter & limited) begin
 +      kept <= kept + 1'b1;
 +    end
 +  end
 +
 +  wire [31:0] chain_entry = chain_token
-+    ? {chain_data[31:28], truncated, chain_data[26:20], truncated ? roif_pkg::COUNT_W'(roi_limit) : chain_data[19:0]}
++    ? {chain_data[31:28], truncated, chain_data[26:20], truncated ? roif_pkg::COUNT_W'(limit) : chain_data[19:0]}
 +    : chain_data;
 +
    // records of all engines, each event closed by its token
    logic [31:0] body_data;
    logic        body_token;
-+  logic        body_drop;
-   logic        body_valid;
-   logic        body_pop;
- 
--  skid_buffer #(.WIDTH(33)) u_chain (
-+  skid_buffer #(.WIDTH(34)) u_chain (
+@@ -33,9 +81,9 @@
+   skid_buffer #(.WIDTH(33)) u_chain (
      .clk,
      .rst_n,
 -    .in_data({chain_token, chain_data}),
-+    .in_data({chain_drop, chain_token, chain_entry}),
-     .in_valid(chain_valid),
-     .in_ready(chain_ready),
--    .out_data({body_token, body_data}),
-+    .out_data({body_drop, body_token, body_data}),
+-    .in_valid(chain_valid),
+-    .in_ready(chain_ready),
++    .in_data({chain_token, chain_entry}),
++    .in_valid(chain_valid & ~chain_drop),
++    .in_ready(receiver_ready),
+     .out_data({body_token, body_data}),
      .out_valid(body_valid),
      .out_ready(body_pop)
-   );
-@@ -95,11 +128,13 @@
-   wire load = roi_ready | ~roi_valid;
-   wire frame_waiting = (frame_count != 4'd0);
-   wire send_trigger = header_next & frame_waiting;
--  wire send_record = ~header_next & body_valid & ~body_token;
-+  wire body_record = ~header_next & body_valid & ~body_token;
-+  wire discard = body_record & body_drop;
-+  wire send_record = body_record & ~body_drop;
-   wire send_trailer = ~header_next & body_valid & body_token;
- 
-   assign frame_pop = load & send_trigger;
--  assign body_pop = load & ~header_next & body_valid;
-+  assign body_pop = (load & ~header_next & body_valid) | discard;
- 
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
-@@ -134,6 +169,7 @@
+@@ -134,6 +182,7 @@
  
    assign frame_sent = roi_valid & roi_ready & roi_last;
    assign triplet_sent = roi_valid & roi_ready & roi_triplet;
-+  assign record_discarded = discard;
++  assign record_discarded = chain_drop;
  
    assign idle = ~roi_valid & ~body_valid & ~frame_waiting & header_next;
  
 diff -ruN a/rtl/roif.sv b/rtl/roif.sv
 --- a/rtl/roif.sv	2026-12-25 06:26:30.652984839 +0000
-+++ b/rtl/roif.sv	2026-12-25 06:26:48.637409534 +0000
++++ b/rtl/roif.sv	2026-12-25 07:29:31.877394921 +0000
 @@ -90,6 +90,8 @@
    logic                     running;
    logic                     drained;
@@ -236,14 +202,7 @@ diff -ruN a/rtl/roif.sv b/rtl/roif.sv
      .run_strobe,
      .stop_strobe
    );
-@@ -131,12 +135,14 @@
-   logic [RATIO_W-1:0]       core_radius_ratio;
-   logic [MARGIN_W-1:0]      core_margin;
-   logic [2:0][2*EDGE_W-1:0] core_edges;
-+  logic [LIMIT_W-1:0]       core_roi_limit;
-   logic                     run_pulse;
- 
-   logic [ENGINES-1:0][2:0]  west_layer3;
+@@ -137,6 +141,7 @@
    logic [ENGINES-1:0][2:0]  west_overflow;
    logic [ENGINES-1:0][4:0]  west_east_counts;
    logic [ENGINES-1:0]       west_idle;
@@ -251,21 +210,7 @@ diff -ruN a/rtl/roif.sv b/rtl/roif.sv
  
    cfg_sync u_sync (
      .clk(clk_core),
-@@ -149,11 +155,13 @@
-     .radius_ratio,
-     .margin,
-     .edges,
-+    .roi_limit,
-     .core_circle_tol,
-     .core_z_tol,
-     .core_radius_ratio,
-     .core_margin,
-     .core_edges,
-+    .core_roi_limit,
-     .running,
-     .run_pulse,
-     .layer3_hits(west_layer3[0]),
-@@ -163,8 +171,10 @@
+@@ -163,8 +168,10 @@
      .event_dropped(west_east_counts[0][2]),
      .trigger_dropped(west_east_counts[0][1]),
      .resync(west_east_counts[0][0]),
@@ -276,31 +221,7 @@ diff -ruN a/rtl/roif.sv b/rtl/roif.sv
      .drained
    );
  
-@@ -175,6 +185,7 @@
-   logic [ENGINES-1:0][MARGIN_W-1:0]     strip_margin;
-   logic [ENGINES-1:0][2*EDGE_W-1:0]     strip_edge_left;
-   logic [ENGINES-1:0][2*EDGE_W-1:0]     strip_edge_right;
-+  logic [ENGINES-1:0][LIMIT_W-1:0]      strip_roi_limit;
- 
-   logic [2*EDGE_W-1:0] edge1_at1;
-   logic [2*EDGE_W-1:0] edge2_at1;
-@@ -187,6 +198,7 @@
-   assign strip_run_pulse[0] = run_pulse;
-   assign strip_engine_cfg[0] = {core_circle_tol, core_z_tol, core_radius_ratio};
-   assign strip_margin[0] = core_margin;
-+  assign strip_roi_limit[0] = core_roi_limit;
- 
-   always_ff @(posedge clk_core or negedge core_rst_n) begin
-     if (!core_rst_n) begin
-@@ -201,6 +213,7 @@
-   always_ff @(posedge clk_core) begin
-     strip_engine_cfg[ENGINES-1:1] <= strip_engine_cfg[ENGINES-2:0];
-     strip_margin[ENGINES-1:1] <= strip_margin[ENGINES-2:0];
-+    strip_roi_limit[ENGINES-1:1] <= strip_roi_limit[ENGINES-2:0];
-     edge1_at1 <= core_edges[0];
-     edge2_at1 <= core_edges[1];
-     edge3_at1 <= core_edges[2];
-@@ -807,6 +820,7 @@
+@@ -807,6 +814,7 @@
  
    logic frame_sent;
    logic triplet_sent;
@@ -308,18 +229,19 @@ diff -ruN a/rtl/roif.sv b/rtl/roif.sv
    logic collector_idle;
  
    collector u_collector (
-@@ -824,8 +838,10 @@
+@@ -824,8 +832,11 @@
      .roi_valid,
      .roi_last,
      .roi_ready,
-+    .roi_limit(strip_roi_limit[ENGINES-1]),
++    .run_pulse(strip_run_pulse[ENGINES-1]),
++    .roi_limit,
      .frame_sent,
      .triplet_sent,
 +    .record_discarded,
      .idle(collector_idle)
    );
  
-@@ -938,16 +954,19 @@
+@@ -938,16 +949,19 @@
        west_overflow <= '0;
        west_east_counts <= '0;
        west_idle <= '1;
