@@ -72,7 +72,7 @@
    "+test=directed",
    "+test=dense",
    "+test=run_reset",
-   "+test=first_access"
+   "+test=first_access,limit"
   ]
  },
  "spec": "doc/interface.rst",

@@ -268,3 +268,26 @@ The partition's timing models are the views that the top was built and timed wit
 The partition's models agree with its netlist on its own parasitics within 23 ps on setup and 47 ps on hold at every port and corner (run H3), against a tolerance of 50 ps.
 
 The pin order of each level (``doc/handoff/pin_order_roif.rst``, ``doc/handoff/pin_order_sector_engine.rst``), the trunk report excerpt of each level (``doc/handoff/trunk_*.rst``) and the long-life set-up (``doc/handoff/longlife.rst``) are generated from the same build by ``make handoff-docs``. The floorplan check holds the top's south edge to the hit merger's frozen order on the placed and on the routed layout.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the per-frame ROI limit (interface specification, section ROI limit) as a functional ECO on the top of release 1.1. The block's outline, pins, pin order, ports, supplies and partition views do not change, so a chip built around release 1.1 takes release 1.2's top views in place of release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+   * - ``ROI_LIMIT`` (0x02C)
+     - read and write, reset 0; ``[11:0]`` most triplet records of a frame, 0 for no limit. A configuration register: written only while stopped and drained, in effect from the next RUN.
+   * - trailer bit 27
+     - set when the frame discarded at least one record; the count ``[19:0]`` is then the limit
+   * - ``ROI_DISCARDED`` (0x05C)
+     - read; records discarded by the limit, 32 bits, wrapping, cleared by ``rst_core_n``
+   * - ``ID[15:8]``
+     - 2 (1 in release 1.1)
+
+Software that never writes ``ROI_LIMIT`` sees release 1.1's frames exactly. The pixel data filter's ROI buffer sets the limit: with L records a frame at most, a frame is L + 2 words with its trigger record and trailer.
+
+``make handoff-eco`` writes release 1.2's views into ``build/handoff_eco/``: the top's from the ECO's final database (``build/eco/8_final.odb``), in the same files and by the same steps as release 1.1's, and the partition's, which are release 1.1's. The pin order page of the ECO's top equals ``doc/handoff/pin_order_roif.rst``, which ``make handoff-eco`` checks.

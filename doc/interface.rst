@@ -199,13 +199,13 @@ ROI limit (release 1.2)
 
 Each further triplet record of the event is taken from its ROI bank and discarded when it reaches the collector, at one record a cycle, whether ``roi_ready`` is high or not. It is never seen at the port, and it is counted in ``ROI_DISCARDED`` and not in ``TRIPLETS``. Kept records are lossless under backpressure as before.
 
-Records reach the collector in the order of the frame. With ``roi_ready`` low, a record to be discarded therefore waits behind the kept records ahead of it, as every record does, but never for ``roi_ready`` itself. Once the last kept record of a frame has entered the output register, the rest of the frame is discarded at one record a cycle, and no engine or bank is held by it, whatever ``roi_ready`` does.
+Records reach the collector in the order of the frame, and with ``roi_ready`` low the collector holds three of them (its output register and a receiver of two). Once the last kept record of a frame has entered the collector, the rest of the frame is discarded at one record a cycle whatever ``roi_ready`` does, and no engine or bank is held by it. A record to be discarded that is behind kept records which have not yet entered the collector waits with them, as every record does, but never for ``roi_ready`` itself.
 
 The trailer of a frame that discarded at least one record has bit 27 set and the count L in ``[19:0]``. A frame whose records number exactly L, or fewer, carries them all, and its trailer has bit 27 clear and their number as count.
 
 For example, with L = 5 and engines 0 to 3 giving 2, 4, 0 and 3 records, the frame carries engine 0's two records and three of engine 1's four, then the trailer with bit 27 set and count 5. One record of engine 1 and three of engine 3 are discarded, and ``ROI_DISCARDED`` counts 4.
 
-L is a configuration register. The engines and the collector use the ``clk_core`` copy that RUN loads, so a value written while stopped takes effect at the next RUN.
+L is a configuration register. The collector uses the ``clk_core`` copy that RUN loads, so a value written while stopped takes effect at the next RUN.
 
 Engines and overlap
 -------------------
@@ -422,6 +422,6 @@ Requests that meet
    * - Release 1.2: L above the frame's count
      - All records carried, bit 27 clear, count as without a limit.
    * - Release 1.2: records discarded while ``roi_ready`` is low
-     - Records behind the frame's last kept record are discarded at one record a cycle; the kept records, the records queued behind them and the trailer wait for ``roi_ready``.
+     - Once the frame's last kept record has entered the collector, the rest of the frame is discarded at one record a cycle; the kept records and the trailer wait for ``roi_ready``.
    * - Release 1.2: ``clk_core`` reset while records are discarded
      - As any ``clk_core`` reset: the frame is lost, ``ROI_DISCARDED`` reads zero from the reset on, and the ``clk_core`` copy of L returns to 0 until the next RUN. ``ROI_LIMIT`` keeps its value. An access in the first ``cfg_clk`` cycle after the reset is served as any other.

@@ -1,6 +1,6 @@
 # functional ECO on the top's routed database: the patch's cells and registers go into free
-# sites with every start cell held, the new registers join existing clock leaves and the
-# top's scan chains, and only the changed nets are routed again
+# sites with every start cell held, the new registers are clocked through gate copies on
+# existing leaves and stitched into the top's scan chains, and only the changed nets are routed again
 source [file join [pwd] flow common.tcl]
 source [file join $flow_root clock_nets.tcl]
 set ::clock_tree_built 1
@@ -340,6 +340,136 @@ proc clock_leaves {port} {
   return $leaves
 }
 
+# a wire as its list of opcodes, and a wire written back from such a list
+proc wire_ops {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set ops {}
+  while {1} {
+    set op [$decoder next]
+    switch $op {
+      0 { lappend ops [list path [$decoder getLayer] [$decoder getWireType]] }
+      1 { lappend ops [list junction [$decoder getJunctionValue] [$decoder getWireType]] }
+      2 { lappend ops [list short [$decoder getJunctionValue] [$decoder getWireType]] }
+      3 { lappend ops [list vwire [$decoder getJunctionValue] [$decoder getWireType]] }
+      4 { lappend ops [list point [$decoder getJunctionId] {*}[lrange [$decoder getPoint] 0 1]] }
+      5 { lappend ops [list point_ext [$decoder getJunctionId] {*}[lrange [$decoder getPoint_ext] 0 2]] }
+      6 { lappend ops [list via [$decoder getJunctionId] [$decoder getVia]] }
+      7 { lappend ops [list tech_via [$decoder getJunctionId] [$decoder getTechVia]] }
+      8 { lappend ops [list rect {*}[$decoder getRect]] }
+      9 { lappend ops [list iterm [$decoder getITerm]] }
+      10 { lappend ops [list bterm [$decoder getBTerm]] }
+      11 { lappend ops [list rule [$decoder getRule]] }
+      12 { break }
+      default { error "eco: wire opcode $op" }
+    }
+  }
+  return $ops
+}
+
+proc write_wire {net ops} {
+  set old [$net getWire]
+  if {$old ne "NULL"} {
+    odb::dbWire_destroy $old
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set count [llength $ops]
+  for {set index 0} {$index < $count} {incr index} {
+    set op [lindex $ops $index]
+    switch [lindex $op 0] {
+      path - junction - short - vwire {
+        # a rule applies to the path that it follows
+        lassign $op kind first type
+        set rule ""
+        set next [lindex $ops [expr {$index + 1}]]
+        if {[lindex $next 0] eq "rule"} {
+          set rule [lindex $next 1]
+          incr index
+        }
+        set command [dict get {path newPath junction newPath short newPathShort vwire newPathVirtualWire} $kind]
+        if {$kind ne "path"} {
+          set first $::wire_id($first)
+        }
+        if {$rule eq ""} {
+          $encoder $command $first $type
+        } else {
+          $encoder $command $first $type $rule
+        }
+      }
+      point {
+        set ::wire_id([lindex $op 1]) [$encoder addPoint {*}[lrange $op 2 3]]
+      }
+      point_ext {
+        set ::wire_id([lindex $op 1]) [$encoder addPoint {*}[lrange $op 2 4]]
+      }
+      via {
+        set ::wire_id([lindex $op 1]) [$encoder addVia [lindex $op 2]]
+      }
+      tech_via {
+        set ::wire_id([lindex $op 1]) [$encoder addTechVia [lindex $op 2]]
+      }
+      rect {
+        $encoder addRect {*}[lrange $op 1 4]
+      }
+      iterm {
+        $encoder addITerm [lindex $op 1]
+      }
+      bterm {
+        $encoder addBTerm [lindex $op 1]
+      }
+    }
+  }
+  $encoder end
+}
+
+# the router may still move a trunk wire aside. such a wire is written back as it was, the
+# nets that then break a rule against it lose their wires and are routed again, until the
+# trunk stands as it was and the router's check finds nothing
+proc keep_trunk {trunk_wires report} {
+  set restored 0
+  for {set round 0} {$round < $::eco_trunk_rounds} {incr round} {
+    set moved 0
+    dict for {name ops} $trunk_wires {
+      set net [$::block findNet $name]
+      if {[wire_ops [$net getWire]] ne $ops} {
+        write_wire $net $ops
+        incr moved
+      }
+    }
+    if {$moved == 0} {
+      break
+    }
+    incr restored $moved
+    drt::check_drc -output_file $report
+    set channel [open $report]
+    set offenders [lsort -unique [lmap name [regexp -all -inline {net:(\S+)} [read $channel]] {
+      expr {[string match net:* $name] || [dict exists $trunk_wires $name] ? [continue] : $name}}]]
+    close $channel
+    if {[llength $offenders] == 0} {
+      break
+    }
+    foreach name $offenders {
+      set wire [[$::block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "eco: [llength $offenders] nets routed again round the restored trunk: [join $offenders {, }]"
+    detailed_route -output_drc $report -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
+      -top_routing_layer [lindex [split $::signal_layers -] end] -or_seed $::route_seed -verbose 1
+  }
+  return $restored
+}
+
+proc trunk_wire_list {} {
+  set wires [dict create]
+  foreach net [trunk_nets] {
+    dict set wires [$net getName] [wire_ops [$net getWire]]
+  }
+  return $wires
+}
+
 proc chain_report {path} {
   set chains [dict create]
   set channel [open $path]
@@ -367,24 +497,6 @@ switch $::env(FLOW_STEP) {
     source [file join $longlife_dir trunk_rule.tcl]
     set die [$block getCoreArea]
 
-    # setup slack of every gate output in the start, functional mode
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
-    set start_slack [dict create]
-    foreach inst [$block getInsts] {
-      set master [$inst getMaster]
-      if {[sequential $master] || [$master isBlock] || [$inst getFirstOutput] eq "NULL"} {
-        continue
-      }
-      set output [$inst getFirstOutput]
-      if {[$output getNet] eq "NULL"} {
-        continue
-      }
-      set slack [get_property [get_pins [$output getName]] slack_max]
-      if {$slack ne "" && $slack ne "INF"} {
-        dict set start_slack [[$output getNet] getName] $slack
-      }
-    }
-    unset_case_analysis [get_ports {scan_en test_mode}]
     set core_center [list [$die xCenter] [$die yCenter]]
 
     # the start: every cell's place, every net's pins, the trunk's wires
@@ -393,6 +505,7 @@ switch $::env(FLOW_STEP) {
       dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
     }
     set before [signatures]
+    set trunk_wires [trunk_wire_list]
 
     # fill comes out and goes back by the final stage
     set fill_before [llength [lsearch -all -inline -glob [dict keys $start] FILLER*]]
@@ -543,6 +656,14 @@ switch $::env(FLOW_STEP) {
       }
     }
     set gate_delay [expr {[tcl::mathop::+ {*}$gate_delays] / [llength $gate_delays]}]
+    # a leaf whose sinks lie at the late end of the window takes no copy: the copy's load
+    # would move them later and widen the skew (11 ps in the first pass of run X1)
+    set late_end 0.0
+    foreach clock {clk_core cfg_clk} {
+      foreach sink [dict get $start_sinks $clock] {
+        set late_end [expr {max($late_end, [lindex $sink 2])}]
+      }
+    }
     proc leaf_center {net} {
       set sx 0
       set sy 0
@@ -571,7 +692,8 @@ switch $::env(FLOW_STEP) {
       foreach name [dict get $::leaves $clock] {
         set net [$::block findNet $name]
         set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
-        if {$loads >= $::max_fanout || ([dict exists $::leaf_taken $name] && [dict get $::leaf_taken $name] >= $::eco_leaf_copies)} {
+        if {$loads >= $::max_fanout || ([dict exists $::leaf_taken $name] && [dict get $::leaf_taken $name] >= $::eco_leaf_copies)
+            || [dict get $::leaf_arrival $name] > $::late_end - $::eco_leaf_late_guard} {
           continue
         }
         set driver [[$net getFirstOutput] getInst]
@@ -689,48 +811,6 @@ switch $::env(FLOW_STEP) {
     }
     puts "eco: $joined pins joined at a nearer copy of their net"
 
-    # the new loads of a start net that a gate drives on a path of little setup slack hang
-    # behind a buffer of their own, so that the start's path sees one small load more and no
-    # new wire to the new cells
-    set new_loads [dict create]
-    foreach name $new_insts {
-      foreach iterm [[inst_of $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"
-            || ![dict exists $before [$net getName]] || [[$iterm getMTerm] getName] in {RESET_B SCE SCD CLK}} {
-          continue
-        }
-        dict lappend new_loads [$net getName] $iterm
-      }
-    }
-    set isolated 0
-    dict for {name iterms} $new_loads {
-      set net [$block findNet $name]
-      set old_loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
-      set driver [$net getFirstOutput]
-      if {$old_loads == [llength $iterms] || [llength [$net getBTerms]] > 0 || $driver eq "NULL"
-          || [sequential [[$driver getInst] getMaster]] || [[[$driver getInst] getMaster] isBlock]
-          || ![dict exists $start_slack $name] || [dict get $start_slack $name] > $eco_isolate_slack} {
-        continue
-      }
-      set buffer_name "eco_isolate_[incr isolated]"
-      set buffer [new_inst $buffer_name $eco_isolate_buffer]
-      set out [net_of "${buffer_name}_net"]
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $out
-      set sx 0
-      set sy 0
-      foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $out
-        lassign [center [$iterm getInst]] x y
-        incr sx $x
-        incr sy $y
-      }
-      $buffer setLocation [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]
-      $buffer setPlacementStatus PLACED
-    }
-    puts "eco: $isolated start nets feed their new loads through a buffer"
 
     # constants: a tie cell beside each register that reads one
     set ties 0
@@ -852,13 +932,13 @@ switch $::env(FLOW_STEP) {
     }
     close $channel
 
-    # the gate copies, ties and buffers made since go into legal sites with every other cell
+    # the gate copies and ties made since go into legal sites with every other cell
     # held, so that the groups behind each gate copy stay as they were formed; no start cell
     # may have moved
     set placed_new {}
     foreach name $new_insts {
       set inst [inst_of $name]
-      if {![regexp {^eco_(clock_gate|tie|isolate)_} $name]} {
+      if {![regexp {^eco_(clock_gate|tie)_} $name]} {
         $inst setPlacementStatus LOCKED
         lappend placed_new $inst
       }
@@ -924,6 +1004,8 @@ switch $::env(FLOW_STEP) {
     repair_antennas $antenna_cell -ratio_margin $antenna_margin
     detailed_route -output_drc $rpt.drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
       -top_routing_layer [lindex [split $signal_layers -] end] -or_seed $route_seed -verbose 1
+
+    set trunk_restored [keep_trunk $trunk_wires $rpt.drc.rpt]
     set antennas [check_antennas -report_file $rpt.antenna.rpt]
     set markers 0
     foreach marker_category [$block getMarkerCategories] {
@@ -961,6 +1043,7 @@ switch $::env(FLOW_STEP) {
     puts $summary "pins rewired: $rewired"
     puts $summary "nets to route: [llength $touched]"
     puts $summary "trunk nets touched: $trunk_touched"
+    puts $summary "trunk wires written back after the router moved them: $trunk_restored"
     puts $summary "start cells moved: $moved"
     puts $summary "router violations: $markers"
     puts $summary "antenna violations: $antennas"
@@ -1062,6 +1145,7 @@ switch $::env(FLOW_STEP) {
     }
 
     set before [signatures]
+    set trunk_wires [trunk_wire_list]
     global_route -start_incremental
     repair_design -slew_margin $slew_margin
     set_case_analysis 0 $test_ports
@@ -1107,6 +1191,7 @@ switch $::env(FLOW_STEP) {
     repair_antennas $antenna_cell -ratio_margin $antenna_margin
     detailed_route -output_drc $rpt.repair_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
       -top_routing_layer [lindex [split $signal_layers -] end] -or_seed $route_seed -verbose 1
+    set trunk_restored [keep_trunk $trunk_wires $rpt.repair_drc.rpt]
     set antennas [check_antennas -report_file $rpt.repair_antenna.rpt]
     set markers 0
     foreach marker_category [$block getMarkerCategories] {
@@ -1120,6 +1205,7 @@ switch $::env(FLOW_STEP) {
     set summary [open $rpt.repair.rpt w]
     puts $summary [join $lines \n]
     puts $summary "nets routed again: $changed"
+    puts $summary "trunk wires written back after the router moved them: $trunk_restored"
     puts $summary "router violations: $markers"
     puts $summary "antenna violations: $antennas"
     close $summary

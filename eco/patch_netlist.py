@@ -565,8 +565,9 @@ def build_patch(new, db, cells, kind, index, rank, new_value, new_registers, cha
         target = map_net(net)
         targets = [inst]
         if kind(new, inst) == 'gate':
-            targets = sorted(load for load, load_pin in db.loads.get(db_net, [])
-                             if load != 'port' and load_pin == pin and kind(db, load) == 'gate')
+            # the layout's copies of a clock gate carry its name with _copyN
+            stem = re.sub(r'[^A-Za-z0-9_]', '_', inst) + '_copy'
+            targets += sorted(other for other in db.masters if other.startswith(stem) and kind(db, other) == 'gate')
         for other in targets:
             lines.append('eco_rewire {%s} %s {%s}' % (other, pin, target))
         report.append('changed %s/%s (%d cells)' % (inst, pin, len(targets)))

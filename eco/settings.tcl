@@ -9,11 +9,11 @@ set eco_leaf_copies 2
 # registers behind a new gate copy, one fewer than the top's own within the same span, since
 # the copies hang on leaves farther away
 set eco_gate_copy_size 5
-# buffer between a start net and the new cells that read it
-set eco_isolate_buffer sg13g2_buf_1
-# start nets on paths with less setup slack than this feed their new loads through a buffer
-set eco_isolate_slack 0.3
 # a unit's new cells go to the nearest square of the free area map that holds its registers
 # three times over, since the gates that they read come with them
 set eco_bin 150.0
 set eco_unit_room 3.0
+# a leaf this close to the latest start register's arrival takes no gate copy
+set eco_leaf_late_guard 0.03
+# rounds of writing moved trunk wires back and routing their new neighbours again
+set eco_trunk_rounds 4

@@ -1,4 +1,4 @@
-include = "signoff/roif.limits.toml"
+include = ["signoff/roif.limits.toml", "signoff/roif_eco.frozen.toml"]
 design = "designs/roif_eco.json"
 related_clocks = [["clk_core", "cfg_clk"]]
 
@@ -46,18 +46,17 @@ reason = "flops become scan flops and chains are stitched in the layout; the RTL
 workload = "test=workload"
 
 # release 1.2 is a functional ECO on release 1.1's final top, which make rebuilds from the
-# frozen sources. kept: the ports, the pins' shapes, their edges and order, and the die and
-# core, since the change adds no port and the chip's floorplan holds the block's pins; the
-# start's cells in their places, since new cells only fill free sites; the grid on the top
-# layers, which the change never routes on. left out: the netlist and its logic, which the
-# change alters on purpose; the clock tree, which gains the new registers and their gate
-# copies on existing leaves; the lower layers, on which the changed nets are routed again
-[frozen]
-start = "build/roif/8_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["FILLER_*"]
-reason = "fill is taken out of the free sites for the new cells and put back around them by the final stage"
+# frozen sources; its [frozen] table stands in signoff/roif_eco.frozen.toml. kept: the ports,
+# the pins' shapes, their edges and order, and the die and core, since the change adds no
+# port and the chip's floorplan holds the block's pins; the start's cells in their places,
+# since new cells only fill free sites, with the old cones' cells that the change removes
+# listed there; the grid on the top layers, which the change never routes on. left out: the
+# netlist and its logic, which the change alters on purpose; the clock tree, which gains the
+# new registers and their gate copies on existing leaves; the lower layers, on which the
+# changed nets are routed again
+[[rebuilt]]
+committed = "signoff/roif_eco.frozen.toml"
+built = "build/eco/frozen.toml"
 
 [[goal]]
 figure = "cells_moved"
