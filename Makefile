@@ -23,7 +23,6 @@ endef
 include tools/tools.mk
 include scripts/layout_checks.mk
 include scripts/checks.mk
-include eco/eco.mk
 
 # layout stages
 LEVELS := sector_engine roif
@@ -262,3 +261,6 @@ signoff: route views handoff eco handoff-eco
 	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff FAIL:$$failed"; exit 1; fi; \
 	echo "make signoff PASS"
+
+# release 1.2, the ROI limit as an ECO on the routed top; it reads the variables above
+include eco/eco.mk

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and worked from the requirements and the plan alone. Each reader took one class of failure (ordinary operation; limits, errors and mode changes; budgets) and reported only faults shown by a concrete case. A second reading of the plan added five cases (R1 to R5). A reading of the frozen RTL against the interface specification added F1 to F5; the fix of F1 is the one RTL change after the freeze. The table keeps each finding, its fix, and the bench run or layout run that covers it. Bench runs are named by their ``+test=`` argument.
+The plan was reviewed before design work by readers who had no part in it and worked from the requirements and the plan alone. Each reader took one class of failure (ordinary operation; limits, errors and mode changes; budgets) and reported only faults shown by a concrete case. A second reading of the plan added five cases (R1 to R5). A reading of the frozen RTL against the interface specification added F1 to F5; the fix of F1 is the one RTL change after the freeze. A reading of the ROI limit ECO plan of release 1.2, by a reader who had only the interface specification and the ECO plan, added E1 to E12; the ECO plan was changed for E1 to E6 before its stage was run as recorded. The table keeps each finding, its fix, and the bench run or layout run that covers it. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,63 @@ The plan was reviewed before design work by readers who had no part in it and wo
      - low
      - The R4 record gives the partition's global-route congestion figures and map.
      - run R4 record, section Congestion, and ``doc/images/sector_engine_congestion.png``. Fixed
+   * - E1
+     - The collector marked records past the limit as they entered its receiver and dropped them at the head. With L = 1, three records of engine 0 and ``roi_ready`` low, the second record waits behind the first, and nothing is discarded while ``roi_ready`` stays low.
+     - high
+     - Records past the limit are taken from the last collector stage and dropped as they arrive, whatever the receiver holds. The specification states the case that remains: a record behind kept records that have not yet entered the collector waits with them.
+     - ``first_access,limit`` (``limit_backpressure_order``). ``limit_backpressure``, which checks the request that a discarded record never holds an engine or a bank in every case, fails and is listed (run B4)
+   * - E2
+     - A new gate copy's clock pin, picked for its registers' neighbours less the gate's delay, could land ahead of every existing sink and widen the skew past 0.7 ns.
+     - high
+     - The leaf is picked for the arrival of the start's registers around the group, whose gated and ungated registers both count, and the stage reports the new gate pins' arrivals.
+     - ``make check-skew`` on the ECO's top: the new registers arrive at 3.001 to 3.407 ns at the slow corner, inside the start's window of 2.828 to 3.479 ns, and the skew is 0.651 ns (run X1)
+   * - E3
+     - A leaf 800 um away adds about 0.15 ns of wire and a slower input slew at the gate, which the fixed gate delay does not count.
+     - high
+     - The wire is counted at 0.0002 ns a micron, the reach is 500 um, and a leaf takes at most two copies.
+     - clock slew check and register arrivals of the final reports, 3.077 to 3.479 ns against 3.067 to 3.469 ns in run R5 (run X1)
+   * - E4
+     - A copy's load on a leaf moves the leaf's existing sinks later, which no repair with every start cell held can undo.
+     - high
+     - Leaves whose sinks lie within 30 ps of the latest start register take no copy, and a leaf takes at most two copies.
+     - ``make check-skew`` (run X1): the latest start sinks moved 10 ps, from the new wires' coupling onto 134 trunk nets, not from a copy; listed in the release note
+   * - E5
+     - The point at which the token clears ``kept`` and ``truncated`` was not stated; cleared as the token leaves the head, the next frame's record would be marked.
+     - medium
+     - Both clear as the token enters the receiver, before any record of the next frame (ECO plan, section Logic change).
+     - ``first_access,limit`` (``limit_backpressure_order``: a cut frame followed by frames without triplets, with ``roi_ready`` low)
+   * - E6
+     - Counting every record in ``kept`` carries a second record with L = 1 once ``kept`` has passed L, and wraps at 4,096.
+     - medium
+     - ``kept`` counts only records that enter the receiver, so it stops at L.
+     - ``first_access,limit`` (``limit_one``, ``limit_cut``). L = 4,095 with more than 4,096 records is not run
+   * - E7
+     - Hold on the new scan links and crossings in shift mode was not covered.
+     - medium
+     - The ECO's repair runs hold with ``scan_en`` and ``test_mode`` free, so both modes.
+     - flat timing, shift mode hold +0.052 ns at the fast corner; scan shift through all 20 chains of the top (run X1)
+   * - E8
+     - An equivalence against the netlist that the patch came from would not see a synthesis or patch fault.
+     - medium
+     - The final netlist is proved equal to the synthesized patched RTL, and the sign-off command's rtl check compares it with the patched RTL sources.
+     - ``make equiv-eco``; sign-off ``equiv`` and ``rtl`` of the ECO configuration (runs X1, W5)
+   * - E9
+     - The test list missed back-to-back frames with a waiting trailer, several records past L, L = 4,095 beyond 4,096 records, a cut frame followed by an empty frame, RUN changing L both ways, a minimum-length ``rst_core_n`` in every cycle of a discard, and random limits.
+     - medium
+     - Tests added where the bench could reach them in one run.
+     - ``first_access,limit`` covers waiting trailers, several records past L and a cut frame followed by empty frames; ``workload +roi_limit=8`` and ``limit_throughput`` one limit each. Not run: L = 4,095 beyond 4,096 records, RUN changing L in both directions, a minimum-length reset in every cycle of a discard, random limits (run B4)
+   * - E10
+     - The plan gave the ``ROI_DISCARDED`` read path 13.332 ns; a ``clk_core`` register read at a ``cfg_clk`` edge has 6.666 ns.
+     - low
+     - Corrected in the ECO plan's table of paths.
+     - sign-off slack of the ECO configuration (run W5)
+   * - E11
+     - The specification said that the engines use the limit; only the collector does.
+     - low
+     - Corrected in the interface specification.
+     - none needed
+   * - E12
+     - The plan's count of changed pins did not add up with the clock gate copies counted.
+     - low
+     - Pins and copies are counted apart.
+     - ECO plan, table of the patch (run X1)

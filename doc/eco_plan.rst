@@ -88,7 +88,7 @@ Paths lengthened
    * - ``u_regs.roi_limit`` (``cfg_clk``) to ``u_collector.limit`` (``clk_core``)
      - the length of the strip, in 6.666 ns
    * - ``u_sync.roi_discarded`` (``clk_core``) and ``u_regs.roi_limit`` to ``s_axi_rdata`` (``cfg_clk``)
-     - two more words in the read multiplexer, in 6.666 ns from ``clk_core`` and 13.332 ns from ``cfg_clk``
+     - two more words in the read multiplexer, in 6.666 ns from ``clk_core`` registers and 13.332 ns from ``cfg_clk`` registers
    * - new registers behind new gate copies
      - clock arrival of a group near the arrivals of the start's registers around it
 

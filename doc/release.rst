@@ -16,6 +16,28 @@ Pisanite-ROIF is released as the top level ``roif`` with its four hardened ``sec
      - ``3a8eb0e``
      - REL1: release 1.0
 
+Release 1.2
+-----------
+
+Release 1.2 adds a per-frame ROI limit for the pixel data filter's ROI buffer: the register ``ROI_LIMIT``, trailer bit 27 and the counter ``ROI_DISCARDED`` (interface specification, section ROI limit; integration notes, section Release 1.2). It is a functional ECO on the routed top of release 1.1, as the block was past layout freeze. The partition, the outline, the pins and their order, the ports and the partition's views are release 1.1's, and ``make route`` still rebuilds release 1.1's databases byte for byte. The ECO stage (``eco/``) applies the RTL and bench patches to a copy of the frozen sources, derives the netlist patch from the synthesized patched RTL, places the new cells in free sites with every start cell held, clocks the new registers behind gate copies on existing leaves, stitches them into the top's chains and routes only the changed nets (ECO plan; record X1). The ECO's own sign-off configuration (``signoff/roif_eco.toml``) includes the top's locked limits, holds what the ECO does not change against release 1.1's final top (``[frozen]``), and bounds the cells moved and added (record W5).
+
+Changed since 1.1
+~~~~~~~~~~~~~~~~~
+
+- ``ROI_LIMIT`` at 0x02C, trailer bit 27 and its count, ``ROI_DISCARDED`` at 0x05C, ``ID[15:8]`` at 2. With ``ROI_LIMIT`` at 0 the block behaves as release 1.1.
+- The top is the ECO's (``build/eco/8_final.odb``), with 1,286 cells added, 445 removed, none moved or resized, 2,658 nets routed again and the trunk's wires unchanged (record X1). Its hand-off views come from it (``make handoff-eco``); the partition's are release 1.1's.
+- The bench runs ``+test=first_access,limit`` in place of ``+test=first_access``, which adds the tests of the limit (record B4).
+- ``make ci`` runs the ECO stage, its flow gate, its equivalence and its configuration's bench; ``make signoff`` runs all three configurations and every project check on the ECO's top (``make eco-checks``).
+
+Known limitations and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A record to be discarded waits behind kept records of its frame that have not yet entered the collector, so with ``roi_ready`` low it can hold its bank and its engine until they leave. The request that a discarded record never holds an engine or a bank is met only once the frame's last kept record has entered the collector. The bench's ``limit_backpressure``, which checks the request in full, fails and is listed (record B4).
+- The skew of ``clk_core`` across the hierarchy is 0.651 ns against 0.7 ns, a margin of 0.049 ns (0.059 ns in release 1.1). The new registers lie inside the window; the start's latest sinks moved 10 ps later, because the ECO's new wires add capacitance to 134 trunk nets (record X1).
+- The ECO's new registers hang on 24 new gate copies held open, on leaves up to 500 um from their groups; their arrival is picked from the start's extraction and only the final extraction times it (record X1).
+- Tests not run: L = 4,095 with more than 4,096 records, RUN changing L in both directions, a minimum-length ``rst_core_n`` in every cycle of a discard, random limits (review E9).
+- Every limitation of release 1.1 below stands, the skew's margin and the ``cfg_clk`` window as measured on the ECO's top (record X1).
+
 Release 1.1
 -----------
 

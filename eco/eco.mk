@@ -228,3 +228,16 @@ eco-checks:
 .PHONY: bench-eco
 bench-eco: $(ECO_SRC)/stamp
 	$(SIGNOFF) run signoff/roif_eco.toml --only lock,design,bench --out build/signoff/eco_bench
+
+# the ECO's top from its stream, for the documents
+doc/images/roif_eco_layout.png: $(ECO)/8_final.odb flow/gds_picture.py
+	mkdir -p doc/images
+	$(PYTHON_EXE) flow/gds_picture.py $(ECO)/roif.gds $@ 1000 sector_engine RM_IHPSG13_1P_256x32_c2_bm_bist
+
+doc/images/roif_eco_routed.png: $(ECO)/8_final.odb flow/picture.tcl
+	mkdir -p doc/images
+	$(eco_env) FLOW_PICTURE=8_final QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl > $(ECO)/picture.log 2>&1 < /dev/null
+	cp $(ECO)/reports/8_final.png $@
+
+.PHONY: eco-pictures
+eco-pictures: doc/images/roif_eco_layout.png doc/images/roif_eco_routed.png

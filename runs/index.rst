@@ -233,6 +233,26 @@ One row for each run that decided something. Figures are at the slow corner with
      -
      - 0
      - SIGNOFF PASS at both levels; make signoff PASS
+   * - X1
+     - 8cfd056
+     - roif
+     - release 1.2: the ROI limit as a functional ECO on run R5's top, routed, final stages and every project check
+     - +0.093 (flat +0.071)
+     - 0
+     - +0.052 (fast, flat +0.052)
+     -
+     - 0
+     - 1,286 cells added, 445 removed, none moved
+   * - B4
+     - 8cfd056
+     - roif
+     - release 1.2 bench: release 1.1's runs at L = 0 and the limit's tests in one run
+     -
+     -
+     -
+     -
+     -
+     - ``limit_backpressure`` fails, listed
 
 .. toctree::
 
@@ -263,3 +283,5 @@ One row for each run that decided something. Figures are at the slow corner with
    h3_readback_r5
    w4_whole_signoff
    rel2_release
+   x1_roi_limit_eco
+   b4_limit_bench

@@ -2,34 +2,37 @@
 
 Pisanite-ROIF is the slow-pion region-of-interest finder of one 45-degree concentrator of the pixel vertex detector. It takes four phi-ordered hit streams and a trigger number per event, searches each of four sectors for triplets of inner, middle and outer hits that lie on a circle through the beam spot and a line in r-z, and sends one frame of ROI records per event to the pixel data filter. It is built in IHP SG13G2 for 150 MHz under a long-life set-up: a `roif` top level with four ROI-bank SRAMs and four `sector_engine` partitions of six SRAMs and five test lanes each.
 
-![The whole routed top level from its stream](doc/images/roif_layout.png)
+![The whole routed top level of release 1.2 from its stream](doc/images/roif_eco_layout.png)
 
-Run R5's top level, drawn from its stream by `make pictures`: partitions outlined in white with their cells in teal, the top's strip cells in violet, SRAM banks in blue, the `clk_core` trunk in yellow and the south edge's pins in green.
+The top level of release 1.2 (run X1), drawn from its stream by `make eco-pictures`: partitions outlined in white with their cells in teal, the top's strip cells in violet, SRAM banks in blue, the `clk_core` trunk in yellow and the south edge's pins in green.
 
-**Status: SIGNOFF PASS at both levels on run R5** (record W4: whole sign-off runs of run R5), with every project target met and nothing on the pending list. Every timing session after routing reads its own corner's extraction: the slow corner with maximum RC, the fast corner with minimum RC (plan, section Corners). The RTL is frozen at commit d30bad4 (record F1: RTL freeze), with one change after it, the RUN response of review finding F1 (commit b496fd9). **Release 1.1 is commit 51ab140**, and release 1.0 is commit 3a8eb0e (releases are named by commit and listed in the release note). From a fresh clone of 51ab140 with an empty build and an empty `HOME`, `make ci` passed, `make signoff` ended in `make signoff PASS`, and `signoff run signoff/LEVEL.toml --release` ended in SIGNOFF PASS at both levels, with the lock check applied (record REL2: release 1.1). The figures below come from runs R5 and W4 on the same layout, from the read-back H3, and from REL2.
+Release 1.2 adds a per-frame ROI limit (`ROI_LIMIT`, trailer bit 27, `ROI_DISCARDED`; interface specification, section ROI limit) as a functional ECO on the routed top of release 1.1: the frozen sources stay as released and `make route` rebuilds release 1.1's databases byte for byte, while `eco/` patches a copy of them and changes the routed top by script (ECO plan). The partition is release 1.1's.
+
+**Status: SIGNOFF PASS at all three configurations**: the partition and release 1.1's top on run R5 (record W4), and the ECO's top on run X1 (record W5), whose configuration holds the pins, their order, the outline, every start cell's place and the top layers to release 1.1's final top and bounds the cells moved and added. Nothing is on the pending list. Every timing session after routing reads its own corner's extraction: the slow corner with maximum RC, the fast corner with minimum RC (plan, section Corners). **Release 1.1 is commit 51ab140** and release 1.0 is commit 3a8eb0e (releases are named by commit and listed in the release note). The figures below for the top come from the ECO's run X1 and its sign-off W5, those for the partition from runs R5 and W4, and those of the hand-off read-back from H3 (partition) and X1 (top).
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clock `clk_core`, slow corner with aging and maximum RC | 6.666 ns | routed setup +0.135 ns (partition), +0.107 ns (top), flat +0.063 ns; sign-off +0.330 / +0.230 ns | R5, W4 |
-| clock `cfg_clk` | 13.332 ns | within the top's figures | R5 |
-| hold, fast corner with minimum RC | no negative slack | +0.047 ns (partition), +0.066 ns (top), flat +0.066 ns; sign-off +0.070 / +0.084 ns | R5, W4 |
-| lane utilization, sustained workload | at least 85% | 86.3% at the bench's seed (17.259 tests per cycle at 5 lanes, 200 events); 85.7% to 87.1% at seeds 2 to 6, mean 86.5% | B2, B3, W4 |
+| clock `clk_core`, slow corner with aging and maximum RC | 6.666 ns | routed setup +0.135 ns (partition), +0.093 ns (top), flat +0.071 ns; sign-off +0.330 ns (partition), see record W5 (top) | R5, X1, W4, W5 |
+| clock `cfg_clk` | 13.332 ns | within the top's figures | X1 |
+| hold, fast corner with minimum RC | no negative slack | +0.047 ns (partition), +0.052 ns (top), flat +0.052 ns; sign-off +0.070 ns (partition), see record W5 (top) | R5, X1, W4, W5 |
+| lane utilization, sustained workload | at least 85% | 86.3% at the bench's seed (17.259 tests per cycle at 5 lanes, 200 events), also with the limit at 8; 85.7% to 87.1% at seeds 2 to 6, mean 86.5% | B2, B3, B4 |
 | lanes per engine | 2 to 7, count nearest 28,000 cells | 5 (29,285 cells) | S1, W4 |
-| cells, partition / top | ceiling 56,000 / 36,000 | 29,285 / 23,273 after synthesis | W4 |
-| outline | at most 7 mm2, about 2.5 to 1; goal 1,327,000 / 6,905,000 um2 | 1,002.72 x 1,323.00 um (1,326,599 um2) and 4,169.76 x 1,655.64 um (6,903,621 um2), 2.52 to 1 | F1, W4 |
+| cells, partition / top | ceiling 56,000 / 36,000 | 29,285 / 23,648 after synthesis | W4, W5 |
+| outline | at most 7 mm2, about 2.5 to 1; goal 1,327,000 / 6,905,000 um2 | 1,002.72 x 1,323.00 um (1,326,599 um2) and 4,169.76 x 1,655.64 um (6,903,621 um2), 2.52 to 1, unchanged by the ECO | F1, W4, W5 |
 | partition utilization | 62% | 62.5% routed | R5 |
-| channels between partitions | at most 40 um | 39.84 um | R5 |
-| `clk_core` skew across the hierarchy | at most 0.7 ns over flip-flops and clock gates | 0.641 ns (flip-flops alone 0.402 ns) | R5, REL2 |
-| clock slew, every clock-tree pin, all corners and modes | at most 0.5 ns | 0.331 ns (partition, slow), 0.308 ns (top, slow) | R5 |
-| static IR drop per rail, VDD / VSS | 2.0% partition, 1.0% top, 3% in total | partition 0.281% / 0.264%, top 0.216% / 0.187%, 0.497% / 0.451% in total at the default activity; 0.418% / 0.318% in total at the workload's | R5, REL2 |
-| trunk on Metal4 and Metal5 at 0.40 / 0.42 um | full compliance, stubs under 10 um aside | full compliance at both levels | R5 |
-| router violations, antennas, DRC, LVS | none | 0, 0 at both levels; DRC and LVS pass | R5, W4 |
-| final netlist against the RTL, scan held off | equivalent | equivalent at both levels, through the synthesized netlist | R5, REL2 |
-| hand-off views read back, each corner's own parasitics | the flow's figures, within the read-back's own tolerance of 5 ps at registers (a project check) | within 2 ps at every corner of both levels; output ports read 0.063 to 0.197 ns more, as the two timers count an output budget differently | H3 |
+| channels between partitions | at most 40 um | 39.84 um | R5, X1 |
+| `clk_core` skew across the hierarchy | at most 0.7 ns over flip-flops and clock gates | 0.651 ns (flip-flops alone 0.402 ns) | X1 |
+| clock slew, every clock-tree pin, all corners and modes | at most 0.5 ns | 0.331 ns (partition, slow), 0.308 ns (top, slow) | R5, X1 |
+| static IR drop per rail, VDD / VSS | 2.0% partition, 1.0% top, 3% in total | partition 0.281% / 0.264%, top 0.235% / 0.196%, 0.516% / 0.460% in total at the default activity; 0.418% / 0.321% in total at the workload's | R5, X1 |
+| trunk on Metal4 and Metal5 at 0.40 / 0.42 um | full compliance, stubs under 10 um aside | full compliance at both levels; the ECO's top has release 1.1's trunk wires | R5, X1 |
+| router violations, antennas, DRC, LVS | none | 0, 0 at both levels; DRC and LVS pass | R5, X1, W4, W5 |
+| final netlist against the RTL, scan held off | equivalent | equivalent at both levels, through the synthesized netlist; the ECO's top against the synthesized patched RTL | R5, X1 |
+| ECO: start cells moved, cells added | none moved; added within the ECO plan's bound of 1,500 | 0 moved or resized; 1,286 added, 445 removed, 2,658 nets routed again | X1, W5 |
+| hand-off views read back, each corner's own parasitics | the flow's figures, within the read-back's own tolerance of 5 ps at registers (a project check) | within 2 ps at every corner (partition), within 1 ps (ECO's top); output ports read 0.065 to 0.403 ns more at the top, as the two timers count an output budget differently | H3, X1 |
 
-Nothing is on the pending list. What stays open is listed with the known limitations in the release note (`doc/release.rst`), among them: the skew's margin of 0.059 ns to its limit; the phase window of `cfg_clk` that the chip's tree must hold; the flow's setup below the sign-off figure, since it reads a more pessimistic Liberty revision; output-port slack read differently by the flow's timer and the sign-off timer (0.063 to 0.197 ns) and bounded, not predicted; the direct final-netlist-to-RTL equivalence left inconclusive; seven surviving mutants.
+Nothing is on the pending list. What stays open is listed with the known limitations in the release note (`doc/release.rst`), among them: a record to be discarded waits behind kept records of its frame on their way to the collector, so the bench's `limit_backpressure`, which checks the request that a discarded record never holds an engine or a bank, fails and is listed (record B4); the skew's margin of 0.049 ns to its limit, 10 ps less than in release 1.1, from the new wires' load on the trunk; the phase window of `cfg_clk` that the chip's tree must hold; the flow's setup below the sign-off figure, since it reads a more pessimistic Liberty revision; output-port slack read differently by the flow's timer and the sign-off timer and bounded, not predicted; the direct final-netlist-to-RTL equivalence left inconclusive; seven surviving mutants of release 1.1.
 
 Runs are recorded in `runs/`, whose index page holds the run table.
 
@@ -60,6 +63,7 @@ The final netlist of each level is proved equal to its synthesized netlist with 
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `doc/` | plan, interface, integration notes, design review, layout pictures; generated hand-off pages in `doc/handoff` |
 | `runs/` | run table and records, and the sign-off figures (`runs/signoff.csv`) |
+| `eco/` | release 1.2's ROI limit as a functional ECO: the RTL and bench patches to the frozen sources, the patch generator and the ECO stage, with its make rules |
 | `tools/` | the synthesis script and the tool commands; its README gives the tools, their versions and which step each runs |
 | `.ci/run` | the CI entry, which installs the distribution packages and runs `make ci` |
 
@@ -93,6 +97,10 @@ The build needs the IHP SG13G2 kit in `$PDK_ROOT`, the stock OpenROAD flow's pla
 | `make readback` | reads the hand-off views back in fresh timing sessions and holds them to the final databases and the flow's figures |
 | `make handoff-docs` | copies the generated pin order, trunk report and long-life set-up pages into `doc/handoff` |
 | `make signoff` | the sign-off command at both levels, then every project check |
+| `make eco` | release 1.2: the patched sources under `build/eco/src`, their synthesis, the ECO stage on release 1.1's routed top, and the main flow's trunk and final stages on its result |
+| `make equiv-eco`, `make gate-eco` | equivalence of the ECO's final netlist with the synthesized patched RTL; the ECO's timing reports held to the pending list |
+| `make handoff-eco`, `make eco-checks` | release 1.2's hand-off views in `build/handoff_eco`; every project check on the ECO's top |
+| `make eco-frozen`, `make eco-pictures` | the ECO configuration's `[frozen]` table; the ECO's pictures in `doc/images/` |
 | `make ci` | everything that CI runs; this is the test command |
 
 `build/` is local output. Each stage saves its database, and a stage is redone only when the content of its inputs changes.
