@@ -25,7 +25,7 @@ Changed since 1.1
 ~~~~~~~~~~~~~~~~~
 
 - ``ROI_LIMIT`` at 0x02C, trailer bit 27 and its count, ``ROI_DISCARDED`` at 0x05C, ``ID[15:8]`` at 2. With ``ROI_LIMIT`` at 0 the block behaves as release 1.1.
-- The top is the ECO's (``build/eco/8_final.odb``), with 1,286 cells added, 445 removed, none moved or resized, 2,658 nets routed again and the trunk's wires unchanged (record X1). Its hand-off views come from it (``make handoff-eco``); the partition's are release 1.1's.
+- The top is the ECO's (``build/eco/8_final.odb``), with 1,286 cells added, 445 removed, none moved or resized, 2,657 nets routed again and the trunk's wires unchanged (record X1). Its hand-off views come from it (``make handoff-eco``); the partition's are release 1.1's.
 - The bench runs ``+test=first_access,limit`` in place of ``+test=first_access``, which adds the tests of the limit (record B4).
 - ``make ci`` runs the ECO stage, its flow gate, its equivalence and its configuration's bench; ``make signoff`` runs all three configurations and every project check on the ECO's top (``make eco-checks``).
 

@@ -253,6 +253,16 @@ One row for each run that decided something. Figures are at the slow corner with
      -
      -
      - ``limit_backpressure`` fails, listed
+   * - W5
+     - 8cfd056
+     - roif
+     - whole sign-off run of the ECO's top (run X1) with --record
+     - sign-off +0.225
+     - 0
+     - sign-off +0.065
+     -
+     - 0
+     - SIGNOFF PASS, frozen table and goals held
 
 .. toctree::
 
@@ -285,3 +295,4 @@ One row for each run that decided something. Figures are at the slow corner with
    rel2_release
    x1_roi_limit_eco
    b4_limit_bench
+   w5_whole_signoff

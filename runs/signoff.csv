@@ -19,6 +19,30 @@ roif,synth_cells,23273
 roif,timed_endpoints,27380
 roif,triplet_tests_per_cycle,17.259
 roif,wire_length_um,2.18034e+06
+roif_eco,bench_cycles,207468
+roif_eco,bench_discard_cycles_after_last_kept,4199
+roif_eco,bench_discard_cycles_ready_high,4210
+roif_eco,bench_lanes,5
+roif_eco,bench_triplet_tests_per_cycle,17.259
+roif_eco,bench_triplet_tests_per_cycle_limited,17.336
+roif_eco,bench_triplet_tests_per_cycle_unlimited,17.31
+roif_eco,bench_window_end_ns,1.35505e+06
+roif_eco,bench_window_start_ns,24304.2
+roif_eco,cell_area_um2,656408
+roif_eco,core_area_um2,6.80908e+06
+roif_eco,die_area_um2,6.90362e+06
+roif_eco,excepted_endpoints,8
+roif_eco,exceptions,10
+roif_eco,hold_slack_ns,0.06531
+roif_eco,lane_utilization_pct,86.295
+roif_eco,max_delays_ns,59.998
+roif_eco,period_ns,6.666
+roif_eco,power_mw,151.398
+roif_eco,setup_slack_ns,0.224516
+roif_eco,synth_cells,23640
+roif_eco,timed_endpoints,27745
+roif_eco,triplet_tests_per_cycle,17.259
+roif_eco,wire_length_um,2.35353e+06
 sector_engine,bench_cycles,207448
 sector_engine,bench_lanes,5
 sector_engine,bench_triplet_tests_per_cycle,17.259

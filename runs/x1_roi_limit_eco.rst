@@ -30,7 +30,7 @@ Patch and placement
    * - start cells moved or resized
      - 0, 0
    * - nets rerouted (sign-off figure)
-     - 2,658
+     - 2,657
    * - trunk nets with a pin gained or lost
      - 0
    * - trunk wires moved by the router and written back

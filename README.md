@@ -14,12 +14,12 @@ Release 1.2 adds a per-frame ROI limit (`ROI_LIMIT`, trailer bit 27, `ROI_DISCAR
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clock `clk_core`, slow corner with aging and maximum RC | 6.666 ns | routed setup +0.135 ns (partition), +0.093 ns (top), flat +0.071 ns; sign-off +0.330 ns (partition), see record W5 (top) | R5, X1, W4, W5 |
+| clock `clk_core`, slow corner with aging and maximum RC | 6.666 ns | routed setup +0.135 ns (partition), +0.093 ns (top), flat +0.071 ns; sign-off +0.330 ns (partition), +0.225 ns (top) | R5, X1, W4, W5 |
 | clock `cfg_clk` | 13.332 ns | within the top's figures | X1 |
-| hold, fast corner with minimum RC | no negative slack | +0.047 ns (partition), +0.052 ns (top), flat +0.052 ns; sign-off +0.070 ns (partition), see record W5 (top) | R5, X1, W4, W5 |
+| hold, fast corner with minimum RC | no negative slack | +0.047 ns (partition), +0.052 ns (top), flat +0.052 ns; sign-off +0.070 ns (partition), +0.065 ns (top) | R5, X1, W4, W5 |
 | lane utilization, sustained workload | at least 85% | 86.3% at the bench's seed (17.259 tests per cycle at 5 lanes, 200 events), also with the limit at 8; 85.7% to 87.1% at seeds 2 to 6, mean 86.5% | B2, B3, B4 |
 | lanes per engine | 2 to 7, count nearest 28,000 cells | 5 (29,285 cells) | S1, W4 |
-| cells, partition / top | ceiling 56,000 / 36,000 | 29,285 / 23,648 after synthesis | W4, W5 |
+| cells, partition / top | ceiling 56,000 / 36,000 | 29,285 / 23,640 after synthesis | W4, W5 |
 | outline | at most 7 mm2, about 2.5 to 1; goal 1,327,000 / 6,905,000 um2 | 1,002.72 x 1,323.00 um (1,326,599 um2) and 4,169.76 x 1,655.64 um (6,903,621 um2), 2.52 to 1, unchanged by the ECO | F1, W4, W5 |
 | partition utilization | 62% | 62.5% routed | R5 |
 | channels between partitions | at most 40 um | 39.84 um | R5, X1 |
@@ -29,7 +29,7 @@ Release 1.2 adds a per-frame ROI limit (`ROI_LIMIT`, trailer bit 27, `ROI_DISCAR
 | trunk on Metal4 and Metal5 at 0.40 / 0.42 um | full compliance, stubs under 10 um aside | full compliance at both levels; the ECO's top has release 1.1's trunk wires | R5, X1 |
 | router violations, antennas, DRC, LVS | none | 0, 0 at both levels; DRC and LVS pass | R5, X1, W4, W5 |
 | final netlist against the RTL, scan held off | equivalent | equivalent at both levels, through the synthesized netlist; the ECO's top against the synthesized patched RTL | R5, X1 |
-| ECO: start cells moved, cells added | none moved; added within the ECO plan's bound of 1,500 | 0 moved or resized; 1,286 added, 445 removed, 2,658 nets routed again | X1, W5 |
+| ECO: start cells moved, cells added | none moved; added within the ECO plan's bound of 1,500 | 0 moved or resized; 1,286 added, 445 removed, 2,657 nets routed again | X1, W5 |
 | hand-off views read back, each corner's own parasitics | the flow's figures, within the read-back's own tolerance of 5 ps at registers (a project check) | within 2 ps at every corner (partition), within 1 ps (ECO's top); output ports read 0.065 to 0.403 ns more at the top, as the two timers count an output budget differently | H3, X1 |
 
 Nothing is on the pending list. What stays open is listed with the known limitations in the release note (`doc/release.rst`), among them: a record to be discarded waits behind kept records of its frame on their way to the collector, so the bench's `limit_backpressure`, which checks the request that a discarded record never holds an engine or a bank, fails and is listed (record B4); the skew's margin of 0.049 ns to its limit, 10 ps less than in release 1.1, from the new wires' load on the trunk; the phase window of `cfg_clk` that the chip's tree must hold; the flow's setup below the sign-off figure, since it reads a more pessimistic Liberty revision; output-port slack read differently by the flow's timer and the sign-off timer and bounded, not predicted; the direct final-netlist-to-RTL equivalence left inconclusive; seven surviving mutants of release 1.1.
@@ -38,14 +38,15 @@ Runs are recorded in `runs/`, whose index page holds the run table.
 
 ## Sign-off
 
-The sign-off command `signoff` judges both levels, the partition first, since the top takes its whole run as the partition's proof. The runs on run R5's layout (`signoff run signoff/LEVEL.toml --record`) ended as follows:
+The sign-off command `signoff` judges both levels, the partition first, since the top takes its whole run as the partition's proof, and the ECO's top under its own configuration (`signoff/roif_eco.toml`). The runs on run R5's layout and on the ECO's run X1 (`signoff run signoff/NAME.toml --record`) ended as follows:
 
 ```text
 SIGNOFF PASS sector_engine: 30 passed; not applicable: frozen, levels, faults, record
 SIGNOFF PASS roif: 31 passed; not applicable: frozen, faults, record
+SIGNOFF PASS roif_eco: 32 passed; not applicable: faults, record
 ```
 
-Their figures stand in `runs/signoff.csv`, and the record W4 gives the excerpts. From an empty build of the release commit, `make signoff` took 68 minutes 59 seconds and ended in `make signoff PASS`, with SIGNOFF PASS at both levels and every project check passing (record REL2). The project's own checks, which the command does not make, run under `make signoff` after it: the flow gate, the routed floorplan check, the trunk report, clock slew at every clock-tree pin, skew and timing flat across the hierarchy, static drop against each level's share at the default and at the workload's activity, TopMetal2 spacing, the clock insertion report, the final-netlist equivalence, the four-state reset simulation, the run-state probe, the scan shift through every chain and the read-back of the hand-off views. Each was seen to fail once on a bad input (records C1, C2, B3, D1, L1, H1, H2 and H3). CI also compares the kit's technology LEF with the platform's copy that the layout reads (run L1). The drop check takes each supply pin shape as an ideal source along its whole strap, so it can't see a strap missing under its pin; record C1 gives the weakness and its size.
+Their figures stand in `runs/signoff.csv`, and the records W4 and W5 give the excerpts. The ECO's sign-off setup and hold slack are +0.225 and +0.065 ns (record W5). From an empty build of the release commit, `make signoff` took 68 minutes 59 seconds and ended in `make signoff PASS`, with SIGNOFF PASS at both levels and every project check passing (record REL2). The project's own checks, which the command does not make, run under `make signoff` after it: the flow gate, the routed floorplan check, the trunk report, clock slew at every clock-tree pin, skew and timing flat across the hierarchy, static drop against each level's share at the default and at the workload's activity, TopMetal2 spacing, the clock insertion report, the final-netlist equivalence, the four-state reset simulation, the run-state probe, the scan shift through every chain and the read-back of the hand-off views. Each was seen to fail once on a bad input (records C1, C2, B3, D1, L1, H1, H2 and H3). CI also compares the kit's technology LEF with the platform's copy that the layout reads (run L1). The drop check takes each supply pin shape as an ideal source along its whole strap, so it can't see a strap missing under its pin; record C1 gives the weakness and its size.
 
 The final netlist of each level is proved equal to its synthesized netlist with registers paired by name (`make equiv-final`), and CI proves each synthesized netlist equal to the RTL (`make equiv-LEVEL`), which together prove the final netlist equal to the RTL. A direct comparison of the partition's final netlist with the RTL stayed inconclusive after 1,800 s (run R3, and the Tools notes in `tools/`, section Final-netlist equivalence).
 
