@@ -290,4 +290,6 @@ Release 1.2 adds the per-frame ROI limit (interface specification, section ROI l
 
 Software that never writes ``ROI_LIMIT`` sees release 1.1's frames exactly. The pixel data filter's ROI buffer sets the limit: with L records a frame at most, a frame is L + 2 words with its trigger record and trailer.
 
+The figures above are release 1.1's. On release 1.2's top the mean clock insertion without derates is 2.914 ns at the slow corner and 1.250 ns at the fast corner, ``cfg_clk`` may arrive between 0.181 ns ahead of and 0.199 ns behind ``clk_core`` at the pins, and the block's static drop at the default activity is 0.516% on VDD and 0.460% on VSS, 0.418% and 0.321% at the workload's (run X1).
+
 ``make handoff-eco`` writes release 1.2's views into ``build/handoff_eco/``: the top's from the ECO's final database (``build/eco/8_final.odb``), in the same files and by the same steps as release 1.1's, and the partition's, which are release 1.1's. The pin order page of the ECO's top equals ``doc/handoff/pin_order_roif.rst``, which ``make handoff-eco`` checks.

@@ -9,6 +9,9 @@ Pisanite-ROIF is released as the top level ``roif`` with its four hardened ``sec
    * - Release
      - Commit
      - Record
+   * - 1.2
+     - ``d19f545``
+     - REL3: release 1.2
    * - 1.1
      - ``51ab140``
      - REL2: release 1.1
@@ -19,7 +22,7 @@ Pisanite-ROIF is released as the top level ``roif`` with its four hardened ``sec
 Release 1.2
 -----------
 
-Release 1.2 adds a per-frame ROI limit for the pixel data filter's ROI buffer: the register ``ROI_LIMIT``, trailer bit 27 and the counter ``ROI_DISCARDED`` (interface specification, section ROI limit; integration notes, section Release 1.2). It is a functional ECO on the routed top of release 1.1, as the block was past layout freeze. The partition, the outline, the pins and their order, the ports and the partition's views are release 1.1's, and ``make route`` still rebuilds release 1.1's databases byte for byte. The ECO stage (``eco/``) applies the RTL and bench patches to a copy of the frozen sources, derives the netlist patch from the synthesized patched RTL, places the new cells in free sites with every start cell held, clocks the new registers behind gate copies on existing leaves, stitches them into the top's chains and routes only the changed nets (ECO plan; record X1). The ECO's own sign-off configuration (``signoff/roif_eco.toml``) includes the top's locked limits, holds what the ECO does not change against release 1.1's final top (``[frozen]``), and bounds the cells moved and added (record W5).
+Release 1.2 is commit d19f545. Its release run from empty builds, in clones beside the locked limits, passed ``make ci`` and ``make signoff`` and ended in SIGNOFF PASS at the three configurations under the release bars, with the lock check applied (record REL3: release 1.2). It adds a per-frame ROI limit for the pixel data filter's ROI buffer: the register ``ROI_LIMIT``, trailer bit 27 and the counter ``ROI_DISCARDED`` (interface specification, section ROI limit; integration notes, section Release 1.2). It is a functional ECO on the routed top of release 1.1, as the block was past layout freeze. The partition, the outline, the pins and their order, the ports and the partition's views are release 1.1's, and ``make route`` still rebuilds release 1.1's databases byte for byte. The ECO stage (``eco/``) applies the RTL and bench patches to a copy of the frozen sources, derives the netlist patch from the synthesized patched RTL, places the new cells in free sites with every start cell held, clocks the new registers behind gate copies on existing leaves, stitches them into the top's chains and routes only the changed nets (ECO plan; record X1). The ECO's own sign-off configuration (``signoff/roif_eco.toml``) includes the top's locked limits, holds what the ECO does not change against release 1.1's final top (``[frozen]``), and bounds the cells moved and added (record W5).
 
 Changed since 1.1
 ~~~~~~~~~~~~~~~~~
@@ -37,6 +40,18 @@ Known limitations and open items
 - The ECO's new registers hang on 24 new gate copies held open, on leaves up to 500 um from their groups; their arrival is picked from the start's extraction and only the final extraction times it (record X1).
 - Tests not run: L = 4,095 with more than 4,096 records, RUN changing L in both directions, a minimum-length ``rst_core_n`` in every cycle of a discard, random limits (review E9).
 - Every limitation of release 1.1 below stands, the skew's margin and the ``cfg_clk`` window as measured on the ECO's top (record X1).
+
+Rebuilding
+~~~~~~~~~~
+
+From a clone checked out at the release's commit, with ``build/`` empty or a link to an empty folder:
+
+.. code-block:: sh
+
+   git checkout d19f545
+   make ci            # as for 1.1, then the ECO stage, its equivalence and its bench
+   make signoff       # the sign-off command at the three configurations, then every project check
+   make handoff-eco   # release 1.2's views in build/handoff_eco
 
 Release 1.1
 -----------

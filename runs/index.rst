@@ -263,6 +263,16 @@ One row for each run that decided something. Figures are at the slow corner with
      -
      - 0
      - SIGNOFF PASS, frozen table and goals held
+   * - REL3
+     - d19f545
+     - both, ECO
+     - release 1.2: make ci, make signoff, release bars at the three configurations from empty builds, lock check applied
+     - sign-off +0.330, +0.230, +0.225
+     - 0
+     - sign-off +0.070, +0.084, +0.065
+     -
+     - 0
+     - SIGNOFF PASS at the three configurations; make signoff PASS
 
 .. toctree::
 
@@ -296,3 +306,4 @@ One row for each run that decided something. Figures are at the slow corner with
    x1_roi_limit_eco
    b4_limit_bench
    w5_whole_signoff
+   rel3_release

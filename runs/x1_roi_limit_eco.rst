@@ -105,7 +105,16 @@ Three worst paths at the top:
    fast hold  +0.056  u_bank0.g_prefetch[0].value[19]$_DFF_P_/Q -> u_bank0.g_prefetch[1].value[28]$_DFF_P_/SCD
    fast hold  +0.062  u_bank0.g_prefetch[1].value[18]$_DFF_P_/Q -> u_bank0.g_prefetch[2].value[18]$_DFF_P_/SCD
 
-All six are start paths that the ECO did not change: the input ports' budgets and scan links inside a ROI bank. The worst new path, the count's incrementer of ``ROI_DISCARDED``, has +0.13 ns. Flat across the hierarchy the worst setup is +0.071 ns and the worst hold +0.052 ns on the same scan links (``build/checks_eco/flat/flat_timing.rpt``).
+All six are start paths that the ECO did not change: the input ports' budgets and scan links inside a ROI bank. Flat across the hierarchy, with the partitions' netlists and parasitics (``build/checks_eco/flat/flat_timing.rpt``):
+
+.. code-block:: text
+
+   slow setup +0.071  hit2_valid -> u_ingress2.u_pin.entry[1][1]$_DFFE_PP_/D
+   slow setup +0.082  trig_valid -> u_trig.u_pin.entry[1][6]$_DFFE_PP_/D
+   slow setup +0.100  hit1_valid -> u_ingress1.u_pin.entry[1][11]$_DFFE_PP_/D
+   fast hold  +0.052  u_bank0.g_prefetch[2].value[1]$_DFF_P_/Q -> u_bank0.g_prefetch[3].value[3]$_DFF_P_/SCD
+   fast hold  +0.056  u_bank0.g_prefetch[0].value[19]$_DFF_P_/Q -> u_bank0.g_prefetch[1].value[28]$_DFF_P_/SCD
+   fast hold  +0.062  u_bank0.g_prefetch[1].value[18]$_DFF_P_/Q -> u_bank0.g_prefetch[2].value[18]$_DFF_P_/SCD
 
 The skew grew by 10 ps, and the 0.059 ns left in run R5 is now 0.049 ns. The new registers arrive at 3.001 to 3.407 ns at the slow corner, inside the start's window of 2.828 to 3.479 ns. The latest sinks are start registers of strips 1 and 2 (``edge2_at2``, ``u_ingress0.u_own_queue``), 10 ps later than in run R5. Their leaf and the whole trunk are wired as before and their leaf carries the same capacitance, but the new signal wires beside and across the trunk add up to 8 fF to 134 trunk nets, which the extraction reads as load. Keeping new wires off the trunk's neighbourhood was not tried.
 

@@ -8,7 +8,7 @@ The top level of release 1.2 (run X1), drawn from its stream by `make eco-pictur
 
 Release 1.2 adds a per-frame ROI limit (`ROI_LIMIT`, trailer bit 27, `ROI_DISCARDED`; interface specification, section ROI limit) as a functional ECO on the routed top of release 1.1: the frozen sources stay as released and `make route` rebuilds release 1.1's databases byte for byte, while `eco/` patches a copy of them and changes the routed top by script (ECO plan). The partition is release 1.1's.
 
-**Status: SIGNOFF PASS at all three configurations**: the partition and release 1.1's top on run R5 (record W4), and the ECO's top on run X1 (record W5), whose configuration holds the pins, their order, the outline, every start cell's place and the top layers to release 1.1's final top and bounds the cells moved and added. Nothing is on the pending list. Every timing session after routing reads its own corner's extraction: the slow corner with maximum RC, the fast corner with minimum RC (plan, section Corners). **Release 1.1 is commit 51ab140** and release 1.0 is commit 3a8eb0e (releases are named by commit and listed in the release note). The figures below for the top come from the ECO's run X1 and its sign-off W5, those for the partition from runs R5 and W4, and those of the hand-off read-back from H3 (partition) and X1 (top).
+**Status: SIGNOFF PASS at all three configurations**: the partition and release 1.1's top on run R5 (record W4), and the ECO's top on run X1 (record W5), whose configuration holds the pins, their order, the outline, every start cell's place and the top layers to release 1.1's final top and bounds the cells moved and added. Nothing is on the pending list. Every timing session after routing reads its own corner's extraction: the slow corner with maximum RC, the fast corner with minimum RC (plan, section Corners). **Release 1.2 is commit d19f545**, release 1.1 is commit 51ab140 and release 1.0 is commit 3a8eb0e (releases are named by commit and listed in the release note). From fresh clones of d19f545 with an empty build and an empty `HOME`, `make ci` passed, `make signoff` ended in `make signoff PASS`, and `signoff run signoff/NAME.toml --release` ended in SIGNOFF PASS at all three configurations, with the lock check applied (record REL3: release 1.2). The figures below for the top come from the ECO's run X1 and its sign-off W5, those for the partition from runs R5 and W4, and those of the hand-off read-back from H3 (partition) and X1 (top).
 
 ## Targets
 
@@ -46,7 +46,7 @@ SIGNOFF PASS roif: 31 passed; not applicable: frozen, faults, record
 SIGNOFF PASS roif_eco: 32 passed; not applicable: faults, record
 ```
 
-Their figures stand in `runs/signoff.csv`, and the records W4 and W5 give the excerpts. The ECO's sign-off setup and hold slack are +0.225 and +0.065 ns (record W5). From an empty build of the release commit, `make signoff` took 68 minutes 59 seconds and ended in `make signoff PASS`, with SIGNOFF PASS at both levels and every project check passing (record REL2). The project's own checks, which the command does not make, run under `make signoff` after it: the flow gate, the routed floorplan check, the trunk report, clock slew at every clock-tree pin, skew and timing flat across the hierarchy, static drop against each level's share at the default and at the workload's activity, TopMetal2 spacing, the clock insertion report, the final-netlist equivalence, the four-state reset simulation, the run-state probe, the scan shift through every chain and the read-back of the hand-off views. Each was seen to fail once on a bad input (records C1, C2, B3, D1, L1, H1, H2 and H3). CI also compares the kit's technology LEF with the platform's copy that the layout reads (run L1). The drop check takes each supply pin shape as an ideal source along its whole strap, so it can't see a strap missing under its pin; record C1 gives the weakness and its size.
+Their figures stand in `runs/signoff.csv`, and the records W4 and W5 give the excerpts. The ECO's sign-off setup and hold slack are +0.225 and +0.065 ns (record W5). From an empty build of release 1.2's commit, `make signoff` took 2 hours 5 minutes 42 seconds and ended in `make signoff PASS`, with SIGNOFF PASS at the three configurations and every project check passing on the released levels and on the ECO's top (record REL3). The project's own checks, which the command does not make, run under `make signoff` after it, on the released levels and on the ECO's top (`make eco-checks`): the flow gate, the routed floorplan check, the trunk report, clock slew at every clock-tree pin, skew and timing flat across the hierarchy, static drop against each level's share at the default and at the workload's activity, TopMetal2 spacing, the clock insertion report, the final-netlist equivalence, the four-state reset simulation, the run-state probe, the scan shift through every chain and the read-back of the hand-off views. Each was seen to fail once on a bad input (records C1, C2, B3, D1, L1, H1, H2 and H3). CI also compares the kit's technology LEF with the platform's copy that the layout reads (run L1). The drop check takes each supply pin shape as an ideal source along its whole strap, so it can't see a strap missing under its pin; record C1 gives the weakness and its size.
 
 The final netlist of each level is proved equal to its synthesized netlist with registers paired by name (`make equiv-final`), and CI proves each synthesized netlist equal to the RTL (`make equiv-LEVEL`), which together prove the final netlist equal to the RTL. A direct comparison of the partition's final netlist with the RTL stayed inconclusive after 1,800 s (run R3, and the Tools notes in `tools/`, section Final-netlist equivalence).
 
