@@ -264,3 +264,6 @@ signoff: route views handoff eco handoff-eco
 
 # release 1.2, the ROI limit as an ECO on the routed top; it reads the variables above
 include eco/eco.mk
+
+# release 1.3, the lower-power implementation of release 1.2; it reads the ECO rules above
+include lp/lp.mk

@@ -273,6 +273,16 @@ One row for each run that decided something. Figures are at the slow corner with
      -
      - 0
      - SIGNOFF PASS at the three configurations; make signoff PASS
+   * - A1
+     - d19f545 (databases)
+     - both, ECO
+     - power at the workload by group on release 1.2's final databases
+     -
+     -
+     -
+     -
+     -
+     - partition 27.10 mW, top 131.50 mW by the layout tool's power engine (sign-off 30.40 and 151.40)
 
 .. toctree::
 
@@ -307,3 +317,4 @@ One row for each run that decided something. Figures are at the slow corner with
    b4_limit_bench
    w5_whole_signoff
    rel3_release
+   a1_power_analysis
