@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and worked from the requirements and the plan alone. Each reader took one class of failure (ordinary operation; limits, errors and mode changes; budgets) and reported only faults shown by a concrete case. A second reading of the plan added five cases (R1 to R5). A reading of the frozen RTL against the interface specification added F1 to F5; the fix of F1 is the one RTL change after the freeze. A reading of the ROI limit ECO plan of release 1.2, by a reader who had only the interface specification and the ECO plan, added E1 to E12; the ECO plan was changed for E1 to E6 before its stage was run as recorded. The table keeps each finding, its fix, and the bench run or layout run that covers it. Bench runs are named by their ``+test=`` argument.
+The plan was reviewed before design work by readers who had no part in it and worked from the requirements and the plan alone. Each reader took one class of failure (ordinary operation; limits, errors and mode changes; budgets) and reported only faults shown by a concrete case. A second reading of the plan added five cases (R1 to R5). A reading of the frozen RTL against the interface specification added F1 to F5; the fix of F1 is the one RTL change after the freeze. A reading of the ROI limit ECO plan of release 1.2, by a reader who had only the interface specification and the ECO plan, added E1 to E12; the ECO plan was changed for E1 to E6 before its stage was run as recorded. A reading of the power plan of release 1.3, by a reader who had only the interface specification, the plan and the power plan, added LP1 to LP8; the power plan was changed for each before the implementation runs that are recorded. The table keeps each finding, its fix, and the bench run or layout run that covers it. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +192,43 @@ The plan was reviewed before design work by readers who had no part in it and wo
      - low
      - Pins and copies are counted apart.
      - ECO plan, table of the patch (run X1)
+   * - LP1
+     - The rule "read the inner bank only when the inner hit differs from the last one read" keeps a stale word where event k+2 refills the same set and its first inner hit sits at the same index as the last one read there, or after a core reset in mid-search, so records would carry another event's inner hit.
+     - high
+     - The first pair of every event and the first pair after a reset are read whatever the index (``inner_fresh`` is set at each event's end and by reset). The power plan states the rule so.
+     - lockstep bench, all twelve runs, among them ``core_reset``, ``align``, ``dense`` (record B5)
+   * - LP2
+     - F1's saving did not follow from the copy counts that the plan gave, which left the partition's estimate near its target.
+     - medium
+     - F1 is stated from one placement with both groupings (942 against 720 copies), and each implementation run gives the measured power by group.
+     - implementation run records R6 and R7
+   * - LP3
+     - A skid buffer's enable at a pin receiver comes from an input port with a 2.7 or 3.0 ns budget and must meet the gate's setup one gate delay ahead of the register.
+     - medium
+     - Measured: 1.07 ns of setup slack on the first build at the slow corner; the enables are timed like every path and none is excepted.
+     - flow gate and sign-off slack of each implementation run
+   * - LP4
+     - The difference enables add a comparator and an OR tree after long strip hops, and the trigger numbers change once an event.
+     - medium
+     - Kept, since the equivalence check proves them cycle for cycle; a RUN-pulse enable would rest on the pulse's alignment with the shadow load, which differs when RUN and STOP meet. Measured 1.11 ns of setup slack at the slow corner on the first build.
+     - ``make equiv-lp-gating``; flow gate and sign-off slack
+   * - LP5
+     - The floorplan scripts size the outline from the synthesized area, so the added cells move release 1.2's outline.
+     - medium
+     - Confirmed on the first build (partition 1,326.78 um, die 1,666.98 um tall). F2 holds the partition's core height and the top's strip height at release 1.2's, and the top's configuration holds ports, pins, pin order and outline by its ``[frozen]`` table.
+     - ``[frozen]`` of ``roif_lp``; routed floorplan check
+   * - LP6
+     - Several savings left out their own gate copies, and the summary did not match the list.
+     - low
+     - Every estimate is net of its copies, and the summary adds up the list.
+     - power plan; measured power in the implementation records
+   * - LP7
+     - A gate that opens in reset seemed to let a register load in reset cycles where release 1.2 holds it, against the claim that every value is kept.
+     - low
+     - No register changes: registers with a load condition keep it inside the gated process, and the others load in every cycle in release 1.2 too. The equivalence proof runs with both resets free.
+     - ``make equiv-lp-gating``; ``reset_min``, ``core_reset``, ``cfg_reset`` in the lockstep bench
+   * - LP8
+     - Registers moved behind gates are clocked one gate delay later, which costs hold on paths out of them and shift hops, and may move skew.
+     - low
+     - The implementation records give the hold cells added against release 1.2, the skew across the hierarchy and the partitions' clock arrivals; F3 holds the partition's arrival.
+     - implementation run records; flat skew and timing checks; scan shift

@@ -121,5 +121,8 @@ power-analysis-1.3: lp-route
 
 include lp/power.mk
 
+# release 1.3 against release 1.2 in one simulation
+include lp/lockstep.mk
+
 endif
 

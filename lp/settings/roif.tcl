@@ -1,0 +1,7 @@
+
+# release 1.3: gate copies are grouped to need few, since each is clocked in every cycle;
+# the halves that the grouping starts from hold at most this many registers
+set gate_copy_chunk 48
+# release 1.2's strip height, which with the partitions' outline keeps release 1.2's die
+# (4,169.76 x 1,655.64 um)
+set outline_strip_height 302.40
