@@ -243,22 +243,25 @@ early: early-sector_engine early-roif
 # continuous integration
 .PHONY: ci
 ci: check-lef bench place check-floorplan early route gate equiv-sector_engine equiv-roif equiv-final-sector_engine equiv-final-roif reset-x probe scan-shift \
-  eco gate-eco equiv-eco bench-eco
+  eco gate-eco equiv-eco bench-eco lp-ci
 
 # sign-off of every level from the routed databases, then the project's own checks;
 # every part runs to its end and the failures are listed together
 .PHONY: signoff
-signoff: route views handoff eco handoff-eco
+signoff: route views handoff eco handoff-eco lp-route lp-handoff
 	failed=""; \
 	$(SIGNOFF) run signoff/sector_engine.toml || failed="$$failed signoff-sector_engine"; \
 	$(SIGNOFF) run signoff/roif.toml || failed="$$failed signoff-roif"; \
 	$(SIGNOFF) run signoff/roif_eco.toml || failed="$$failed signoff-roif_eco"; \
+	$(SIGNOFF) run signoff/sector_engine_lp.toml || failed="$$failed signoff-sector_engine_lp"; \
+	$(SIGNOFF) run signoff/roif_lp.toml || failed="$$failed signoff-roif_lp"; \
 	for target in gate check-routed layout-checks check-ir-workload clock-insertion equiv-final reset-x scan-shift probe readback; do \
 	  $(MAKE) --no-print-directory $$target FLAT_SCOPE=hierarchy \
 	    SCAN_NETLIST_sector_engine=build/sector_engine/8_final.v SCAN_NETLIST_roif=build/roif/8_final.v \
 	    || failed="$$failed $$target"; \
 	done; \
 	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
+	$(MAKE) --no-print-directory lp-checks || failed="$$failed lp-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff FAIL:$$failed"; exit 1; fi; \
 	echo "make signoff PASS"
 

@@ -42,9 +42,9 @@ Each change has the figure of record A1 that motivates it and its estimated savi
    * - A3. The coefficient pipeline's gate stays closed while the pipeline is empty and nothing comes in.
      - ``u_pair_coeff.u_pipe_gate`` is open in 45.2% of the cycles for 390 registers, most of them while the pipeline is empty.
      - 0.4 mW
-   * - F1. Gate copies are grouped by proximity: loads are cut in halves into chunks of at most 48, and within a chunk the two groups with the smallest joined box are joined while the group keeps within 6 registers and 60 um.
-     - A build of release 1.3's changes with the released grouping had 942 copies in the partition, 233 of them with one register and 301 with two, since halving by count splits registers that lie apart from their neighbours. The same placement gives 720 copies with the new grouping.
-     - 0.7 mW a partition (222 copies)
+   * - F1. Gate copies are grouped by proximity: loads are cut in halves into chunks of at most 48, and within a chunk the two groups with the smallest joined box are joined while the group keeps within 6 registers and the copy span (60 um at the top, 70 um in the partition).
+     - A build of release 1.3's changes with the released grouping had 942 copies in the partition, 233 of them with one register and 301 with two, since halving by count splits registers that lie apart from their neighbours. The same placement gives 720 copies with the new grouping within 60 um and 669 within 70 um, where the registers' clock pins reached 128 ps at the typical corner against the sign-off's limit of 150 ps. Within 80 um (626 copies) the partition's clock arrival fell so far that the top's pads before its clock pins came out as 1-drive buffers, with a trunk leaf jogging on Metal3 beside them.
+     - 0.9 mW a partition (about 270 copies)
    * - F2. The partition's outline and the top's strip are held at release 1.2's sizes (settings ``outline_core_height`` and ``outline_strip_height``).
      - The floorplan scripts size both from the synthesized area, which the changes raise by 0.3% in the partition and 1.7% at the top; a first build came out one row taller in the partition (1,326.78 um) and three rows taller at the top (1,666.98 um).
      - none; keeps the outline and pins
@@ -59,7 +59,7 @@ Costs
 
 Timing. A new gate's enable must arrive before the gate's clock, which leads its registers by the gate's own delay, and meet the gate's setup time. The skid buffers' enables are the writes that already load the entries, one AND gate further on. At a pin receiver the write comes from an input port (``hitN_valid``, ``trig_valid``, the AXI valid inputs), with the input budget of 2.7 or 3.0 ns. The difference enables of G3 and G4 add a comparator and an OR tree of at most 142 bits a strip after registers that change only at RUN, or once an event for the trigger numbers. On the first build of these changes at the top, the worst setup slack of an enable from an input port was 1.07 ns and of a strip difference enable 1.11 ns at the slow corner. Every enable is timed at both corners in both modes by the flow and the sign-off, and none is excepted.
 
-Skew, clock latency and clock slew. The new gates' copies are sinks of the tree in place of their registers, and each copy keeps to 6 registers within 60 um, so a register's clock pin sees the same drive as behind the released gates. F1 changes only which registers share a copy, within the same limits. A register that moves behind a gate is clocked one gate delay later, and the tree over fewer sinks came out slower, which F3 answers. The skew across the hierarchy counts gates and registers, and the implementation records compare it with release 1.2's 0.651 ns (record X1).
+Skew, clock latency and clock slew. The new gates' copies are sinks of the tree in place of their registers, and each copy keeps to 6 registers, so a register's clock pin sees the drive of a released copy. F1 changes which registers share a copy and, in the partition, widens the span from 60 to 70 um, which the sign-off's clock-pin slew of 150 ps at the typical corner bounds. A register that moves behind a gate is clocked one gate delay later, and the tree over fewer sinks came out slower, which F3 answers. The skew across the hierarchy counts gates and registers, and the implementation records compare it with release 1.2's 0.651 ns (record X1).
 
 Hold. Hold into a gate's enable is checked like hold into a register. The registers that move behind a gate are clocked later, so paths into them gain hold slack and paths out of them lose it, in functional and shift mode. The flow's hold repair covers both modes with its usual margins, and the implementation records count its cells against release 1.2's.
 
@@ -98,15 +98,15 @@ gating.patch keeps every register's value in every cycle, since each enable is t
 Candidates not taken
 --------------------
 
-Larger gate copies. A copy of ``sg13g2_slgcp_1``, the kit's only gate cell with a test enable, meets the sign-off's clock-pin slew of 150 ps at the typical corner with 6 registers within 60 um. A trial with 120 um gave 653 copies in place of 875 but 2 clock pins over 0.5 ns at the slow corner, and was dropped.
+Larger gate copies. A copy of ``sg13g2_slgcp_1``, the kit's only gate cell with a test enable, drives at most 6 registers (Liberty's fanout of 8 and the clock-pin slew). With the released grouping a trial with a span of 120 um gave 653 copies in place of 875 but 2 clock pins over 0.5 ns at the slow corner, and was dropped. F1 takes the span to 70 um in the partition only.
 
-Smaller clock buffers. The tree's 16-drive buffers take most of its power. A trial without them could not place the banks' clock advance (no tree net early enough), and was dropped.
+Smaller clock buffers. The partition's tree with the 4-drive buffers took 3.2 mW against 5.3 mW with the 8- and 16-drive ones, but its latency rose by 0.3 to 0.45 ns and the top's reset input missed its bound (F3). A tree without the 16-drive buffer could not place the banks' clock advance (no tree net early enough), and one of 4-, 8- and 16-drive buffers left the mean arrival at 1.65 ns. None is taken.
 
-Cells that repair upsized or buffered on paths with slack. The partition's repair buffers take 1.07 mW and the top's 0.22 mW. Handing slack back for power would narrow the setup margin that the read-back and the flat checks rely on, and the changes above meet the targets without it, so it is left for a later release.
+Cells that repair upsized or buffered on paths with slack. The partition's repair buffers take 1.07 mW and the top's 0.22 mW. A trial of the repair's power recovery after the tree's setup repair, keeping 0.3 ns of setup slack, changed no cell, so nothing is taken.
 
 Hold delay at the top's inputs. The top's input paths carry about 1.3 ns of hold delay cells, because their receivers are clocked about 0.66 ns ahead of the port budget's reference register. These cells take 0.033 mW at the workload (record A1), since the inputs change in few cycles. Moving the receivers' clock later in the top's tree would take up skew margin (0.049 ns at release 1.2) for no measurable power, so it is not taken.
 
-Operands of waiting lanes. The broadcast copies already hold while no outer hit is broadcast, so the multipliers' operands hold too, and a lane without a pair in a pass sees new operands only in the last pass of an event. Gating each lane's three stage registers (products, sum, compare) with the test that enters them would save about 0.3 mW a partition after its 15 new gates' copies, but in a trial build it raised the partition's mean clock arrival by a further 0.15 ns, so it is not taken.
+Operands of waiting lanes. The broadcast copies already hold while no outer hit is broadcast, so the multipliers' operands hold too, and a lane without a pair in a pass sees new operands only in the last pass of an event. Gating each lane's three stage registers (products, sum, compare) with the test that enters them would save about 0.3 mW a partition after its 15 new gates' copies, but in a trial build it raised the partition's mean clock arrival by a further 0.15 ns, and with the larger buffers of F3 the partition missed setup by 0.021 ns after repair, so it is not taken.
 
 Outer reads. Every outer read's data reaches the lanes (record A1), so the outer banks keep their reads.
 

@@ -119,6 +119,15 @@ power-analysis-1.3: lp-route
 	  POWER_PARTITION_VIEWS=$(LP_BUILD)/sector_engine/views/sector_engine_typ_1p20V_25C.lib \
 	  POWER_SAIF=$(LP_BUILD)/activity/workload.saif POWER_RTL=$(LP_TREE)/rtl POWER_BENCH=$(LP_TREE) POWER_SOURCES=$(LP_TREE)/stamp
 
+# what CI runs of release 1.3: both levels at full size through routing, their flow gate,
+# early sign-off of the placed levels, every equivalence job, and the new configurations'
+# lock, design and bench
+.PHONY: lp-ci lp-early
+lp-early: lp-route
+	$(SIGNOFF) run signoff/sector_engine_lp.toml --early $(LP_TREE)/build/sector_engine/5_3_place.def --out build/signoff/early_sector_engine_lp
+	$(SIGNOFF) run signoff/roif_lp.toml --early $(LP_TREE)/build/roif/5_3_place.def --out build/signoff/early_roif_lp
+lp-ci: lp-route lp-gate lp-early lp-equiv lp-bench
+
 include lp/power.mk
 
 # release 1.3 against release 1.2 in one simulation

@@ -8,3 +8,8 @@ set outline_core_height 1307.88
 # the registers' mean arrival rose from 1.53 to 1.83 ns, which the top's tree had to
 # follow; the larger buffers alone keep it at 1.42 ns
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
+# copies within 70 um: 669 in place of 720 in a trial, with the registers' clock pins at
+# 128 ps at the typical corner against the sign-off's 150 ps. within 80 um (626 copies) the
+# registers' mean arrival fell to 1.38 ns, and the top's pads before the partitions' clock
+# pins came out as 1-drive buffers, with a trunk leaf jogging on Metal3 beside them
+set gate_copy_span 70.0
