@@ -283,6 +283,16 @@ One row for each run that decided something. Figures are at the slow corner with
      -
      -
      - partition 27.10 mW, top 131.50 mW by the layout tool's power engine (sign-off 30.40 and 151.40)
+   * - R6
+     - 42d6dd4
+     - both
+     - release 1.3: GDS of both levels, every project check
+     - +0.127, +0.041, flat +0.032
+     - 0
+     - +0.065, +0.070, flat +0.070
+     -
+     - 0
+     - 806,536 / 6,169,598 (design area); power 26.83 / 121.96 mW
 
 .. toctree::
 
@@ -318,3 +328,4 @@ One row for each run that decided something. Figures are at the slow corner with
    w5_whole_signoff
    rel3_release
    a1_power_analysis
+   r6_low_power

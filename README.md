@@ -10,6 +10,21 @@ Release 1.2 adds a per-frame ROI limit (`ROI_LIMIT`, trailer bit 27, `ROI_DISCAR
 
 **Status: SIGNOFF PASS at all three configurations**: the partition and release 1.1's top on run R5 (record W4), and the ECO's top on run X1 (record W5), whose configuration holds the pins, their order, the outline, every start cell's place and the top layers to release 1.1's final top and bounds the cells moved and added. Nothing is on the pending list. Every timing session after routing reads its own corner's extraction: the slow corner with maximum RC, the fast corner with minimum RC (plan, section Corners). **Release 1.2 is commit d19f545**, release 1.1 is commit 51ab140 and release 1.0 is commit 3a8eb0e (releases are named by commit and listed in the release note). From fresh clones of d19f545 with an empty build and an empty `HOME`, `make ci` passed, `make signoff` ended in `make signoff PASS`, and `signoff run signoff/NAME.toml --release` ended in SIGNOFF PASS at all three configurations, with the lock check applied (record REL3: release 1.2). The figures below for the top come from the ECO's run X1 and its sign-off W5, those for the partition from runs R5 and W4, and those of the hand-off read-back from H3 (partition) and X1 (top).
 
+## Release 1.3, in progress
+
+Release 1.3 implements release 1.2's function anew with less power at the bench's workload, in release 1.2's outline and pins (power plan, `doc/power_plan.rst`). Registers are clocked only when they load a new value, the inner hit banks are read only for a new inner hit, gate copies are grouped by proximity, and the partition's clock tree keeps its insertion delay. Its sources are release 1.2's patched sources with the patches in `lp/`, built by the main flow in a tree of their own (`make lp-route`), so that releases 1.1 and 1.2 still rebuild as released. The analysis of release 1.2's power is record A1, the implementation run R6, the lockstep bench B5 and the sign-off runs W6.
+
+| Figure | Release 1.2 | Release 1.3 | Run |
+|---|---|---|---|
+| power at the workload, partition | 30.40 mW | 26.83 mW (goal at most 27.3) | W4, R6 |
+| power at the workload, top with its partitions | 151.40 mW | 121.96 mW (goal at most 136.2) | W5, R6 |
+| setup slow, partition / top / flat | +0.135 / +0.093 / +0.071 ns | +0.127 / +0.041 / +0.032 ns | R5, X1, R6 |
+| hold fast, partition / top / flat | +0.047 / +0.052 / +0.052 ns | +0.065 / +0.070 / +0.070 ns | R5, X1, R6 |
+| `clk_core` skew across the hierarchy | 0.651 ns | 0.548 ns | X1, R6 |
+| static drop in total, default / workload activity | 0.516% / 0.418% (VDD) | 0.495% / 0.268% (VDD) | X1, R6 |
+
+Release 1.3 is not released yet: its release runs from a fresh clone are still to be made, and until then release 1.2 is the product described below.
+
 ## Targets
 
 | Target | Specification | Measured | Run |
@@ -65,6 +80,7 @@ The final netlist of each level is proved equal to its synthesized netlist with 
 | `doc/` | plan, interface, integration notes, design review, layout pictures; generated hand-off pages in `doc/handoff` |
 | `runs/` | run table and records, and the sign-off figures (`runs/signoff.csv`) |
 | `eco/` | release 1.2's ROI limit as a functional ECO: the RTL and bench patches to the frozen sources, the patch generator and the ECO stage, with its make rules |
+| `lp/` | release 1.3's lower-power implementation: the RTL and flow patches, its settings, the make rules of its tree, its power analysis and its lockstep bench |
 | `tools/` | the synthesis script and the tool commands; its README gives the tools, their versions and which step each runs |
 | `.ci/run` | the CI entry, which installs the distribution packages and runs `make ci` |
 
@@ -102,6 +118,9 @@ The build needs the IHP SG13G2 kit in `$PDK_ROOT`, the stock OpenROAD flow's pla
 | `make equiv-eco`, `make gate-eco` | equivalence of the ECO's final netlist with the synthesized patched RTL; the ECO's timing reports held to the pending list |
 | `make handoff-eco`, `make eco-checks` | release 1.2's hand-off views in `build/handoff_eco`; every project check on the ECO's top |
 | `make eco-frozen`, `make eco-pictures` | the ECO configuration's `[frozen]` table; the ECO's pictures in `doc/images/` |
+| `make lp-route`, `make lp-checks`, `make lp-handoff` | release 1.3: both levels built in `build/lp/tree` from the patched sources, every project check on them with the lockstep bench and the gate equivalence, and their hand-off views |
+| `make equiv-lp-gating`, `make lp-lockstep` | release 1.3's clock gates proved against release 1.2's synthesized RTL; release 1.2's RTL beside release 1.3's on the locked bench's runs |
+| `make power-analysis-1.2`, `make power-analysis-1.3` | power at the workload by group, from the final databases and the workload's dump |
 | `make ci` | everything that CI runs; this is the test command |
 
 `build/` is local output. Each stage saves its database, and a stage is redone only when the content of its inputs changes.
