@@ -128,6 +128,21 @@ lp-early: lp-route
 	$(SIGNOFF) run signoff/roif_lp.toml --early $(LP_TREE)/build/roif/5_3_place.def --out build/signoff/early_roif_lp
 lp-ci: lp-route lp-gate lp-early lp-equiv lp-bench
 
+# release 1.3's pictures for the documents, from its own databases
+lp_flow_env = FLOW_LEVEL=$(1) FLOW_DIR=$(LP_BUILD)/$(1) FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(PNR_HOOKS) \
+  $(if $(filter roif,$(1)),FLOW_BLOCK_LEFS=$(LP_BUILD)/sector_engine/views/sector_engine.lef)
+doc/images/lp_%_routed.png: $(LP_TREE)/stamp flow/picture.tcl
+	mkdir -p doc/images
+	$(call lp_flow_env,$*) FLOW_PICTURE=8_final QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl \
+	  > $(LP_BUILD)/$*/picture.log 2>&1 < /dev/null
+	cp $(LP_BUILD)/$*/reports/8_final.png $@
+doc/images/lp_roif_layout.png: $(LP_TREE)/stamp flow/gds_picture.py
+	mkdir -p doc/images
+	$(PYTHON_EXE) flow/gds_picture.py $(LP_BUILD)/roif/roif.gds $@ 1000 sector_engine RM_IHPSG13_1P_256x32_c2_bm_bist
+
+.PHONY: lp-pictures
+lp-pictures: doc/images/lp_sector_engine_routed.png doc/images/lp_roif_routed.png doc/images/lp_roif_layout.png
+
 include lp/power.mk
 
 # release 1.3 against release 1.2 in one simulation

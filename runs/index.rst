@@ -293,6 +293,16 @@ One row for each run that decided something. Figures are at the slow corner with
      -
      - 0
      - 806,536 / 6,169,598 (design area); power 26.83 / 121.96 mW
+   * - B5
+     - 42d6dd4
+     - both
+     - release 1.3's RTL in lockstep with release 1.2's on the locked bench's twelve runs; three faults shown failing; mutants and coverage with the lockstep bench as an extra bench
+     -
+     -
+     -
+     -
+     -
+     - 0 mismatches in 12 runs; mutants partition 27/30 and 18/20, top 26/30 and 19/20
 
 .. toctree::
 
@@ -329,3 +339,4 @@ One row for each run that decided something. Figures are at the slow corner with
    rel3_release
    a1_power_analysis
    r6_low_power
+   b5_lockstep_bench

@@ -13,3 +13,6 @@ set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 # registers' mean arrival fell to 1.38 ns, and the top's pads before the partitions' clock
 # pins came out as 1-drive buffers, with a trunk leaf jogging on Metal3 beside them
 set gate_copy_span 70.0
+# the configuration pins feed their registers and the compare that opens those registers'
+# gate; their nets keep the one buffer that the sign-off asks of every port
+set port_nets_kept {cfg_*}
