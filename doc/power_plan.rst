@@ -21,7 +21,7 @@ Each change has the figure of record A1 that motivates it and its estimated savi
    * - Change
      - Figure
      - Estimated saving
-   * - G1. The two entries of every skid buffer are each behind a gate whose enable is the entry's write (``take`` at that slot).
+   * - G1. The two entries of every skid buffer are behind one gate whose enable is the buffer's write (``take``). Entries in gates of their own would save little more, since a buffer writes in under 5% of the cycles, and the sign-off's RTL reader takes two entries written on two gated clocks for a memory that it cannot map.
      - The entries of 24 skid buffers at the top (pin receivers, own and copy queues, feed, collector chain, stage receivers, ROI bank receivers, trigger receiver) and of the partition's hit receiver hold in more than 95% of the cycles: about 1,600 registers at the top, 70 in the partition.
      - top 8 mW, partition 0.35 mW
    * - G2. Each status counter, and ``ROI_DISCARDED``, is behind a gate whose enable is its own step.
@@ -51,6 +51,9 @@ Each change has the figure of record A1 that motivates it and its estimated savi
    * - F3. The partition's clock tree is built from the 8- and 16-drive buffers only.
      - With most registers behind gates the partition's tree has fewer sinks, and with its 4-drive buffers the registers' mean clock arrival rose from 1.53 to 1.83 ns. The top's tree follows the partitions' arrivals, and at 3.83 to 4.09 ns the top's reset input missed its bound by 0.49 ns. With the larger buffers alone the mean arrival is 1.42 ns.
      - none; costs clock power against the 4-drive tree
+   * - F4. The partition's configuration pins keep the nets that the port buffers leave (setting ``port_nets_kept``).
+     - G4's compare reads the configuration pins, and timing repair hung one of its gates straight on ``cfg_radius_ratio[9]`` beside the pin's buffer, which the sign-off's check of a buffer at every port failed.
+     - none; keeps the port buffers
 
 Together the changes come to about 3.7 mW a partition and 12.7 mW at the top's own cells, so the partition is estimated at 26.7 mW and the top with its partitions at about 124 mW. The implementation records give the measured figures.
 
