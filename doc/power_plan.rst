@@ -54,6 +54,12 @@ Each change has the figure of record A1 that motivates it and its estimated savi
    * - F4. The partition's configuration pins keep the nets that the port buffers leave (setting ``port_nets_kept``).
      - G4's compare reads the configuration pins, and timing repair hung one of its gates straight on ``cfg_radius_ratio[9]`` beside the pin's buffer, which the sign-off's check of a buffer at every port failed.
      - none; keeps the port buffers
+   * - F5. Each tied pin gets a tie cell of its own, and a 1-drive buffer or inverter of a tie's chain that drives four pins or more gets the drive of four after routing.
+     - The flow's timer takes a tied net for settled and repairs none of it, while the sign-off read 1.17 ns of slew at seven reset pins behind a chain of buffers from one tie.
+     - none; keeps the slew limit
+   * - F6. The trunk stage routes again a trunk net that the router drew at default width away from its pins, with keep-outs of the rule's spacing at the supply shapes beside it.
+     - Builds of the top had a 0.34 um and a 0.77 um piece of a trunk leaf at 0.2 um width, 0.43 um from a supply via's Metal5 pad.
+     - none; keeps the trunk rule
 
 Together the changes come to about 3.7 mW a partition and 12.7 mW at the top's own cells, so the partition is estimated at 26.7 mW and the top with its partitions at about 124 mW. The implementation records give the measured figures.
 
