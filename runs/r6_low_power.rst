@@ -1,12 +1,12 @@
 R6: release 1.3, the lower-power implementation of both levels
 ================================================================
 
-Run R6 builds release 1.3 (commit 42d6dd4) from synthesis to GDS with ``make lp-route``: release 1.2's patched sources with the power plan's gating.patch and activity.patch, the main flow with flow.patch and release 1.3's settings, in ``build/lp/tree``. The power figures are the sign-off command's ``power_mw`` at the workload, from ``signoff run ... --only power`` on the same layouts (partition: the configuration of ``sector_engine_lp`` on this partition; top: ``roif_lp``'s own cells, since an ``--only`` run does not add the partitions). The whole runs with every check are record W6.
+Run R6 builds release 1.3 (commit cf2f1ab) from synthesis to GDS with ``make lp-route``: release 1.2's patched sources with the power plan's gating.patch and activity.patch, the main flow with flow.patch and release 1.3's settings, in ``build/lp/tree``. The power figures are the sign-off command's ``power_mw`` at the workload, from ``signoff run ... --only power`` on the same layouts (partition: the configuration of ``sector_engine_lp`` on this partition; top: ``roif_lp``'s own cells, since an ``--only`` run does not add the partitions). The whole runs with every check are record W6.
 
 Builds before R6
 ----------------
 
-Five builds of the same changes were judged and not kept, each at placement or after the final stage.
+The builds below were judged and not kept, each at placement, after the final stage, or by the sign-off command's checks on it.
 
 .. list-table::
    :header-rows: 1
@@ -26,6 +26,15 @@ Five builds of the same changes were judged and not kept, each at placement or a
    * - difference enables on the trigger-number hops
      - the four-state workload run on the final netlists stopped at cycle 147 with the hit receivers' ready unknown: the hops start unknown, their unknown compare keeps their gates unknown, and they never load
      - the hops take their numbers with their valid bits (activity.patch); the run passes
+   * - first whole sign-off of the partition (commit 42d6dd4)
+     - electrical: timing repair had hung a compare gate of G4 straight on ``cfg_radius_ratio[9]`` beside its buffer; rtl: the reader took the skid entries and the outer read registers, each written on two gated clocks, for memories that it cannot map
+     - F4 keeps the configuration pins' nets; one gate for both entries of a skid buffer and the outer read registers as plain variables
+   * - configuration pins kept
+     - the top's trunk leaf took a default-width piece of 0.34 um, then 0.77 um in the next build, 0.43 um from a supply via's Metal5 pad; a trunk stage that routed the net again without keep-outs drew the same piece
+     - F6: the trunk stage routes such a net again with keep-outs of the rule's spacing at the supply shapes beside it
+   * - trunk stage routing again
+     - the sign-off read 1.17 ns of slew at seven reset pins behind a chain of 1-drive buffers from one tie, which the flow's timer takes for settled; the final-netlist equivalence stayed undecided with 561 gate copies unpaired (seen on this placement, not on the next)
+     - F5: ties one a pin, and the drive of four for a tie's 1-drive buffer of four pins or more; both checks pass
 
 Before and after
 ----------------

@@ -16,3 +16,5 @@ set gate_copy_span 70.0
 # the configuration pins feed their registers and the compare that opens those registers'
 # gate; their nets keep the one buffer that the sign-off asks of every port
 set port_nets_kept {cfg_*}
+# tied chains: a 1-drive buffer of a tie's chain with four loads or more gets the drive of four
+set tied_drive_loads 4
