@@ -201,7 +201,7 @@ The plan was reviewed before design work by readers who had no part in it and wo
      - F1's saving did not follow from the copy counts that the plan gave, which left the partition's estimate near its target.
      - medium
      - F1 is stated from one placement with both groupings (942 against 720 copies), and each implementation run gives the measured power by group.
-     - implementation run records R6 and R7
+     - implementation run record R6
    * - LP3
      - A skid buffer's enable at a pin receiver comes from an input port with a 2.7 or 3.0 ns budget and must meet the gate's setup one gate delay ahead of the register.
      - medium

@@ -39,7 +39,7 @@ lp-synth: $(LP_TREE)/stamp
 	$(call lp_make,$(LP_TREE)) synth
 lp-place: $(LP_TREE)/stamp
 	$(call lp_make,$(LP_TREE)) place
-lp-route: $(LP_TREE)/stamp
+lp-route: $(LP_TREE)/stamp $(LP)/frozen.toml
 	$(call lp_make,$(LP_TREE)) route views
 lp-gating-synth: $(LP_GATING)/stamp
 	$(call lp_make,$(LP_GATING)) synth
