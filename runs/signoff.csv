@@ -60,3 +60,24 @@ sector_engine,setup_slack_ns,0.329979
 sector_engine,synth_cells,29285
 sector_engine,timed_endpoints,14618
 sector_engine,wire_length_um,1.51576e+06
+sector_engine_lp,bench_cycles,207468
+sector_engine_lp,bench_discard_cycles_after_last_kept,4199
+sector_engine_lp,bench_discard_cycles_ready_high,4210
+sector_engine_lp,bench_lanes,5
+sector_engine_lp,bench_triplet_tests_per_cycle,17.259
+sector_engine_lp,bench_triplet_tests_per_cycle_limited,17.336
+sector_engine_lp,bench_triplet_tests_per_cycle_unlimited,17.31
+sector_engine_lp,bench_window_end_ns,1.35505e+06
+sector_engine_lp,bench_window_start_ns,24304.2
+sector_engine_lp,cell_area_um2,510643
+sector_engine_lp,core_area_um2,1.28633e+06
+sector_engine_lp,die_area_um2,1.3266e+06
+sector_engine_lp,excepted_endpoints,0
+sector_engine_lp,exceptions,2
+sector_engine_lp,hold_slack_ns,0.075127
+sector_engine_lp,period_ns,6.666
+sector_engine_lp,power_mw,26.7662
+sector_engine_lp,setup_slack_ns,0.315005
+sector_engine_lp,synth_cells,29132
+sector_engine_lp,timed_endpoints,14345
+sector_engine_lp,wire_length_um,1.51177e+06

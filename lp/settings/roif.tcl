@@ -10,3 +10,6 @@ set outline_strip_height 302.40
 # gate; smaller copies keep the skew across the hierarchy within its limit
 set gate_copy_size 4
 set gate_copy_span 40.0
+# a strip hop's trigger-number wire read 1.06 ns of slew after routing, where the repair had
+# aimed at 15% under the limit; it aims at 25% under it
+set slew_margin 25
