@@ -299,33 +299,33 @@ Release 1.3
 
 Release 1.3 is a new implementation of release 1.2's function with less power at the workload (power plan), in release 1.2's outline and pins: the ports, pin shapes, pin order, die and core, supplies and registers are release 1.2's, and the pin order pages are unchanged. A chip built around release 1.2 takes release 1.3's views in place of release 1.2's, with the clock figures below.
 
-.. list-table:: Power at the bench's workload, sign-off command's count, mW (run R6)
+.. list-table:: Power at the bench's workload, sign-off command's count, mW (runs R6 and W6)
    :header-rows: 1
 
    * - Group
      - Partition
      - Top's own cells
    * - clock tree buffers and pads
-     - 5.01
-     - 7.03
+     - 4.96
+     - 8.51
    * - gate copies
-     - 2.26
-     - 3.28
+     - 2.16
+     - 4.45
    * - registers
-     - 8.20
-     - 3.58
+     - 8.30
+     - 3.66
    * - logic and repair buffers
-     - 6.97
-     - 0.48
+     - 6.96
+     - 0.47
    * - SRAMs
-     - 4.40
+     - 4.39
      - 0.27
    * - total
-     - 26.83
-     - 14.64
+     - 26.77
+     - 17.36
 
-The block with its four partitions takes 121.96 mW at the workload, against 151.40 mW for release 1.2.
+The block with its four partitions takes 124.43 mW at the workload, against 151.40 mW for release 1.2.
 
-The mean clock insertion from the ``clk_core`` pin without derates is 2.953 ns at the slow corner and 1.220 ns at the fast corner (release 1.2: 2.914 and 1.250 ns). ``cfg_clk`` may arrive between 0.143 ns ahead of and 0.171 ns behind ``clk_core`` at the pins, set by hold at the fast corner; release 1.2 allowed 0.181 ns ahead and 0.199 ns behind, so the chip's tree must hold the two clocks 0.04 ns closer. The static drop of the block in total is 0.495% on VDD and 0.540% on VSS at the default activity, 0.268% and 0.275% at the workload's (run R6).
+The mean clock insertion from the ``clk_core`` pin without derates is 2.943 ns at the slow corner and 1.201 ns at the fast corner (release 1.2: 2.914 and 1.250 ns). ``cfg_clk`` may arrive between 0.163 ns ahead of and 0.114 ns behind ``clk_core`` at the pins, set by hold at the fast corner; release 1.2 allowed 0.181 ns ahead and 0.199 ns behind, so the chip's tree must hold ``cfg_clk`` within 0.114 ns behind ``clk_core``. The static drop of the block in total is 0.626% on VDD and 0.538% on VSS at the default activity, 0.264% and 0.292% at the workload's (run R6).
 
 ``make lp-handoff`` writes release 1.3's views into ``build/lp/tree/build/handoff/`` from release 1.3's own databases, in the same files and by the same steps as release 1.1's, and holds both pin order pages to ``doc/handoff``. The trunk report pages of release 1.3 stand in ``doc/handoff/lp``.

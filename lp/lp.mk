@@ -117,7 +117,8 @@ power-analysis-1.3: lp-route
 	  POWER_TOP_ODB=$(LP_BUILD)/roif/8_final.odb POWER_TOP_SPEF=$(LP_BUILD)/roif/8_final.typ.spef \
 	  POWER_PARTITION_ODB=$(LP_BUILD)/sector_engine/8_final.odb POWER_PARTITION_SPEF=$(LP_BUILD)/sector_engine/8_final.typ.spef \
 	  POWER_PARTITION_VIEWS=$(LP_BUILD)/sector_engine/views/sector_engine_typ_1p20V_25C.lib \
-	  POWER_SAIF=$(LP_BUILD)/activity/workload.saif POWER_RTL=$(LP_TREE)/rtl POWER_BENCH=$(LP_TREE) POWER_SOURCES=$(LP_TREE)/stamp
+	  POWER_SAIF=$(LP_BUILD)/activity/workload.saif POWER_RTL=$(LP_TREE)/rtl POWER_BENCH=$(LP_TREE) POWER_SOURCES=$(LP_TREE)/stamp \
+	  POWER_HELD_CAPTURES=1
 
 # what CI runs of release 1.3: both levels at full size through routing, their flow gate,
 # early sign-off of the placed levels, every equivalence job, and the new configurations'

@@ -17,7 +17,10 @@ POWER_RTL ?= build/eco/src/rtl
 POWER_BENCH ?= build/eco/src
 POWER_SOURCES ?= build/eco/src/stamp
 
-# counts of each SRAM's reads, writes and idle cycles in the bench's workload run on the RTL
+# counts of each SRAM's reads, writes and idle cycles in the bench's workload run on the RTL.
+# a capture with no read waiting fails the run, unless POWER_HELD_CAPTURES is 1: release 1.3
+# captures an inner bank's held word in place of a repeated read
+POWER_HELD_CAPTURES ?= 0
 POWER_SRAM_LOG ?= $(POWER_DIR)/sram/workload.log
 $(POWER_SRAM_LOG): tests/power_monitor.sv $(POWER_SOURCES)
 	mkdir -p $(@D)
@@ -29,7 +32,7 @@ $(POWER_SRAM_LOG): tests/power_monitor.sv $(POWER_SOURCES)
 	$(SIM_RUN) -f $(@D)/files.f +test=workload +period_ns=6.666 > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
 	grep -q '^BENCH PASS' $@.new || { tail -20 $@.new; exit 1; }
 	grep -q '^POWER_SRAM ' $@.new || { echo "FAIL $@: the monitor printed no counts"; exit 1; }
-	! grep '^POWER_SRAM_EXTRA' $@.new
+	if [ "$(POWER_HELD_CAPTURES)" = 0 ]; then ! grep '^POWER_SRAM_EXTRA' $@.new; else grep '^POWER_SRAM_EXTRA' $@.new || true; fi
 	grep -E '^(FIGURE|POWER_SRAM )' $@.new
 	mv $@.new $@
 

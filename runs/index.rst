@@ -284,15 +284,15 @@ One row for each run that decided something. Figures are at the slow corner with
      -
      - partition 27.10 mW, top 131.50 mW by the layout tool's power engine (sign-off 30.40 and 151.40)
    * - R6
-     - 42d6dd4
+     - 0b7bf33
      - both
      - release 1.3: GDS of both levels, every project check
-     - +0.127, +0.041, flat +0.032
+     - +0.060, +0.090, flat +0.060
      - 0
-     - +0.065, +0.070, flat +0.070
+     - +0.062, +0.063, flat +0.062
      -
      - 0
-     - 806,536 / 6,169,598 (design area); power 26.83 / 121.96 mW
+     - 807,574 / 6,187,372 (design area); power 26.77 / 124.43 mW
    * - B5
      - 42d6dd4
      - both
@@ -303,6 +303,16 @@ One row for each run that decided something. Figures are at the slow corner with
      -
      -
      - 0 mismatches in 12 runs; mutants partition 27/30 and 18/20, top 26/30 and 19/20
+   * - W6
+     - 0b7bf33
+     - both, release 1.3
+     - whole sign-off runs of sector_engine_lp (with --record) and roif_lp
+     - sign-off +0.315 (partition)
+     - 0
+     - sign-off +0.075 (partition)
+     -
+     - 0
+     - SIGNOFF PASS sector_engine_lp, power 26.77 mW; roif_lp open on its electrical check
 
 .. toctree::
 
@@ -340,3 +350,4 @@ One row for each run that decided something. Figures are at the slow corner with
    a1_power_analysis
    r6_low_power
    b5_lockstep_bench
+   w6_whole_signoff

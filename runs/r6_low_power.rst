@@ -1,7 +1,7 @@
 R6: release 1.3, the lower-power implementation of both levels
 ================================================================
 
-Run R6 builds release 1.3 (commit cf2f1ab) from synthesis to GDS with ``make lp-route``: release 1.2's patched sources with the power plan's gating.patch and activity.patch, the main flow with flow.patch and release 1.3's settings, in ``build/lp/tree``. The power figures are the sign-off command's ``power_mw`` at the workload, from ``signoff run ... --only power`` on the same layouts (partition: the configuration of ``sector_engine_lp`` on this partition; top: ``roif_lp``'s own cells, since an ``--only`` run does not add the partitions). The whole runs with every check are record W6.
+Run R6 builds release 1.3 (commit 0b7bf33) from synthesis to GDS with ``make lp-route``: release 1.2's patched sources with the power plan's gating.patch and activity.patch, the main flow with flow.patch and release 1.3's settings, in ``build/lp/tree``. The power figures are the sign-off command's at the workload, from its whole runs of record W6 (the partition's instance table of ``sector_engine_lp`` and the top's own cells in ``roif_lp``'s table, to which the command adds the partitions' own runs).
 
 Builds before R6
 ----------------
@@ -35,6 +35,9 @@ The builds below were judged and not kept, each at placement, after the final st
    * - trunk stage routing again
      - the sign-off read 1.17 ns of slew at seven reset pins behind a chain of 1-drive buffers from one tie, which the flow's timer takes for settled; the final-netlist equivalence stayed undecided with 561 gate copies unpaired (seen on this placement, not on the next)
      - F5: ties one a pin, and the drive of four for a tie's 1-drive buffer of four pins or more; both checks pass
+   * - partition of R6, top with the released copy limits
+     - the top's new skid gates clocked the latest entries 0.75 ns after the earliest gate copy, so the skew across the hierarchy was 0.746 ns against 0.7 ns; then a strip hop's wire read 1.06 ns of slew after routing
+     - the top's copies drive at most 4 registers within 40 um (skew 0.476 ns); the top's slew repair aims 25% under the limit
 
 Before and after
 ----------------
@@ -51,41 +54,43 @@ Power at the workload by group, mW, from the sign-off command's instance table. 
      - Top R6
    * - clock tree buffers and pads
      - 5.356 (287)
-     - 5.013 (198)
+     - 4.955 (198)
      - 9.857 (703)
-     - 7.032 (370)
+     - 8.505 (502)
    * - gate copies
      - 2.765 (766)
-     - 2.255 (669)
+     - 2.164 (627)
      - 2.525 (1,069)
-     - 3.277 (1,448)
+     - 4.454 (1,976)
    * - registers
      - 10.166
-     - 8.202
+     - 8.298
      - 16.681
-     - 3.580
+     - 3.660
    * - logic
      - 5.851
-     - 5.942
+     - 5.974
      - 0.253
-     - 0.244
+     - 0.256
    * - repair buffers
      - 1.062
-     - 1.023
+     - 0.982
      - 0.212
-     - 0.238
+     - 0.217
    * - SRAMs
      - 5.200
-     - 4.395
+     - 4.394
      - 0.273
      - 0.273
-   * - total (``power_mw``)
+   * - total
      - 30.40
-     - 26.83
+     - 26.77
      - 29.80
-     - 14.64
+     - 17.36
 
-The top with its four partitions comes to 14.64 + 4 x 26.83 = 121.96 mW, against 151.40 mW for release 1.2 (W5) and the goal of 136.2 mW; the partition is 26.83 mW against 30.40 mW and the goal of 27.3 mW. The registers of the top fall most: 2,873 held registers now sit behind gates that open in under 5% of the cycles. The SRAMs fall by the inner banks' repeated reads (199,789 reads skipped over the four engines in the workload run of the lockstep bench).
+The top with its four partitions comes to 17.36 + 4 x 26.77 = 124.43 mW, against 151.40 mW for release 1.2 (W5) and the goal of 136.2 mW; the partition is 26.77 mW against 30.40 mW and the goal of 27.3 mW. The registers of the top fall most: 2,873 held registers now sit behind gates that open in under 5% of the cycles. The top's gate copies and tree rise by 0.6 mW against X1, because its copies drive at most 4 registers within 40 um for the skew. The SRAMs fall by the inner banks' repeated reads (199,789 reads skipped over the four engines in the workload run of the lockstep bench).
+
+The project's own analysis (``make power-analysis-1.3``, the layout tool's power engine, record A1's method) reads 24.30 mW for the partition and 113.30 mW for the top with its partitions, against 27.10 and 131.50 mW for release 1.2 by the same script; its SRAM monitor counts 23,837 captures of a held inner word in engine 0's set 0 in place of the repeated reads.
 
 .. list-table::
    :header-rows: 1
@@ -95,28 +100,28 @@ The top with its four partitions comes to 14.64 + 4 x 26.83 = 121.96 mW, against
      - R6
    * - cells, partition / top (final database)
      - 79,459 / 84,656
-     - 78,888 / 84,087
+     - 79,022 / 84,101
    * - design area of the cells, partition / top
      - 808,185 / 6,160,756 um2
-     - 806,536 / 6,169,598 um2
+     - 807,574 / 6,187,372 um2
    * - partition utilization
      - 62.5%
-     - 62.7%
+     - 62.8%
    * - setup slow, partition / top / flat
      - +0.135 / +0.093 / +0.071 ns
-     - +0.127 / +0.041 / +0.032 ns
+     - +0.060 / +0.090 / +0.060 ns
    * - hold fast, partition / top / flat
      - +0.047 / +0.052 / +0.052 ns
-     - +0.065 / +0.070 / +0.070 ns
+     - +0.062 / +0.063 / +0.062 ns
    * - skew across the hierarchy
      - 0.651 ns
-     - 0.548 ns (flip-flops alone 0.354)
+     - 0.476 ns (flip-flops alone 0.303)
    * - clock slew, partition / top
      - 0.331 / 0.308 ns
-     - 0.355 / 0.388 ns
+     - 0.290 / 0.401 ns
    * - drop in total at the default activity, VDD / VSS
      - 0.516% / 0.460%
-     - 0.495% / 0.540%
+     - 0.626% / 0.538%
    * - trunk, TopMetal2, floorplan
      - pass
      - pass
@@ -128,27 +133,27 @@ At the top (flow reports, one corner a session):
 
 .. code-block:: text
 
-   slow setup  +0.040  hit0_valid -> u_ingress0.u_pin.entry[0][22]/D
-               +0.050  hit3_valid -> u_ingress3.u_pin.entry[0][10]/D
-               +0.080  hit0_valid -> u_ingress0.u_pin.entry[0][14]/D
-   fast hold   +0.070  u_regs.s_axi_bresp[1]/D (cfg_clk)
-               +0.070  u_ingress0.s1_word[31]/SCD
-               +0.070  u_trig.g_entry[3].value[7]/SCD
+   slow setup  +0.090  trig_valid -> u_trig.u_pin.entry[1][14]/D
+               +0.100  hit1_valid -> u_ingress1.u_pin.entry[1][27]/D
+               +0.120  hit0_valid -> u_ingress0.u_pin.entry[1][6]/D
+   fast hold   +0.060  u_regs.u_ar.count[1]/D (cfg_clk)
+               +0.060  u_regs.u_ar.u_gate.u_cell/GATE (cfg_clk)
+               +0.060  u_regs.u_w.entry[1][8]/D (cfg_clk)
 
 Flat across the hierarchy (``make lp-checks``, check flat timing):
 
 .. code-block:: text
 
-   func_slow setup  +0.032  hit0_valid -> u_ingress0.u_pin.entry[0][22]
-                    +0.042  hit3_valid -> u_ingress3.u_pin.entry[0][10]
-                    +0.071  hit0_valid -> u_ingress0.u_pin.entry[0][14]
-   func_fast hold   +0.070  u_trig.g_entry[4].value[1] -> u_trig.g_entry[3].value[7]
-                    +0.072  s_axi_bready -> u_regs.s_axi_bresp[1]
-                    +0.079  s_axi_wstrb[0] -> u_regs.u_w.entry[1][30]
+   func_slow setup  +0.060  u_engine0/u_pair_coeff.read_middle[0][10] -> square_r2[17]
+                    +0.060  u_engine2/u_pair_coeff.read_middle[0][10] -> square_r2[17]
+                    +0.060  u_engine3/u_pair_coeff.read_middle[0][10] -> square_r2[17]
+   func_fast hold   +0.062  u_engine0/g_lane[4].u_lane.part_z_ok -> u_pair_coeff.table_hit[29]
+                    +0.062  u_engine1/g_lane[4].u_lane.part_z_ok -> u_pair_coeff.table_hit[29]
+                    +0.062  u_engine3/g_lane[4].u_lane.part_z_ok -> u_pair_coeff.table_hit[29]
 
-The worst setup paths run from a hit stream's valid input through the receiver's write select into an entry's data pin, within the 2.7 ns input budget. The entry's new gate takes the same write on its enable with 1.07 ns to spare at the slow corner (review finding LP3), so the data path, which release 1.2 had too, binds.
+At the top the worst setup paths run from a stream's or the trigger's valid input through the receiver's write select into an entry's data pin, within the 2.7 or 3.0 ns input budget; the entry's gate takes the same write on its enable. Flat, the partition's coefficient pipeline binds, and hold binds where a lane's stage feeds the pass table at the fast corner.
 
 Not checked here
 ----------------
 
-The sign-off command's own checks, DRC and LVS are in record W6. The power of the top with its partitions is the sum of two ``--only`` runs here; W6 gives the command's own figure. Engine 0's workload stands for every partition, as in the sign-off.
+The sign-off command's own checks, DRC and LVS are in record W6; the top's electrical check fails there on three scan-out pins at up to 1.047 ns of slew, which stands on the pending list. Engine 0's workload stands for every partition, as in the sign-off.

@@ -1,0 +1,46 @@
+W6: whole sign-off runs of release 1.3
+======================================
+
+The sign-off command ran whole on release 1.3's partition (``signoff run signoff/sector_engine_lp.toml --record``) on run R6's partition, in 14 minutes 3 seconds on 15 cores. The partition's DEF, GDS and timing views that the run read were rebuilt byte for byte by the later builds of the top (sha256 5896c1246ae6 and 25bb8a6b34a9 for the DEF and GDS), so the run stands for commit 0b7bf33. The run wrote the configuration's figures to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 54 s
+   PASS  slack        36 of 36 items passed, 54 s
+   PASS  rtl          7 of 7 items passed, 536 s
+           note: not a full proof: 455 of 10163 compare points rest on 20000 random cycles
+   PASS  mutants      2 of 2 items passed
+   PASS  power        3 of 3 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS sector_engine_lp: 30 passed; not applicable: frozen, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - sector_engine, release 1.1 and 1.2 (W4)
+     - sector_engine_lp, release 1.3 (W6)
+   * - power at the workload (mW)
+     - 30.40
+     - 26.77 (goal at most 27.3)
+   * - clock / sequential / combinational / SRAM power (mW)
+     - 8.16 / 10.17 / 6.87 / 5.20
+     - 7.16 / 8.30 / 6.92 / 4.39
+   * - setup / hold slack, worst corner and mode (ns)
+     - +0.330 / +0.070
+     - +0.315 / +0.075
+   * - cell area (um2)
+     - 511,254
+     - 510,643
+   * - cells after synthesis
+     - 29,285
+     - 29,132
+   * - clock latency / skew / clock-pin slew
+     - 1.360 ns / 0.218 ns / 128 ps
+     - 1.291 ns / 0.217 ns / 133 ps
+   * - lane utilization at the workload
+     - 86.3%
+     - 86.3% (17.259 tests a cycle at 5 lanes)
+
+Earlier whole runs of the partition on builds before R6 failed the electrical check (a compare gate on a configuration pin without its buffer, then 1.17 ns of slew at seven reset pins behind a tie's chain) and the rtl check (arrays written on two gated clocks, read as memories); record R6 gives the fixes.
