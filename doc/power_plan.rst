@@ -60,6 +60,9 @@ Each change has the figure of record A1 that motivates it and its estimated savi
    * - F6. The trunk stage routes again a trunk net that the router drew at default width away from its pins, with keep-outs of the rule's spacing at the supply shapes beside it.
      - Builds of the top had a 0.34 um and a 0.77 um piece of a trunk leaf at 0.2 um width, 0.43 um from a supply via's Metal5 pad.
      - none; keeps the trunk rule
+   * - F7. The partition's scan-out ports are driven by 4-drive buffers after routing (settings ``port_drive_ports`` and ``port_drive_cell``).
+     - The top read up to 1.047 ns of slew at its scan-out buffers behind the partition's 1-drive scan-out buffers, which the top's repair cannot reach.
+     - none; keeps the slew limit at the top
 
 Together the changes come to about 3.7 mW a partition and 12.7 mW at the top's own cells, so the partition is estimated at 26.7 mW and the top with its partitions at about 124 mW. The implementation records give the measured figures.
 

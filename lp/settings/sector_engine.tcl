@@ -18,3 +18,7 @@ set gate_copy_span 70.0
 set port_nets_kept {cfg_*}
 # tied chains: a 1-drive buffer of a tie's chain with four loads or more gets the drive of four
 set tied_drive_loads 4
+# the scan-out buffers drive the top's wires to its scan-out ports, where the top read
+# 1.047 ns of slew behind 1-drive buffers
+set port_drive_ports {scan_out*}
+set port_drive_cell sg13g2_buf_4

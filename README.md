@@ -56,7 +56,7 @@ Runs are recorded in `runs/`, whose index page holds the run table.
 
 ## Sign-off
 
-The sign-off command `signoff` judges both levels, the partition first, since the top takes its whole run as the partition's proof, and the ECO's top under its own configuration (`signoff/roif_eco.toml`). The runs on run R5's layout and on the ECO's run X1 (`signoff run signoff/NAME.toml --record`) ended as follows:
+The sign-off command `signoff` judges both levels, the partition first, since the top takes its whole run as the partition's proof, the ECO's top under its own configuration (`signoff/roif_eco.toml`), and release 1.3's levels under `signoff/sector_engine_lp.toml` and `signoff/roif_lp.toml`, whose goals bound the power at the workload. The runs on run R5's layout and on the ECO's run X1 (`signoff run signoff/NAME.toml --record`) ended as follows:
 
 ```text
 SIGNOFF PASS sector_engine: 30 passed; not applicable: frozen, levels, faults, record
@@ -116,7 +116,7 @@ The build needs the IHP SG13G2 kit in `$PDK_ROOT`, the stock OpenROAD flow's pla
 | `make handoff` | hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/handoff`, listed in the integration notes |
 | `make readback` | reads the hand-off views back in fresh timing sessions and holds them to the final databases and the flow's figures |
 | `make handoff-docs` | copies the generated pin order, trunk report and long-life set-up pages into `doc/handoff` |
-| `make signoff` | the sign-off command at both levels, then every project check |
+| `make signoff` | the sign-off command at the five configurations (the released levels, the ECO's top and release 1.3's two levels), then every project check on each released and new level |
 | `make eco` | release 1.2: the patched sources under `build/eco/src`, their synthesis, the ECO stage on release 1.1's routed top, and the main flow's trunk and final stages on its result |
 | `make equiv-eco`, `make gate-eco` | equivalence of the ECO's final netlist with the synthesized patched RTL; the ECO's timing reports held to the pending list |
 | `make handoff-eco`, `make eco-checks` | release 1.2's hand-off views in `build/handoff_eco`; every project check on the ECO's top |
