@@ -324,8 +324,8 @@ Release 1.3 is a new implementation of release 1.2's function with less power at
      - 26.77
      - 17.36
 
-The block with its four partitions takes 124.43 mW at the workload, against 151.40 mW for release 1.2.
+The block with its four partitions takes 124.43 mW at the workload, against 151.40 mW for release 1.2 (the top's own cells measured on the build before the partition's scan-out drivers were strengthened, record W6).
 
-The mean clock insertion from the ``clk_core`` pin without derates is 2.943 ns at the slow corner and 1.201 ns at the fast corner (release 1.2: 2.914 and 1.250 ns). ``cfg_clk`` may arrive between 0.163 ns ahead of and 0.114 ns behind ``clk_core`` at the pins, set by hold at the fast corner; release 1.2 allowed 0.181 ns ahead and 0.199 ns behind, so the chip's tree must hold ``cfg_clk`` within 0.114 ns behind ``clk_core``. The static drop of the block in total is 0.626% on VDD and 0.538% on VSS at the default activity, 0.264% and 0.292% at the workload's (run R6).
+The mean clock insertion from the ``clk_core`` pin without derates is 2.936 ns at the slow corner and 1.208 ns at the fast corner (release 1.2: 2.914 and 1.250 ns). ``cfg_clk`` may arrive between 0.176 ns ahead of and 0.163 ns behind ``clk_core`` at the pins, set by hold at the fast corner; release 1.2 allowed 0.181 ns ahead and 0.199 ns behind, so the chip's tree must hold ``cfg_clk`` within 0.163 ns behind ``clk_core``. The static drop of the block in total is 0.598% on VDD and 0.542% on VSS at the default activity, 0.308% and 0.260% at the workload's (run R6).
 
 ``make lp-handoff`` writes release 1.3's views into ``build/lp/tree/build/handoff/`` from release 1.3's own databases, in the same files and by the same steps as release 1.1's, and holds both pin order pages to ``doc/handoff``. The trunk report pages of release 1.3 stand in ``doc/handoff/lp``.

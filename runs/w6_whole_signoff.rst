@@ -1,7 +1,7 @@
 W6: whole sign-off runs of release 1.3
 ======================================
 
-The sign-off command ran whole on release 1.3's partition (``signoff run signoff/sector_engine_lp.toml --record``) on run R6's partition, in 14 minutes 3 seconds on 15 cores. The partition's DEF, GDS and timing views that the run read were rebuilt byte for byte by the later builds of the top (sha256 5896c1246ae6 and 25bb8a6b34a9 for the DEF and GDS), so the run stands for commit 0b7bf33. The run wrote the configuration's figures to ``runs/signoff.csv``.
+The sign-off command ran whole on release 1.3's partition (``signoff run signoff/sector_engine_lp.toml --record``) on run R6's final partition at commit abee3e2, in 14 minutes 12 seconds on 15 cores while other runs shared the machine, and ended in SIGNOFF PASS; the run was repeated with ``--record`` after the partition's report had been cleared by an overlapping start, so that the top's run could read it, and wrote the configuration's figures to ``runs/signoff.csv``. An earlier whole run on the build before F7 (commit 0b7bf33) had also passed with 26.77 mW.
 
 .. code-block:: text
 
@@ -29,18 +29,20 @@ The sign-off command ran whole on release 1.3's partition (``signoff run signoff
      - 7.16 / 8.30 / 6.92 / 4.39
    * - setup / hold slack, worst corner and mode (ns)
      - +0.330 / +0.070
-     - +0.315 / +0.075
+     - +0.337 / +0.075
    * - cell area (um2)
      - 511,254
-     - 510,643
+     - 510,672
    * - cells after synthesis
      - 29,285
      - 29,132
    * - clock latency / skew / clock-pin slew
      - 1.360 ns / 0.218 ns / 128 ps
-     - 1.291 ns / 0.217 ns / 133 ps
+     - 1.291 ns / 0.209 ns / 135 ps
    * - lane utilization at the workload
      - 86.3%
      - 86.3% (17.259 tests a cycle at 5 lanes)
 
 Earlier whole runs of the partition on builds before R6 failed the electrical check (a compare gate on a configuration pin without its buffer, then 1.17 ns of slew at seven reset pins behind a tie's chain) and the rtl check (arrays written on two gated clocks, read as memories); record R6 gives the fixes.
+
+Release 1.3's top (``signoff run signoff/roif_lp.toml``) ran whole on the build before F7 (``--out build/signoff/lp_roif_whole``, commit 0b7bf33): every check that finished passed, among them frozen (8 of 8: ports, pins, pin order, outline and the top layers against release 1.2's final top), equiv, rtl, lvs, gatesim, power, clocks and mutants, but electrical failed on three of the top's scan-out buffers at up to 1.047 ns of slew, which F7 mends. On the final build the top's electrical and slack checks pass (``--only electrical,slack``). Its whole run with ``--record`` on the final build is below when it has ended.
