@@ -69,15 +69,15 @@ sector_engine_lp,bench_triplet_tests_per_cycle_limited,17.336
 sector_engine_lp,bench_triplet_tests_per_cycle_unlimited,17.31
 sector_engine_lp,bench_window_end_ns,1.35505e+06
 sector_engine_lp,bench_window_start_ns,24304.2
-sector_engine_lp,cell_area_um2,510643
+sector_engine_lp,cell_area_um2,510672
 sector_engine_lp,core_area_um2,1.28633e+06
 sector_engine_lp,die_area_um2,1.3266e+06
 sector_engine_lp,excepted_endpoints,0
 sector_engine_lp,exceptions,2
 sector_engine_lp,hold_slack_ns,0.075127
 sector_engine_lp,period_ns,6.666
-sector_engine_lp,power_mw,26.7662
-sector_engine_lp,setup_slack_ns,0.315005
+sector_engine_lp,power_mw,26.7664
+sector_engine_lp,setup_slack_ns,0.336561
 sector_engine_lp,synth_cells,29132
 sector_engine_lp,timed_endpoints,14345
-sector_engine_lp,wire_length_um,1.51177e+06
+sector_engine_lp,wire_length_um,1.5118e+06

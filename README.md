@@ -24,7 +24,7 @@ Release 1.3 implements release 1.2's function anew with less power at the bench'
 | `clk_core` skew across the hierarchy | 0.651 ns | 0.523 ns | X1, R6 |
 | static drop in total, default / workload activity | 0.516% / 0.418% (VDD) | 0.598% / 0.308% (VDD) | X1, R6 |
 
-The partition of release 1.3 ends in SIGNOFF PASS at `sector_engine_lp` (record W6). The top's power is the command's figure on the build before its last partition change (F7 of the power plan, scan-out drivers), whose whole run failed only the electrical check that F7 mends; on the final build the top's electrical and slack checks pass, and its whole run is record W6's last part. Every project check passes on both new levels but the read-back of the top's hold at the slow corner, 0.006 ns apart against a tolerance of 0.005 ns, which stands on the pending list (run R6).
+The partition of release 1.3 ends in SIGNOFF PASS at `sector_engine_lp` (record W6). The top's power is the command's figure on the build before its last partition change (F7 of the power plan, scan-out drivers), whose whole run failed only the electrical check that F7 mends; on the final build the top's electrical and slack checks pass, and its whole run there is still to be recorded. Every project check passes on both new levels but the read-back of the top's hold at the slow corner, 0.006 ns apart against a tolerance of 0.005 ns, which stands on the pending list (run R6).
 
 Release 1.3 is not released yet: its release runs from a fresh clone are still to be made, and until then release 1.2 is the product described below.
 
