@@ -324,7 +324,7 @@ Release 1.3 is a new implementation of release 1.2's function with less power at
      - 26.77
      - 17.36
 
-The block with its four partitions takes 124.43 mW at the workload, against 151.40 mW for release 1.2 (the top's own cells measured on the build before the partition's scan-out drivers were strengthened, record W6).
+The block with its four partitions takes 124.26 mW at the workload, against 151.40 mW for release 1.2 (record W6; the groups above come from the build before the partition's scan-out drivers were strengthened).
 
 The mean clock insertion from the ``clk_core`` pin without derates is 2.936 ns at the slow corner and 1.208 ns at the fast corner (release 1.2: 2.914 and 1.250 ns). ``cfg_clk`` may arrive between 0.176 ns ahead of and 0.163 ns behind ``clk_core`` at the pins, set by hold at the fast corner; release 1.2 allowed 0.181 ns ahead and 0.199 ns behind, so the chip's tree must hold ``cfg_clk`` within 0.163 ns behind ``clk_core``. The static drop of the block in total is 0.598% on VDD and 0.542% on VSS at the default activity, 0.308% and 0.260% at the workload's (run R6).
 

@@ -312,7 +312,7 @@ One row for each run that decided something. Figures are at the slow corner with
      - sign-off +0.075 (partition)
      -
      - 0
-     - SIGNOFF PASS sector_engine_lp, power 26.77 mW; roif_lp open on its electrical check
+     - SIGNOFF PASS sector_engine_lp (26.77 mW) and roif_lp (124.26 mW)
 
 .. toctree::
 

@@ -43,6 +43,30 @@ roif_eco,synth_cells,23640
 roif_eco,timed_endpoints,27745
 roif_eco,triplet_tests_per_cycle,17.259
 roif_eco,wire_length_um,2.35353e+06
+roif_lp,bench_cycles,207468
+roif_lp,bench_discard_cycles_after_last_kept,4199
+roif_lp,bench_discard_cycles_ready_high,4210
+roif_lp,bench_lanes,5
+roif_lp,bench_triplet_tests_per_cycle,17.259
+roif_lp,bench_triplet_tests_per_cycle_limited,17.336
+roif_lp,bench_triplet_tests_per_cycle_unlimited,17.31
+roif_lp,bench_window_end_ns,1.35505e+06
+roif_lp,bench_window_start_ns,24304.2
+roif_lp,cell_area_um2,688806
+roif_lp,core_area_um2,6.80908e+06
+roif_lp,die_area_um2,6.90362e+06
+roif_lp,excepted_endpoints,8
+roif_lp,exceptions,10
+roif_lp,hold_slack_ns,0.069113
+roif_lp,lane_utilization_pct,86.295
+roif_lp,max_delays_ns,59.998
+roif_lp,period_ns,6.666
+roif_lp,power_mw,124.258
+roif_lp,setup_slack_ns,0.205063
+roif_lp,synth_cells,24245
+roif_lp,timed_endpoints,29623
+roif_lp,triplet_tests_per_cycle,17.259
+roif_lp,wire_length_um,2.37802e+06
 sector_engine,bench_cycles,207448
 sector_engine,bench_lanes,5
 sector_engine,bench_triplet_tests_per_cycle,17.259

@@ -45,4 +45,11 @@ The sign-off command ran whole on release 1.3's partition (``signoff run signoff
 
 Earlier whole runs of the partition on builds before R6 failed the electrical check (a compare gate on a configuration pin without its buffer, then 1.17 ns of slew at seven reset pins behind a tie's chain) and the rtl check (arrays written on two gated clocks, read as memories); record R6 gives the fixes.
 
-Release 1.3's top (``signoff run signoff/roif_lp.toml``) ran whole on the build before F7 (``--out build/signoff/lp_roif_whole``, commit 0b7bf33): every check that finished passed, among them frozen (8 of 8: ports, pins, pin order, outline and the top layers against release 1.2's final top), equiv, rtl, lvs, gatesim, power, clocks and mutants, but electrical failed on three of the top's scan-out buffers at up to 1.047 ns of slew, which F7 mends. On the final build the top's electrical and slack checks pass (``--only electrical,slack``). Its whole run with ``--record`` on the final build is still to be recorded.
+Release 1.3's top (``signoff run signoff/roif_lp.toml``) ran whole on the build before F7 (``--out build/signoff/lp_roif_whole``, commit 0b7bf33): every check that finished passed, among them frozen (8 of 8: ports, pins, pin order, outline and the top layers against release 1.2's final top), equiv, rtl, lvs, gatesim, power, clocks and mutants, but electrical failed on three of the top's scan-out buffers at up to 1.047 ns of slew, which F7 mends. On the final build the top's electrical and slack checks pass (``--only electrical,slack``). Its whole run with ``--record`` on the final build (commit abee3e2) then passed every check and wrote the configuration's figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS roif_lp: 32 passed; not applicable: faults, record
+
+The command's power figure for the top with its four partitions is 124.26 mW against the goal of 136.2 mW (151.40 mW for release 1.2, W5), the top's own cells taking 17.19 mW; setup and hold slack are +0.205 and +0.069 ns, and the cell area is 688,806 um2.
+

@@ -17,14 +17,14 @@ Release 1.3 implements release 1.2's function anew with less power at the bench'
 | Figure | Release 1.2 | Release 1.3 | Run |
 |---|---|---|---|
 | power at the workload, partition | 30.40 mW | 26.77 mW (goal at most 27.3) | W4, W6 |
-| power at the workload, top with its partitions | 151.40 mW | 124.43 mW (goal at most 136.2) | W5, W6 |
+| power at the workload, top with its partitions | 151.40 mW | 124.26 mW (goal at most 136.2) | W5, W6 |
 | setup slow, partition / top / flat | +0.135 / +0.093 / +0.071 ns | +0.098 / +0.013 / +0.017 ns | R5, X1, R6 |
 | hold fast, partition / top / flat | +0.047 / +0.052 / +0.052 ns | +0.062 / +0.033 / +0.035 ns | R5, X1, R6 |
 | sign-off setup / hold, partition | +0.330 / +0.070 ns | +0.337 / +0.075 ns | W4, W6 |
 | `clk_core` skew across the hierarchy | 0.651 ns | 0.523 ns | X1, R6 |
 | static drop in total, default / workload activity | 0.516% / 0.418% (VDD) | 0.598% / 0.308% (VDD) | X1, R6 |
 
-The partition of release 1.3 ends in SIGNOFF PASS at `sector_engine_lp` (record W6). The top's power is the command's figure on the build before its last partition change (F7 of the power plan, scan-out drivers), whose whole run failed only the electrical check that F7 mends; on the final build the top's electrical and slack checks pass, and its whole run there is still to be recorded. Every project check passes on both new levels but the read-back of the top's hold at the slow corner, 0.006 ns apart against a tolerance of 0.005 ns, which stands on the pending list (run R6).
+The partition of release 1.3 ends in SIGNOFF PASS at `sector_engine_lp` (record W6). The top ends in SIGNOFF PASS at `roif_lp` on the final build, with 124.26 mW at the workload for the top with its partitions (record W6). Every project check passes on both new levels but the read-back of the top's hold at the slow corner, 0.006 ns apart against a tolerance of 0.005 ns, which stands on the pending list (run R6).
 
 Release 1.3 is not released yet: its release runs from a fresh clone are still to be made, and until then release 1.2 is the product described below.
 
