@@ -6,6 +6,7 @@ EQUIV ?= eqcheck
 TCLSH ?= tclsh
 PNR_RUN = $(PNR) -exit
 PNR_HOOKS = tools/layout_hooks.tcl
+PNR_REPORT_HOOKS = tools/report_hooks.tcl
 # three workers and the main thread keep a simulation within four cores
 SIM_RUN = $(SIM) sim --threads 3 --build-threads 3
 
