@@ -175,7 +175,7 @@ handoff-docs: $(HANDOFF_DOCS)
 .PHONY: report-% gate-% gate
 report-%: build/%/8_final.odb
 	for corner in slow typ fast; do \
-	  $(call flow_env,$*) FLOW_CORNER=$$corner FLOW_STEP=report $(PNR_RUN) flow/finish.tcl > build/$*/report_$$corner.log 2>&1 \
+	  $(call flow_env,$*) FLOW_CORNER=$$corner FLOW_STEP=report FLOW_REPORT_HOOKS=$(PNR_REPORT_HOOKS) $(PNR_RUN) flow/finish.tcl > build/$*/report_$$corner.log 2>&1 \
 	    || { tail -30 build/$*/report_$$corner.log; exit 1; }; \
 	done
 gate-%: report-%

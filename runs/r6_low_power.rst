@@ -117,7 +117,7 @@ The project's own analysis (``make power-analysis-1.3``, the layout tool's power
      - +0.098 / +0.013 / +0.017 ns
    * - hold fast, partition / top / flat
      - +0.047 / +0.052 / +0.052 ns
-     - +0.062 / +0.033 / +0.035 ns
+     - +0.062 / +0.035 / +0.035 ns (top +0.033 before the report hook, below)
    * - skew across the hierarchy
      - 0.651 ns
      - 0.523 ns (flip-flops alone 0.327)
@@ -157,6 +157,22 @@ Flat across the hierarchy (``make lp-checks``, check flat timing):
                     +0.062  u_engine0/g_lane[4].u_lane.part_z_ok -> u_pair_coeff.table_hit[29]
 
 The worst setup paths run from a hit stream's valid input through the pin receiver's write select into an entry's data pin, within the 2.7 ns input budget, and the worst hold paths from the AXI write data into its receiver's entries, within the cfg_clk budget; both are ports into skid entries that release 1.2 also had, and both pass with little margin, which is the closest release 1.3 comes to a target.
+
+Read-back of the top
+--------------------
+
+``make lp-checks`` on the final build failed one item of the read-back: the top's worst hold at registers at the slow corner read 0.208 ns from the hand-off views and 0.202 ns in the flow's final report, 0.006 ns apart against the read-back's tolerance of 0.005 ns. Both timers took the same path, ``s_axi_wdata[6]`` into ``u_regs.u_w.entry[1][6]/D``, with the same clock arrivals (3.013 against 3.014 ns) and the same slews into the ``sg13g2_a22oi_1`` in front of the register. The layout tool's delay calculation of that gate (``report_dcalc``) adds a correction for inputs that carry one signal and switch together (delay -0.031 ns, slew -0.021 ns on the early side), which the sign-off timer does not make; the gate's early output slew then reads 0.072 against 0.087 ns, and its load inverter 0.052 against 0.057 ns.
+
+The final report of release 1.3 now times each input of a gate by itself, as the sign-off timer does (the report hook in ``tools/``, called from ``flow/finish.tcl`` through ``lp/flow.patch``). No layout stage changes with it: the final stage ran again for its script and wrote the same DEF and database at both levels (top ``8_final.def`` sha256 starting 9becd8179edf, partition eca65b68eae7, before and after). On the same databases the flow's figures then read:
+
+.. code-block:: text
+
+   top, slow   registers setup 0.013  hold 0.208  (hold 0.202 before)
+   top, typ    registers setup 1.377  hold 0.099  (hold 0.096 before)
+   top, fast   registers setup 2.103  hold 0.035  (hold 0.033 before)
+   partition   unchanged: hold 0.221 / 0.122 / 0.062 at slow / typical / fast
+
+and ``make readback`` in release 1.3's tree passed at both levels, registers within 1 ps at every corner (``READBACK PASS sector_engine``, ``READBACK PASS roif``). The tolerance was not changed. The fast-corner hold that the worst paths above list (+0.030 ns, two digits in the report's endpoint list) is the same path; flat timing, which the sign-off timer makes, reads +0.035 ns on it.
 
 Not checked here
 ----------------

@@ -8,7 +8,7 @@ The top level of release 1.2 (run X1), drawn from its stream by `make eco-pictur
 
 Release 1.2 adds a per-frame ROI limit (`ROI_LIMIT`, trailer bit 27, `ROI_DISCARDED`; interface specification, section ROI limit) as a functional ECO on the routed top of release 1.1: the frozen sources stay as released and `make route` rebuilds release 1.1's databases byte for byte, while `eco/` patches a copy of them and changes the routed top by script (ECO plan). The partition is release 1.1's.
 
-**Status: SIGNOFF PASS at all three configurations**: the partition and release 1.1's top on run R5 (record W4), and the ECO's top on run X1 (record W5), whose configuration holds the pins, their order, the outline, every start cell's place and the top layers to release 1.1's final top and bounds the cells moved and added. The pending list holds one row, for release 1.3's top's read-back (above). Every timing session after routing reads its own corner's extraction: the slow corner with maximum RC, the fast corner with minimum RC (plan, section Corners). **Release 1.2 is commit d19f545**, release 1.1 is commit 51ab140 and release 1.0 is commit 3a8eb0e (releases are named by commit and listed in the release note). From fresh clones of d19f545 with an empty build and an empty `HOME`, `make ci` passed, `make signoff` ended in `make signoff PASS`, and `signoff run signoff/NAME.toml --release` ended in SIGNOFF PASS at all three configurations, with the lock check applied (record REL3: release 1.2). The figures below for the top come from the ECO's run X1 and its sign-off W5, those for the partition from runs R5 and W4, and those of the hand-off read-back from H3 (partition) and X1 (top).
+**Status: SIGNOFF PASS at all three configurations**: the partition and release 1.1's top on run R5 (record W4), and the ECO's top on run X1 (record W5), whose configuration holds the pins, their order, the outline, every start cell's place and the top layers to release 1.1's final top and bounds the cells moved and added. The pending list is empty. Every timing session after routing reads its own corner's extraction: the slow corner with maximum RC, the fast corner with minimum RC (plan, section Corners). **Release 1.2 is commit d19f545**, release 1.1 is commit 51ab140 and release 1.0 is commit 3a8eb0e (releases are named by commit and listed in the release note). From fresh clones of d19f545 with an empty build and an empty `HOME`, `make ci` passed, `make signoff` ended in `make signoff PASS`, and `signoff run signoff/NAME.toml --release` ended in SIGNOFF PASS at all three configurations, with the lock check applied (record REL3: release 1.2). The figures below for the top come from the ECO's run X1 and its sign-off W5, those for the partition from runs R5 and W4, and those of the hand-off read-back from H3 (partition) and X1 (top).
 
 ## Release 1.3, in progress
 
@@ -19,12 +19,12 @@ Release 1.3 implements release 1.2's function anew with less power at the bench'
 | power at the workload, partition | 30.40 mW | 26.77 mW (goal at most 27.3) | W4, W6 |
 | power at the workload, top with its partitions | 151.40 mW | 124.26 mW (goal at most 136.2) | W5, W6 |
 | setup slow, partition / top / flat | +0.135 / +0.093 / +0.071 ns | +0.098 / +0.013 / +0.017 ns | R5, X1, R6 |
-| hold fast, partition / top / flat | +0.047 / +0.052 / +0.052 ns | +0.062 / +0.033 / +0.035 ns | R5, X1, R6 |
+| hold fast, partition / top / flat | +0.047 / +0.052 / +0.052 ns | +0.062 / +0.035 / +0.035 ns | R5, X1, R6 |
 | sign-off setup / hold, partition | +0.330 / +0.070 ns | +0.337 / +0.075 ns | W4, W6 |
 | `clk_core` skew across the hierarchy | 0.651 ns | 0.523 ns | X1, R6 |
 | static drop in total, default / workload activity | 0.516% / 0.418% (VDD) | 0.598% / 0.308% (VDD) | X1, R6 |
 
-The partition of release 1.3 ends in SIGNOFF PASS at `sector_engine_lp` (record W6). The top ends in SIGNOFF PASS at `roif_lp` on the final build, with 124.26 mW at the workload for the top with its partitions (record W6). Every project check passes on both new levels but the read-back of the top's hold at the slow corner, 0.006 ns apart against a tolerance of 0.005 ns, which stands on the pending list (run R6).
+The partition of release 1.3 ends in SIGNOFF PASS at `sector_engine_lp` (record W6). The top ends in SIGNOFF PASS at `roif_lp` on the final build, with 124.26 mW at the workload for the top with its partitions (record W6). Every project check passes on both new levels. The read-back of the top's hold at the slow corner had stood 0.006 ns apart against a tolerance of 0.005 ns, because the layout tool's timer counts a gate's inputs that carry one signal as switching together; release 1.3's final report now times each input by itself, as the sign-off timer does, and the read-back passes within 1 ps (run R6).
 
 Release 1.3 is not released yet: its release runs from a fresh clone are still to be made, and until then release 1.2 is the product described below.
 
