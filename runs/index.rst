@@ -284,15 +284,15 @@ One row for each run that decided something. Figures are at the slow corner with
      -
      - partition 27.10 mW, top 131.50 mW by the layout tool's power engine (sign-off 30.40 and 151.40)
    * - R6
-     - 0b7bf33
+     - abee3e2
      - both
      - release 1.3: GDS of both levels, every project check
-     - +0.060, +0.090, flat +0.060
+     - +0.098, +0.013, flat +0.017
      - 0
-     - +0.062, +0.063, flat +0.062
+     - +0.062, +0.035, flat +0.035 (fast)
      -
      - 0
-     - 807,574 / 6,187,372 (design area); power 26.77 / 124.43 mW
+     - 807,603 / 6,193,154 (design area); power 26.77 / 124.26 mW
    * - B5
      - 42d6dd4
      - both
@@ -304,12 +304,12 @@ One row for each run that decided something. Figures are at the slow corner with
      -
      - 0 mismatches in 12 runs; mutants partition 27/30 and 18/20, top 26/30 and 19/20
    * - W6
-     - 0b7bf33
+     - abee3e2
      - both, release 1.3
-     - whole sign-off runs of sector_engine_lp (with --record) and roif_lp
-     - sign-off +0.315 (partition)
+     - whole sign-off runs of sector_engine_lp and roif_lp, both with --record
+     - sign-off +0.337, +0.205
      - 0
-     - sign-off +0.075 (partition)
+     - sign-off +0.075, +0.069
      -
      - 0
      - SIGNOFF PASS sector_engine_lp (26.77 mW) and roif_lp (124.26 mW)

@@ -172,7 +172,7 @@ The final report of release 1.3 now times each input of a gate by itself, as the
    top, fast   registers setup 2.103  hold 0.035  (hold 0.033 before)
    partition   unchanged: hold 0.221 / 0.122 / 0.062 at slow / typical / fast
 
-and ``make readback`` in release 1.3's tree passed at both levels, registers within 1 ps at every corner (``READBACK PASS sector_engine``, ``READBACK PASS roif``). The tolerance was not changed. The fast-corner hold that the worst paths above list (+0.030 ns, two digits in the report's endpoint list) is the same path; flat timing, which the sign-off timer makes, reads +0.035 ns on it.
+and ``make readback`` in release 1.3's tree passed at both levels, registers within 1 ps at every corner (``READBACK PASS sector_engine``, ``READBACK PASS roif``). The tolerance was not changed. The fast-corner hold that the worst paths above list (+0.030 ns, two digits in the report's endpoint list) is the same path; flat timing reads +0.035 ns on it. The flat timing and clock insertion checks run in the layout tool's timer with its default and were not run again with the hook, so their hold figures, and with them the ``cfg_clk`` window of the integration notes, lean to the safe side by the few picoseconds that inputs switching together take off an early path; the sign-off command's own hold slack is in record W6.
 
 Not checked here
 ----------------
