@@ -246,9 +246,11 @@ ci: check-lef bench place check-floorplan early route gate equiv-sector_engine e
   eco gate-eco equiv-eco bench-eco lp-ci
 
 # sign-off of every level from the routed databases, then the project's own checks;
-# every part runs to its end and the failures are listed together
+# every part runs to its end and the failures are listed together. release 1.3's
+# configurations run the lockstep bench, which reads release 1.2's renamed sources
+# (lp-reference)
 .PHONY: signoff
-signoff: route views handoff eco handoff-eco lp-route lp-handoff
+signoff: route views handoff eco handoff-eco lp-route lp-handoff lp-reference
 	failed=""; \
 	$(SIGNOFF) run signoff/sector_engine.toml || failed="$$failed signoff-sector_engine"; \
 	$(SIGNOFF) run signoff/roif.toml || failed="$$failed signoff-roif"; \
