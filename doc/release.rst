@@ -9,6 +9,9 @@ Pisanite-ROIF is released as the top level ``roif`` with its four hardened ``sec
    * - Release
      - Commit
      - Record
+   * - 1.3
+     - ``f62ec27``
+     - REL4: release 1.3
    * - 1.2
      - ``d19f545``
      - REL3: release 1.2
@@ -18,6 +21,46 @@ Pisanite-ROIF is released as the top level ``roif`` with its four hardened ``sec
    * - 1.0
      - ``3a8eb0e``
      - REL1: release 1.0
+
+Release 1.3
+-----------
+
+Release 1.3 is commit f62ec27. It is a new implementation of release 1.2's function, the per-frame ROI limit included, with less power at the bench's workload, in release 1.2's outline and pins, so that the chip's floorplan and the neighbours' pins do not change (power plan). Its release run from empty builds, in clones beside the locked limits, passed ``make ci`` and ``make signoff`` and ended in SIGNOFF PASS at the five configurations under the release bars, with the lock check applied (record REL4: release 1.3). At the workload the partition takes 26.77 mW and the top with its four partitions 124.26 mW, against 30.40 and 151.40 mW in release 1.2 (records W4, W5 and W6), 12% and 18% less, under the goals of 27.3 and 136.2 mW. Every target of release 1.2 is held (README, targets table), and no output of the block changes.
+
+Release 1.3's sources are release 1.2's patched sources with three more patches in ``lp/``, and the main flow builds both levels from them in a tree of their own (``make lp-route``, in ``build/lp/tree``). The released sources, flow and databases stay as they are: in the release run ``make route`` and the ECO stage rebuilt releases 1.1 and 1.2 byte for byte.
+
+Changed since 1.2
+~~~~~~~~~~~~~~~~~
+
+- Clock gating (``lp/gating.patch``): a register is clocked only when it loads a new value: the skid buffers' entries, the ``cfg_sync`` counters and ``ROI_DISCARDED``, the strip's configuration and edge copies, the partition's configuration registers, the hit banks' counts and the spare record. The patch is proved equivalent to release 1.2's synthesized netlists at both levels, registers paired, every new gate read as its enable (``make equiv-lp-gating``, in CI).
+- Activity (``lp/activity.patch``): the inner banks are read only for the first pair of an event or a new inner hit; the outer broadcast, the ROI banks' output register, the pair coefficient pipe and the trigger-number hops of the strip load only while their data is read. A lockstep bench (``make lp-lockstep``) runs release 1.2's RTL beside release 1.3's on the locked bench's twelve runs and compares every output of the top and of each partition in every cycle: 0 mismatches (record B5).
+- Layout (``lp/flow.patch``, ``lp/settings``): gate copies grouped by proximity, the outline held at release 1.2's, the partition's tree on 8- and 16-drive buffers, the configuration pins' buffers kept, tie cells one a pin, the trunk rerouted away from pins with temporary keep-outs, 4-drive buffers on the partition's scan outputs, and the final report timing each input of a gate by itself, as the sign-off timer does (run R6).
+- Sign-off: two configurations, ``signoff/sector_engine_lp.toml`` and ``signoff/roif_lp.toml``, with the power goals; the top's holds the ports, pins, pin order, outline and the TopMetal layers to release 1.2's final top (``[frozen]``, 8 of 8 passed) and runs the lockstep bench as an extra bench (record W6).
+- ``make ci`` runs release 1.3's levels to GDS, their flow gate, early sign-off, every equivalence job and the new configurations' lock, design and bench (``make lp-ci``); ``make signoff`` runs the five configurations and every project check on release 1.3's levels (``make lp-checks``).
+- Hand-off: ``make lp-handoff`` writes release 1.3's views into ``build/lp/tree/build/handoff``. The mean clock insertion from the ``clk_core`` pin is 2.936 ns at the slow corner and 1.208 ns at the fast corner, and ``cfg_clk`` may arrive between 0.176 ns ahead of and 0.163 ns behind ``clk_core`` at the pins (integration notes, section Release 1.3).
+
+Known limitations and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The top's flat setup slack is +0.017 ns at the slow corner, on a hit stream's valid input into its pin receiver's entries, within the input budget of 2.7 ns; the sign-off command reads +0.205 ns at the top (runs R6 and W6).
+- ``cfg_clk`` may now lag ``clk_core`` by at most 0.163 ns at the pins, against 0.199 ns in release 1.2: a chip built around release 1.2's window must check its tree against the narrower one.
+- The power figures are the sign-off command's count. The layout tool's power engine counts half of a register clock pin's energy and reads less (record A1), so the layout's own power reports are not the figure of record.
+- The lockstep bench compares in ``clk_core`` cycles only and does not run scan mode. The sign-off command's mutant and coverage draws ran on the tree before the last change of gating.patch (the trigger-number hops) and were not repeated; the survivors are listed in record B5.
+- The flat timing and clock insertion checks keep the layout tool's default of inputs switching together, so their hold figures and the ``cfg_clk`` window lean to the safe side by a few picoseconds (run R6).
+- Layout results move a lot with small changes of settings; run R6 lists the builds that were judged and dropped.
+- Every limitation of release 1.2 above stands, ``limit_backpressure`` included; the skew's margin is now 0.177 ns (0.523 ns against 0.7 ns, run R6).
+
+Rebuilding
+~~~~~~~~~~
+
+From a clone checked out at the release's commit, with ``build/`` empty or a link to an empty folder:
+
+.. code-block:: sh
+
+   git checkout f62ec27
+   make ci            # as for 1.2, then release 1.3's levels, their equivalence and bench
+   make signoff       # the sign-off command at the five configurations, then every project check
+   make lp-handoff    # release 1.3's views in build/lp/tree/build/handoff
 
 Release 1.2
 -----------

@@ -313,6 +313,16 @@ One row for each run that decided something. Figures are at the slow corner with
      -
      - 0
      - SIGNOFF PASS sector_engine_lp (26.77 mW) and roif_lp (124.26 mW)
+   * - REL4
+     - f62ec27
+     - both, ECO, release 1.3
+     - release 1.3: make ci, make signoff, release bars at the five configurations from empty builds, lock check applied
+     - sign-off +0.337, +0.205 (release 1.3)
+     - 0
+     - sign-off +0.075, +0.069 (release 1.3)
+     -
+     - 0
+     - SIGNOFF PASS at the five configurations; make signoff PASS; 26.77 / 124.26 mW
 
 .. toctree::
 
@@ -351,3 +361,4 @@ One row for each run that decided something. Figures are at the slow corner with
    r6_low_power
    b5_lockstep_bench
    w6_whole_signoff
+   rel4_release

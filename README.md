@@ -2,17 +2,17 @@
 
 Pisanite-ROIF is the slow-pion region-of-interest finder of one 45-degree concentrator of the pixel vertex detector. It takes four phi-ordered hit streams and a trigger number per event, searches each of four sectors for triplets of inner, middle and outer hits that lie on a circle through the beam spot and a line in r-z, and sends one frame of ROI records per event to the pixel data filter. It is built in IHP SG13G2 for 150 MHz under a long-life set-up: a `roif` top level with four ROI-bank SRAMs and four `sector_engine` partitions of six SRAMs and five test lanes each.
 
-![The whole routed top level of release 1.2 from its stream](doc/images/roif_eco_layout.png)
+![The whole routed top level of release 1.3 from its stream](doc/images/lp_roif_layout.png)
 
-The top level of release 1.2 (run X1), drawn from its stream by `make eco-pictures`: partitions outlined in white with their cells in teal, the top's strip cells in violet, SRAM banks in blue, the `clk_core` trunk in yellow and the south edge's pins in green.
+The top level of release 1.3 (run R6), drawn from its stream by `make lp-pictures`: partitions outlined in white with their cells in teal, the top's strip cells in violet, SRAM banks in blue, the `clk_core` trunk in yellow and the south edge's pins in green.
 
-Release 1.2 adds a per-frame ROI limit (`ROI_LIMIT`, trailer bit 27, `ROI_DISCARDED`; interface specification, section ROI limit) as a functional ECO on the routed top of release 1.1: the frozen sources stay as released and `make route` rebuilds release 1.1's databases byte for byte, while `eco/` patches a copy of them and changes the routed top by script (ECO plan). The partition is release 1.1's.
+Release 1.3 implements release 1.2's function anew with less power at the bench's workload, in release 1.2's outline and pins, so that the chip's floorplan and the neighbours' pins do not change (power plan, `doc/power_plan.rst`). Registers are clocked only when they load a new value, the inner hit banks are read only for a new inner hit, gate copies are grouped by proximity, and the partition's clock tree keeps its insertion delay. Its sources are release 1.2's patched sources with the patches in `lp/`, built by the main flow in a tree of their own (`make lp-route`), so that releases 1.1 and 1.2 still rebuild as released. The analysis of release 1.2's power is record A1, the implementation run R6, the lockstep bench B5 and the sign-off runs W6.
 
-**Status: SIGNOFF PASS at all three configurations**: the partition and release 1.1's top on run R5 (record W4), and the ECO's top on run X1 (record W5), whose configuration holds the pins, their order, the outline, every start cell's place and the top layers to release 1.1's final top and bounds the cells moved and added. The pending list is empty. Every timing session after routing reads its own corner's extraction: the slow corner with maximum RC, the fast corner with minimum RC (plan, section Corners). **Release 1.2 is commit d19f545**, release 1.1 is commit 51ab140 and release 1.0 is commit 3a8eb0e (releases are named by commit and listed in the release note). From fresh clones of d19f545 with an empty build and an empty `HOME`, `make ci` passed, `make signoff` ended in `make signoff PASS`, and `signoff run signoff/NAME.toml --release` ended in SIGNOFF PASS at all three configurations, with the lock check applied (record REL3: release 1.2). The figures below for the top come from the ECO's run X1 and its sign-off W5, those for the partition from runs R5 and W4, and those of the hand-off read-back from H3 (partition) and X1 (top).
+Release 1.2 added a per-frame ROI limit (`ROI_LIMIT`, trailer bit 27, `ROI_DISCARDED`; interface specification, section ROI limit) as a functional ECO on the routed top of release 1.1: the frozen sources stay as released and `make route` rebuilds release 1.1's databases byte for byte, while `eco/` patches a copy of them and changes the routed top by script (ECO plan). Release 1.3 carries that function in its own RTL.
 
-## Release 1.3, in progress
+**Status: SIGNOFF PASS at all five configurations**: release 1.3's partition and top on run R6 (record W6), whose top configuration holds the ports, pins, pin order, outline and top layers to release 1.2's final top; the partition and release 1.1's top on run R5 (record W4); and release 1.2's ECO top on run X1 (record W5). The pending list is empty. Every timing session after routing reads its own corner's extraction: the slow corner with maximum RC, the fast corner with minimum RC (plan, section Corners). **Release 1.3 is commit f62ec27**, release 1.2 is commit d19f545, release 1.1 is commit 51ab140 and release 1.0 is commit 3a8eb0e (releases are named by commit and listed in the release note). From fresh clones of f62ec27 with an empty build and an empty `HOME`, `make ci` passed, `make signoff` ended in `make signoff PASS`, and `signoff run signoff/NAME.toml --release` ended in SIGNOFF PASS at all five configurations, with the lock check applied (record REL4: release 1.3). The figures below come from run R6 and its sign-off W6 unless the run column names another.
 
-Release 1.3 implements release 1.2's function anew with less power at the bench's workload, in release 1.2's outline and pins (power plan, `doc/power_plan.rst`). Registers are clocked only when they load a new value, the inner hit banks are read only for a new inner hit, gate copies are grouped by proximity, and the partition's clock tree keeps its insertion delay. Its sources are release 1.2's patched sources with the patches in `lp/`, built by the main flow in a tree of their own (`make lp-route`), so that releases 1.1 and 1.2 still rebuild as released. The analysis of release 1.2's power is record A1, the implementation run R6, the lockstep bench B5 and the sign-off runs W6.
+## Release 1.3 against release 1.2
 
 | Figure | Release 1.2 | Release 1.3 | Run |
 |---|---|---|---|
@@ -21,50 +21,52 @@ Release 1.3 implements release 1.2's function anew with less power at the bench'
 | setup slow, partition / top / flat | +0.135 / +0.093 / +0.071 ns | +0.098 / +0.013 / +0.017 ns | R5, X1, R6 |
 | hold fast, partition / top / flat | +0.047 / +0.052 / +0.052 ns | +0.062 / +0.035 / +0.035 ns | R5, X1, R6 |
 | sign-off setup / hold, partition | +0.330 / +0.070 ns | +0.337 / +0.075 ns | W4, W6 |
+| sign-off setup / hold, top | +0.225 / +0.065 ns | +0.205 / +0.069 ns | W5, W6 |
 | `clk_core` skew across the hierarchy | 0.651 ns | 0.523 ns | X1, R6 |
 | static drop in total, default / workload activity | 0.516% / 0.418% (VDD) | 0.598% / 0.308% (VDD) | X1, R6 |
+| `cfg_clk` window at the pins, ahead / behind `clk_core` | 0.181 / 0.199 ns | 0.176 / 0.163 ns | X1, R6 |
 
-The partition of release 1.3 ends in SIGNOFF PASS at `sector_engine_lp` (record W6). The top ends in SIGNOFF PASS at `roif_lp` on the final build, with 124.26 mW at the workload for the top with its partitions (record W6). Every project check passes on both new levels. The read-back of the top's hold at the slow corner had stood 0.006 ns apart against a tolerance of 0.005 ns, because the layout tool's timer counts a gate's inputs that carry one signal as switching together; release 1.3's final report now times each input by itself, as the sign-off timer does, and the read-back passes within 1 ps (run R6).
-
-Release 1.3 is not released yet: its release runs from a fresh clone are still to be made, and until then release 1.2 is the product described below.
+The static drop rises at the default activity and falls at the workload's; the cause of the rise at the default activity was not analysed, and both stay far under the 3% in total. The `cfg_clk` window behind `clk_core` is 36 ps narrower: a chip built around release 1.2's window must check its tree against release 1.3's (integration notes, section Release 1.3).
 
 ## Targets
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured, release 1.3 | Run |
 |---|---|---|---|
-| clock `clk_core`, slow corner with aging and maximum RC | 6.666 ns | routed setup +0.135 ns (partition), +0.093 ns (top), flat +0.071 ns; sign-off +0.330 ns (partition), +0.225 ns (top) | R5, X1, W4, W5 |
-| clock `cfg_clk` | 13.332 ns | within the top's figures | X1 |
-| hold, fast corner with minimum RC | no negative slack | +0.047 ns (partition), +0.052 ns (top), flat +0.052 ns; sign-off +0.070 ns (partition), +0.065 ns (top) | R5, X1, W4, W5 |
-| lane utilization, sustained workload | at least 85% | 86.3% at the bench's seed (17.259 tests per cycle at 5 lanes, 200 events), also with the limit at 8; 85.7% to 87.1% at seeds 2 to 6, mean 86.5% | B2, B3, B4 |
-| lanes per engine | 2 to 7, count nearest 28,000 cells | 5 (29,285 cells) | S1, W4 |
-| cells, partition / top | ceiling 56,000 / 36,000 | 29,285 / 23,640 after synthesis | W4, W5 |
-| outline | at most 7 mm2, about 2.5 to 1; goal 1,327,000 / 6,905,000 um2 | 1,002.72 x 1,323.00 um (1,326,599 um2) and 4,169.76 x 1,655.64 um (6,903,621 um2), 2.52 to 1, unchanged by the ECO | F1, W4, W5 |
-| partition utilization | 62% | 62.5% routed | R5 |
-| channels between partitions | at most 40 um | 39.84 um | R5, X1 |
-| `clk_core` skew across the hierarchy | at most 0.7 ns over flip-flops and clock gates | 0.651 ns (flip-flops alone 0.402 ns) | X1 |
-| clock slew, every clock-tree pin, all corners and modes | at most 0.5 ns | 0.331 ns (partition, slow), 0.308 ns (top, slow) | R5, X1 |
-| static IR drop per rail, VDD / VSS | 2.0% partition, 1.0% top, 3% in total | partition 0.281% / 0.264%, top 0.235% / 0.196%, 0.516% / 0.460% in total at the default activity; 0.418% / 0.321% in total at the workload's | R5, X1 |
-| trunk on Metal4 and Metal5 at 0.40 / 0.42 um | full compliance, stubs under 10 um aside | full compliance at both levels; the ECO's top has release 1.1's trunk wires | R5, X1 |
-| router violations, antennas, DRC, LVS | none | 0, 0 at both levels; DRC and LVS pass | R5, X1, W4, W5 |
-| final netlist against the RTL, scan held off | equivalent | equivalent at both levels, through the synthesized netlist; the ECO's top against the synthesized patched RTL | R5, X1 |
-| ECO: start cells moved, cells added | none moved; added within the ECO plan's bound of 1,500 | 0 moved or resized; 1,286 added, 445 removed, 2,657 nets routed again | X1, W5 |
-| hand-off views read back, each corner's own parasitics | the flow's figures, within the read-back's own tolerance of 5 ps at registers (a project check) | within 2 ps at every corner (partition), within 1 ps (ECO's top); output ports read 0.065 to 0.403 ns more at the top, as the two timers count an output budget differently | H3, X1 |
+| clock `clk_core`, slow corner with aging and maximum RC | 6.666 ns | routed setup +0.098 ns (partition), +0.013 ns (top), flat +0.017 ns; sign-off +0.337 ns (partition), +0.205 ns (top) | R6, W6 |
+| clock `cfg_clk` | 13.332 ns | within the top's figures | R6 |
+| hold, fast corner with minimum RC | no negative slack | +0.062 ns (partition), +0.035 ns (top), flat +0.035 ns; sign-off +0.075 ns (partition), +0.069 ns (top) | R6, W6 |
+| power at the bench's workload, sign-off command's count | at least 10% below release 1.2: at most 27.3 mW (partition), 136.2 mW (top with its partitions) | 26.77 mW, 124.26 mW | W6 |
+| lane utilization, sustained workload | at least 85% | 86.3% at the bench's seed (17.259 tests per cycle at 5 lanes, 200 events); release 1.3's outputs equal release 1.2's in every cycle of the bench's twelve runs, and release 1.2 gave 85.7% to 87.1% at seeds 2 to 6 | W6, B5, B3 |
+| lanes per engine | 2 to 7, count nearest 28,000 cells | 5 (29,132 cells) | W6 |
+| cells, partition / top | ceiling 56,000 / 36,000 | 29,132 / 24,245 after synthesis | W6 |
+| outline and pins | at most 7 mm2, about 2.5 to 1; goal 1,327,000 / 6,905,000 um2; release 1.2's outline, pins and pin order | 1,002.72 x 1,323.00 um (1,326,599 um2) and 4,169.76 x 1,655.64 um (6,903,621 um2), 2.52 to 1; ports, pins, pin order, outline and top layers held to release 1.2's final top (8 of 8) | W6 |
+| partition utilization | 62% | 62.8% routed | R6 |
+| channels between partitions | at most 40 um | 39.84 um | R6 |
+| `clk_core` skew across the hierarchy | at most 0.7 ns over flip-flops and clock gates | 0.523 ns (flip-flops alone 0.327 ns) | R6 |
+| clock slew, every clock-tree pin, all corners and modes | at most 0.5 ns | 0.290 ns (partition, slow), 0.406 ns (top, slow) | R6 |
+| static IR drop per rail, VDD / VSS | 2.0% partition, 1.0% top, 3% in total | partition 0.440% / 0.383%, top 0.158% / 0.158%, 0.598% / 0.542% in total at the default activity; 0.308% / 0.260% in total at the workload's | R6 |
+| trunk on Metal4 and Metal5 at 0.40 / 0.42 um | full compliance, stubs under 10 um aside | full compliance at both levels | R6 |
+| router violations, antennas, DRC, LVS | none | 0, 0 at both levels; DRC and LVS pass | R6, W6 |
+| final netlist against the RTL, scan held off | equivalent | equivalent at both levels, through the synthesized netlist; the new clock gates proved against release 1.2's synthesized RTL | R6, B5 |
+| hand-off views read back, each corner's own parasitics | the flow's figures, within the read-back's own tolerance of 5 ps at registers (a project check) | within 1 ps at every corner at both levels | R6 |
 
-Nothing of release 1.2 is on the pending list. What stays open is listed with the known limitations in the release note (`doc/release.rst`), among them: a record to be discarded waits behind kept records of its frame on their way to the collector, so the bench's `limit_backpressure`, which checks the request that a discarded record never holds an engine or a bank, fails and is listed (record B4); the skew's margin of 0.049 ns to its limit, 10 ps less than in release 1.1, from the new wires' load on the trunk; the phase window of `cfg_clk` that the chip's tree must hold; the flow's setup below the sign-off figure, since it reads a more pessimistic Liberty revision; output-port slack read differently by the flow's timer and the sign-off timer and bounded, not predicted; the direct final-netlist-to-RTL equivalence left inconclusive; seven surviving mutants of release 1.1.
+The pending list is empty. What stays open is listed with the known limitations in the release note (`doc/release.rst`), among them: the top's flat setup margin of +0.017 ns on a hit stream's valid input into its pin receiver; the narrower `cfg_clk` window behind `clk_core`; the lockstep bench compares in `clk_core` cycles and leaves scan mode out, and the sign-off command's mutant draws ran on the tree before the last change of the gating patch (record B5); and release 1.2's: a record to be discarded waits behind kept records of its frame on their way to the collector, so the bench's `limit_backpressure` fails and is listed (record B4); the phase window of `cfg_clk` that the chip's tree must hold; the flow's setup below the sign-off figure, since it reads a more pessimistic Liberty revision; output-port slack read differently by the flow's timer and the sign-off timer and bounded, not predicted; the direct final-netlist-to-RTL equivalence left inconclusive; seven surviving mutants of release 1.1.
 
 Runs are recorded in `runs/`, whose index page holds the run table.
 
 ## Sign-off
 
-The sign-off command `signoff` judges both levels, the partition first, since the top takes its whole run as the partition's proof, the ECO's top under its own configuration (`signoff/roif_eco.toml`), and release 1.3's levels under `signoff/sector_engine_lp.toml` and `signoff/roif_lp.toml`, whose goals bound the power at the workload. The runs on run R5's layout and on the ECO's run X1 (`signoff run signoff/NAME.toml --record`) ended as follows:
+The sign-off command `signoff` judges both levels, the partition first, since the top takes its whole run as the partition's proof, the ECO's top under its own configuration (`signoff/roif_eco.toml`), and release 1.3's levels under `signoff/sector_engine_lp.toml` and `signoff/roif_lp.toml`, whose goals bound the power at the workload. The runs on run R5's layout, on the ECO's run X1 and on release 1.3's run R6 (`signoff run signoff/NAME.toml --record`) ended as follows:
 
 ```text
 SIGNOFF PASS sector_engine: 30 passed; not applicable: frozen, levels, faults, record
 SIGNOFF PASS roif: 31 passed; not applicable: frozen, faults, record
 SIGNOFF PASS roif_eco: 32 passed; not applicable: faults, record
+SIGNOFF PASS sector_engine_lp: 30 passed; not applicable: frozen, levels, faults, record
+SIGNOFF PASS roif_lp: 32 passed; not applicable: faults, record
 ```
 
-Their figures stand in `runs/signoff.csv`, and the records W4 and W5 give the excerpts. The ECO's sign-off setup and hold slack are +0.225 and +0.065 ns (record W5). From an empty build of release 1.2's commit, `make signoff` took 2 hours 5 minutes 42 seconds and ended in `make signoff PASS`, with SIGNOFF PASS at the three configurations and every project check passing on the released levels and on the ECO's top (record REL3). The project's own checks, which the command does not make, run under `make signoff` after it, on the released levels and on the ECO's top (`make eco-checks`): the flow gate, the routed floorplan check, the trunk report, clock slew at every clock-tree pin, skew and timing flat across the hierarchy, static drop against each level's share at the default and at the workload's activity, TopMetal2 spacing, the clock insertion report, the final-netlist equivalence, the four-state reset simulation, the run-state probe, the scan shift through every chain and the read-back of the hand-off views. Each was seen to fail once on a bad input (records C1, C2, B3, D1, L1, H1, H2 and H3). CI also compares the kit's technology LEF with the platform's copy that the layout reads (run L1). The drop check takes each supply pin shape as an ideal source along its whole strap, so it can't see a strap missing under its pin; record C1 gives the weakness and its size.
+Their figures stand in `runs/signoff.csv`, and the records W4, W5 and W6 give the excerpts. The ECO's sign-off setup and hold slack are +0.225 and +0.065 ns (record W5), release 1.3's top's +0.205 and +0.069 ns (record W6). From an empty build of release 1.3's commit, `make signoff` took 2 hours 44 minutes 17 seconds and ended in `make signoff PASS`, with SIGNOFF PASS at the five configurations and every project check passing on the released levels, on the ECO's top and on release 1.3's levels (record REL4). The project's own checks, which the command does not make, run under `make signoff` after it, on the released levels, on the ECO's top (`make eco-checks`) and on release 1.3's levels (`make lp-checks`, which adds the gate equivalence against release 1.2 and the lockstep bench): the flow gate, the routed floorplan check, the trunk report, clock slew at every clock-tree pin, skew and timing flat across the hierarchy, static drop against each level's share at the default and at the workload's activity, TopMetal2 spacing, the clock insertion report, the final-netlist equivalence, the four-state reset simulation, the run-state probe, the scan shift through every chain and the read-back of the hand-off views. Each was seen to fail once on a bad input (records C1, C2, B3, D1, L1, H1, H2 and H3). CI also compares the kit's technology LEF with the platform's copy that the layout reads (run L1). The drop check takes each supply pin shape as an ideal source along its whole strap, so it can't see a strap missing under its pin; record C1 gives the weakness and its size.
 
 The final netlist of each level is proved equal to its synthesized netlist with registers paired by name (`make equiv-final`), and CI proves each synthesized netlist equal to the RTL (`make equiv-LEVEL`), which together prove the final netlist equal to the RTL. A direct comparison of the partition's final netlist with the RTL stayed inconclusive after 1,800 s (run R3, and the Tools notes in `tools/`, section Final-netlist equivalence).
 
