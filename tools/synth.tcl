@@ -93,7 +93,12 @@ set_clock_gating -off
 set ::env(DESIGN_DIR) [file normalize build/longlife]
 read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
 
-synthesize -stages [file join $out stages]
+# a speed grade may ask for more effort, through SYNTH_OPTIONS of tools/tools.mk
+set options {}
+if {[info exists env(SYNTH_OPTIONS)]} {
+  set options $env(SYNTH_OPTIONS)
+}
+synthesize {*}$options -stages [file join $out stages]
 
 # netlist and reports
 write_netlist -flat -paths [file join $out synth.v]

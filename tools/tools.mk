@@ -23,12 +23,19 @@ $(LONGLIFE) &: build/stamp/longlife.sha
 .PHONY: longlife
 longlife: $(LONGLIFE)
 
-# synthesis, one run a level
-$(foreach level,roif sector_engine,$(eval $(call content_stamp,synth-$(level),tools/synth.tcl $(RTL_SOURCES) constraints/common.sdc constraints/$(level)_func.sdc $(LONGLIFE))))
+# synthesis, one run a level; SYNTH_OPTIONS are the synthesis command's own options, kept in
+# a file so that a change of them redoes synthesis
+# a tree may hold its own in a file synth.options
+SYNTH_OPTIONS ?= $(if $(wildcard synth.options),$(shell cat synth.options))
+build/stamp/synth-options.txt: FORCE
+	@mkdir -p build/stamp
+	@echo '$(SYNTH_OPTIONS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(foreach level,roif sector_engine,$(eval $(call content_stamp,synth-$(level),tools/synth.tcl build/stamp/synth-options.txt $(RTL_SOURCES) constraints/common.sdc constraints/$(level)_func.sdc $(LONGLIFE))))
 build/%/synth/synth.v: build/stamp/synth-%.sha $(LONGLIFE)
 	rm -rf build/$*/synth
 	mkdir -p build/$*/synth
-	TMPDIR=/tmp $(SYNTH) tools/synth.tcl $* build/$*/synth > build/$*/synth/synth.log 2>&1 || { tail -20 build/$*/synth/synth.log; exit 1; }
+	TMPDIR=/tmp SYNTH_OPTIONS='$(SYNTH_OPTIONS)' $(SYNTH) tools/synth.tcl $* build/$*/synth > build/$*/synth/synth.log 2>&1 || { tail -20 build/$*/synth/synth.log; exit 1; }
 	grep -h 'FLOW-040' build/$*/synth/synth.log
 	cat build/$*/synth/cells.txt
 
