@@ -272,3 +272,6 @@ include eco/eco.mk
 
 # release 1.3, the lower-power implementation of release 1.2; it reads the ECO rules above
 include lp/lp.mk
+
+# release 1.4, the 165 MHz grade of release 1.3; it reads the rules of release 1.3 above
+include grade165/grade.mk

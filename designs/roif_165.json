@@ -1,0 +1,96 @@
+{
+ "top": "roif",
+ "files": [
+  "grade165/rtl/roif_pkg.sv",
+  "grade165/rtl/axi_regs.sv",
+  "grade165/rtl/cfg_sync.sv",
+  "grade165/rtl/clock_gate.sv",
+  "grade165/rtl/collector.sv",
+  "grade165/rtl/collector_stage.sv",
+  "grade165/rtl/engine_ctrl.sv",
+  "grade165/rtl/engine_feed.sv",
+  "grade165/rtl/event_align.sv",
+  "grade165/rtl/hit_banks.sv",
+  "grade165/rtl/hit_ingress.sv",
+  "grade165/rtl/match_arb.sv",
+  "grade165/rtl/outer_bcast.sv",
+  "grade165/rtl/pair_coeff.sv",
+  "grade165/rtl/pair_gen.sv",
+  "grade165/rtl/reset_sync.sv",
+  "grade165/rtl/roi_bank.sv",
+  "grade165/rtl/roif.sv",
+  "grade165/rtl/sector_engine.sv",
+  "grade165/rtl/skid_buffer.sv",
+  "grade165/rtl/sram_256x32.sv",
+  "grade165/rtl/test_lane.sv",
+  "grade165/rtl/trig_fifo.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk_core",
+   "period_ns": 6.06,
+   "target_ns": 6.06
+  },
+  {
+   "port": "cfg_clk",
+   "period_ns": 12.12,
+   "target_ns": 12.12
+  }
+ ],
+ "reset": {
+  "port": "rst_core_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "rst_cfg_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "roif_tb",
+  "files": [
+   "build/g165/tree/model/roif_model_pkg.sv",
+   "build/g165/tree/tb/roif_bench_pkg.sv",
+   "build/g165/tree/tb/roif_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=ready",
+   "+test=axi",
+   "+test=overflow",
+   "+test=align",
+   "+test=core_reset",
+   "+test=cfg_reset",
+   "+test=reset_min +verilator+rand+reset+2",
+   "+test=directed",
+   "+test=dense",
+   "+test=run_reset",
+   "+test=first_access,limit"
+  ]
+ },
+ "spec": "doc/interface.rst",
+ "model": "build/g165/tree/model/roif_model_pkg.sv",
+ "macros": [
+  "RM_IHPSG13_1P_256x32_c2_bm_bist",
+  "sector_engine"
+ ],
+ "platform": "ihp-sg13g2",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "build/g165/tree/constraints/roif_func.sdc"
+  ]
+ },
+ "goal": null,
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,74 @@
+# release 1.4 against release 1.3 by records: tests/grade_compare.sv stands release 1.3's
+# sources beside the grade's roif, as modules renamed with a prefix, and tests/pipeline_depth.sv
+# watches the test pipeline of every partition. roif_pkg is read once, so both releases must
+# have the same one
+ifndef LP_INSIDE
+
+G165_REFERENCE := $(G165)/reference
+G165_PREFIX := r13_
+g165_modules = $(shell sed -n -E 's/^module +([a-z0-9_]+).*/\1/p' $(LP_TREE)/rtl/*.sv | paste -sd '|')
+
+$(G165_REFERENCE)/stamp: $(LP_TREE)/stamp
+	rm -rf $(G165_REFERENCE)
+	mkdir -p $(G165_REFERENCE)
+	for file in $(LP_TREE)/rtl/*.sv; do \
+	  if [ "$$(basename $$file)" = roif_pkg.sv ]; then continue; fi; \
+	  sed -E 's/^( *(module +)?)($(g165_modules))\b/\1$(G165_PREFIX)\3/' $$file \
+	    > $(G165_REFERENCE)/$(G165_PREFIX)$$(basename $$file); \
+	done
+	test -s $(G165_REFERENCE)/$(G165_PREFIX)roif.sv
+	! grep -nE '^ *($(g165_modules))\b' $(G165_REFERENCE)/*.sv
+	touch $@
+
+.PHONY: g165-reference g165-compare
+g165-reference: $(G165_REFERENCE)/stamp
+
+# the locked bench's runs of the grade's design file, each with the grade's rtl, the reference
+# and both checks. a run passes when it ends in BENCH PASS, its compare summary counts no
+# mismatch and every partition prints its pipeline depth. COMPARE_RTL, COMPARE_BENCH and
+# COMPARE_DIR take another copy of the rtl, another bench and another folder for the logs
+COMPARE_DESIGN := designs/roif_165.json
+COMPARE_RTL ?= grade165/rtl
+COMPARE_BENCH ?= $(G165_TREE)
+COMPARE_DIR ?= $(G165)/compare
+
+g165-compare: $(LP_TREE)/stamp $(G165_REFERENCE)/stamp
+	cmp $(COMPARE_RTL)/roif_pkg.sv $(LP_TREE)/rtl/roif_pkg.sv \
+	  || { echo "g165-compare: roif_pkg of $(COMPARE_RTL) differs from release 1.3's, which the reference shares"; exit 1; }
+	test -s $(COMPARE_BENCH)/tb/roif_tb.sv
+	test -s $(COMPARE_BENCH)/model/roif_model_pkg.sv
+	rm -rf $(COMPARE_DIR)
+	mkdir -p $(COMPARE_DIR)
+	printf '%s\n' +define+FUNCTIONAL $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	  $(COMPARE_RTL)/roif_pkg.sv $$(ls $(COMPARE_RTL)/*.sv | grep -v '/roif_pkg\.sv$$') \
+	  $(COMPARE_BENCH)/model/roif_model_pkg.sv $(COMPARE_BENCH)/tb/roif_bench_pkg.sv $(COMPARE_BENCH)/tb/roif_tb.sv \
+	  tests/grade_compare.sv tests/pipeline_depth.sv $(G165_REFERENCE)/*.sv '--top-module roif_tb' > $(COMPARE_DIR)/files.f
+	$(PYTHON_EXE) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	  $(COMPARE_DESIGN) > $(COMPARE_DIR)/runs.txt
+	test $$(wc -l < $(COMPARE_DIR)/runs.txt) -eq 12
+	failed=0; \
+	while read -r arguments; do \
+	  name=$$(echo $$arguments | sed -E 's/(^| )\+/\1/g; s/ /,/g'); \
+	  log=$(COMPARE_DIR)/$$name.log; \
+	  status=0; \
+	  start=$$(date +%s%N); \
+	  $(SIM_RUN) -f $(COMPARE_DIR)/files.f $$arguments +period_ns=6.060 > $$log 2>&1 < /dev/null || status=$$?; \
+	  tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	  seconds="$$((tenths / 10)).$$((tenths % 10)) s"; \
+	  engines=$$(grep -oE '^pipeline depth: [0-9]+ cycles from the outer-bank read to the match flag, [1-9][0-9]* tests, .*u_engine[0-3]\.' $$log \
+	    | grep -oE 'u_engine[0-3]' | sort -u | wc -l); \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log \
+	    && grep -qE '^grade compare: [0-9]+ roi records, [0-9]+ axi responses, 0 mismatches$$' $$log && [ $$engines -eq 4 ] \
+	    && ! grep -q 'grade compare mismatch' $$log && ! grep -q 'pipeline depth violation' $$log; then \
+	    echo "PASS $$name ($$seconds): $$(grep '^grade compare: ' $$log)"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "FAIL $$name ($$seconds, exit $$status, depth lines of $$engines partitions), see $$log"; \
+	    grep -m 8 -E '^grade compare|^pipeline depth|BENCH (ERROR|FAIL)' $$log || true; \
+	  fi; \
+	done < $(COMPARE_DIR)/runs.txt; \
+	if [ $$failed -ne 0 ]; then echo "g165-compare FAIL: $$failed of 12 runs"; exit 1; fi; \
+	echo "g165-compare PASS: 12 of 12 runs"
+
+endif

@@ -1,0 +1,9 @@
+
+# release 1.4: the SRAM read takes 5.9 ns of the 6.060 ns period at the slow corner, and the
+# banks already hang on the first net below the root, so the registers' tree starts five
+# buffers further down and the banks lead their read registers by more
+set tree_delay_cells {sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8}
+set sram_clock_advance 0.85
+# the multiplier block north of the spine leaves up to 300 gcells over capacity on Metal2
+# after the grade's repairs, which detailed routing clears
+set overflow_limit 400
