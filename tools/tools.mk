@@ -12,6 +12,9 @@ SIM_RUN = $(SIM) sim --threads 3 --build-threads 3
 
 RTL_SOURCES := $(wildcard rtl/*.sv)
 
+# the bench's clk_core period; a tree of a speed grade holds its own in a file bench.period
+BENCH_PERIOD ?= $(if $(wildcard bench.period),$(shell cat bench.period),6.666)
+
 # long-life set-up
 LONGLIFE := build/longlife/longlife.sdc build/longlife/trunk_rule.tcl
 
@@ -70,7 +73,7 @@ WORKLOAD_SOURCES = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdc
 $(WORKLOAD_ACTIVITY): build/sector_engine/8_final.odb build/roif/8_final.odb model/roif_model_pkg.sv tb/roif_bench_pkg.sv tb/roif_tb.sv
 	mkdir -p build/activity
 	{ echo +define+FUNCTIONAL; for file in $(WORKLOAD_SOURCES); do echo $$file; done; echo --top-module roif_tb; } > build/activity/files.f
-	$(SIM_RUN) -nospecify -f build/activity/files.f +test=workload +period_ns=6.666 \
+	$(SIM_RUN) -nospecify -f build/activity/files.f +test=workload +period_ns=$(BENCH_PERIOD) \
 	  --activity $@.new --activity-scope roif_tb.dut > build/activity/workload.log 2>&1 || { tail -20 build/activity/workload.log; exit 1; }
 	grep -q '^BENCH PASS' build/activity/workload.log || { tail -20 build/activity/workload.log; exit 1; }
 	grep '^FIGURE' build/activity/workload.log
