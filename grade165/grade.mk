@@ -25,6 +25,7 @@ $(G165_TREE)/stamp: build/stamp/g165-tree.sha $(LP_TREE)/stamp
 	for link in $(LP_LINKS) grade165; do ln -sfn $(CURDIR)/$$link $(G165_TREE)/$$link; done
 	ln -sfn $(CURDIR)/$(G165_TREE).build $(G165_TREE)/build
 	ln -sfn $(CURDIR)/tools/grade165.synth_options $(G165_TREE)/synth.options
+	ln -sfn $(CURDIR)/grade165/bench.period $(G165_TREE)/bench.period
 	touch $@
 
 # release 1.4's RTL against release 1.3's, committed beside the RTL as grade165/rtl.diff;
@@ -96,13 +97,74 @@ g165-judge: scripts/path_classes.tcl scripts/path_classes.py
 	$(PYTHON_EXE) scripts/path_classes.py $(JUDGE_DIR) 6.060 > $(JUDGE_DIR)/classes.rst
 	$(PYTHON_EXE) scripts/path_classes.py --brief $(JUDGE_DIR) 6.060
 
+# the [frozen] table of release 1.4's top against release 1.3's final top; g165-frozen
+# renews the committed copy, which the configuration holds to this one
+G165_FROZEN_START := $(LP_TREE)/build/roif/8_final.def
+$(G165)/frozen.toml: lp/frozen_table.py
+	mkdir -p $(G165)
+	$(PYTHON_EXE) lp/frozen_table.py $(G165_FROZEN_START) $@ 1.4 g165-frozen
+
+.PHONY: g165-frozen
+g165-frozen: $(G165)/frozen.toml
+	cp $< signoff/roif_165.frozen.toml
+
 # release 1.4's levels through the main flow in its tree
 .PHONY: g165-synth g165-place g165-route
 g165-synth: g165-tree
 	$(g165_make) synth
 g165-place: g165-tree
 	$(g165_make) place
-g165-route: g165-tree
+g165-route: g165-tree $(G165)/frozen.toml
 	$(g165_make) route views
+
+# release 1.4's levels through the main flow's project checks, as make signoff runs them on
+# the released levels, and the grade's own proofs and benches; every check runs to its end
+# and the failures are listed together
+G165_CHECKS := gate check-routed layout-checks check-ir-workload clock-insertion equiv-final reset-x scan-shift probe readback
+G165_OWN_CHECKS := g165-rtl-diff-check equiv-g165-kept formal-g165-lane g165-compare
+.PHONY: g165-checks g165-handoff g165-handoff-docs
+g165-checks: $(G165_TREE)/stamp
+	@failed=""; \
+	  for target in $(G165_CHECKS); do \
+	    $(g165_make) $$target FLAT_SCOPE=hierarchy \
+	      SCAN_NETLIST_sector_engine=build/sector_engine/8_final.v SCAN_NETLIST_roif=build/roif/8_final.v \
+	      || failed="$$failed $$target"; \
+	  done; \
+	  for target in $(G165_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "g165 checks FAIL:$$failed"; exit 1; fi; \
+	  echo "g165 checks PASS"
+
+# hand-off views of release 1.4 from its own databases, in build/g165/tree/build/handoff;
+# the pins and their order are release 1.3's
+g165-handoff: $(G165_TREE)/stamp
+	$(g165_make) handoff
+	cmp doc/handoff/pin_order_sector_engine.rst $(G165_BUILD)/handoff/sector_engine/pin_order.rst
+	cmp doc/handoff/pin_order_roif.rst $(G165_BUILD)/handoff/roif/pin_order.rst
+
+# the generated trunk report and long-life pages of release 1.4, kept in doc/handoff/g165
+g165-handoff-docs: g165-handoff
+	mkdir -p doc/handoff/g165
+	$(foreach level,$(LEVELS),cp $(G165_BUILD)/handoff/$(level)/trunk.rst doc/handoff/g165/trunk_$(level).rst;)
+
+# what CI runs of release 1.4: both levels at full size through routing, their flow gate,
+# early sign-off of the placed levels, every equivalence job, the grade's own proofs, and
+# the new configurations' lock, design and bench
+.PHONY: g165-ci g165-early g165-equiv g165-gate g165-bench
+g165-gate: g165-route
+	$(g165_make) gate
+g165-equiv: g165-route
+	$(g165_make) equiv-sector_engine equiv-roif equiv-final-sector_engine equiv-final-roif
+g165-early: g165-route
+	$(SIGNOFF) run signoff/sector_engine_165.toml --early $(G165_BUILD)/sector_engine/5_3_place.def --out build/signoff/early_sector_engine_165
+	$(SIGNOFF) run signoff/roif_165.toml --early $(G165_BUILD)/roif/5_3_place.def --out build/signoff/early_roif_165
+g165-bench: $(G165_TREE)/stamp g165-reference
+	$(SIGNOFF) run signoff/sector_engine_165.toml --only lock,design,bench --out build/signoff/g165_bench_sector_engine
+	$(SIGNOFF) run signoff/roif_165.toml --only lock,design,bench --out build/signoff/g165_bench_roif
+g165-ci: g165-route g165-gate g165-early g165-equiv g165-rtl-diff-check equiv-g165-kept formal-g165-lane g165-bench
+
+-include grade165/compare.mk
+include grade165/equiv.mk
 
 endif

@@ -324,6 +324,17 @@ One row for each run that decided something. Figures are at the slow corner with
      - 0
      - SIGNOFF PASS at the five configurations; make signoff PASS; 26.77 / 124.26 mW
 
+   * - T1
+     - a67a460
+     - both, flat
+     - release 1.3's final levels timed at the 165 MHz grade's clocks, every corner and mode, endpoints grouped by class
+     - -0.508, -0.593, flat -0.594
+     -
+     - +0.05 and more, +0.033, flat +0.033 (fast)
+     -
+     -
+     - 430 / 276 / 1,940 failing endpoints, slow corner only
+
 .. toctree::
 
    s1_first_synthesis
@@ -362,3 +373,4 @@ One row for each run that decided something. Figures are at the slow corner with
    b5_lockstep_bench
    w6_whole_signoff
    rel4_release
+   t1_grade_timing

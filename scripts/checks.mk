@@ -45,7 +45,7 @@ probe:
 	  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	  rtl/roif_pkg.sv $(filter-out rtl/roif_pkg.sv,$(RTL_SOURCES)) model/roif_model_pkg.sv tb/roif_bench_pkg.sv tb/roif_tb.sv \
 	  tests/run_state_probe.sv '--top-module run_state_probe' > $(PROBE_DIR)/files.f
-	$(SIM_RUN) -f $(PROBE_DIR)/files.f $(PROBE_ARGS) +period_ns=6.666 > $(PROBE_DIR)/probe.log 2>&1 \
+	$(SIM_RUN) -f $(PROBE_DIR)/files.f $(PROBE_ARGS) +period_ns=$(BENCH_PERIOD) > $(PROBE_DIR)/probe.log 2>&1 \
 	  || { grep -E 'probe|BENCH' $(PROBE_DIR)/probe.log; exit 1; }
 	grep -E 'probe|BENCH' $(PROBE_DIR)/probe.log
 	grep -q 'PROBE PASS' $(PROBE_DIR)/probe.log

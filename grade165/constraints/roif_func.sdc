@@ -42,11 +42,11 @@ port_budget $cfg 2.7 {scan_in[19] scan_out[19]}
 # resets
 port_budget $core 2.7 rst_core_n
 port_budget $cfg 2.7 rst_cfg_n
-# rst_core_n is asynchronous and enters only the first stage of the clk_core
-# synchronizer, so the bound only keeps its wire short. the bound counts from the edge at the
-# clock pin, while the budget's 2.7 ns count from the registers' mean clock arrival, near
-# 4 ns at this grade, so one clk_core period no longer holds both: two periods, the bound of
-# rst_cfg_n below
+# rst_core_n is asynchronous and enters only the first stage of the clk_core synchronizer.
+# its arrival counts from the clock's edge at the pin: the budget's reference register,
+# near 4 ns into the tree at this grade, then the budget's 2.7 ns and the wire. one period
+# no longer holds the first two, so the bound is two periods, as rst_cfg_n's is one cfg_clk
+# period below, which leaves the wire about 5 ns; the routed wire takes under 0.2 ns
 set_max_delay 12.120 -ignore_clock_latency -from [get_ports rst_core_n]
 # the synchronizer samples rst_core_n at any time, so it has no hold check
 set_false_path -hold -from [get_ports rst_core_n]

@@ -1,0 +1,64 @@
+include = ["signoff/roif_165.limits.toml", "signoff/roif_165.frozen.toml"]
+design = "designs/roif_165.json"
+related_clocks = [["clk_core", "cfg_clk"]]
+
+[files]
+synth = "build/g165/tree/build/roif/synth/synth.v"
+def = "build/g165/tree/build/roif/8_final.def"
+gds = "build/g165/tree/build/roif/roif.gds"
+
+[[mode]]
+name = "func"
+sdc = ["build/g165/tree/constraints/roif_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/g165/tree/constraints/roif_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# the partition of release 1.4, whose own run is its proof
+[[macro]]
+name = "sector_engine"
+lef = "build/g165/tree/build/sector_engine/views/sector_engine.lef"
+gds = "build/g165/tree/build/sector_engine/sector_engine.gds"
+lib = { slow = "build/g165/tree/build/sector_engine/views/sector_engine_slow_1p08V_125C.lib", typical = "build/g165/tree/build/sector_engine/views/sector_engine_typ_1p20V_25C.lib", fast = "build/g165/tree/build/sector_engine/views/sector_engine_fast_1p32V_m40C.lib" }
+report = "build/signoff/sector_engine_165/report.json"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "each reset enters its own domain's two-stage synchronizer"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "registers are word aligned, so address bits 1 and 0 are ignored, and no register holds bits 31 and 30"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops and chains are stitched in the layout; the RTL ties the top's scan_out bits low"
+
+[power]
+workload = "test=workload"
+
+# release 1.4 is the 165 MHz grade of release 1.3 in the same outline and pins; its
+# [frozen] table stands in signoff/roif_165.frozen.toml. kept: the ports, the pins' shapes,
+# their edges and order, and the die and core, since the chip's floorplan and the
+# neighbour's pins hold them; the grid on the top layers, which the same scripts draw on
+# the same outline. left out: the netlist, the placement, the clock tree and the lower
+# layers, which the new implementation builds afresh
+[[rebuilt]]
+committed = "signoff/roif_165.frozen.toml"
+built = "build/g165/frozen.toml"
+
+[[rebuilt]]
+committed = "doc/handoff/pin_order_roif.rst"
+built = "build/g165/tree/build/handoff/roif/pin_order.rst"
+
+[[goal]]
+figure = "cell_area_um2"
