@@ -1,13 +1,14 @@
-# proofs of release 1.4's changes against release 1.3: the z line and the configuration
-# registers, which keep every register, by the equivalence checker on synthesized netlists,
-# and the lanes' z line and compare stage as arithmetic by a formal check of both lanes.
+# proofs of release 1.4's changes against release 1.3: the z line, the configuration
+# registers and the skid buffer's entries, which keep every register, by the equivalence
+# checker on synthesized netlists of both levels, and the lanes' z line and compare stage as
+# arithmetic by a formal check of both lanes.
 # it reads the rules of release 1.3 and of the grade above it
 ifndef LP_INSIDE
 
-# release 1.3's sources with release 1.4's z line and configuration registers and nothing else,
-# in a copy of release 1.3's tree that synthesizes with the grade's options and release 1.3's
-# constraints. G165_KEPT_SOURCE takes the changes from another copy of release 1.4's sources,
-# G165_KEPT and G165_KEPT_STAMP name another tree
+# release 1.3's sources with release 1.4's z line, configuration registers and skid buffer
+# and nothing else, in a copy of release 1.3's tree that synthesizes with the grade's options
+# and release 1.3's constraints. G165_KEPT_SOURCE takes the changes from another copy of
+# release 1.4's sources, G165_KEPT and G165_KEPT_STAMP name another tree
 G165_KEPT ?= $(G165)/kept
 G165_KEPT_STAMP ?= g165-kept
 G165_KEPT_SOURCE ?= grade165/rtl
@@ -24,24 +25,26 @@ $(G165_KEPT)/stamp: build/stamp/$(G165_KEPT_STAMP).sha $(LP_TREE)/stamp
 	ln -sfn $(CURDIR)/tools/grade165.synth_options $(G165_KEPT)/synth.options
 	touch $@
 
-.PHONY: g165-kept g165-kept-synth equiv-g165-kept
+.PHONY: g165-kept g165-kept-synth equiv-g165-kept equiv-g165-kept-sector_engine equiv-g165-kept-roif
 g165-kept: $(G165_KEPT)/stamp
 g165-kept-synth: $(G165_KEPT)/stamp
-	$(call lp_make,$(G165_KEPT)) synth-sector_engine
+	$(call lp_make,$(G165_KEPT)) synth-sector_engine synth-roif
 
-# release 1.3's synthesized partition against the variant's, registers paired, the configuration
-# gate of release 1.3 read as the enable it stands for, scan held off; then the variant's
-# netlist against its own RTL, which carries the proof to the sources
-G165_KEPT_REFERENCE := $(LP_TREE).build/sector_engine/synth
+# each of release 1.3's synthesized levels against the variant's, registers paired, the gates
+# of either release read as the enables they stand for, scan held off; then the variant's
+# netlist against its own RTL, which carries the proof to the sources. the top holds the
+# partition as a box, compared at its pins, and the skid buffers of both levels are proved
+# where they stand
 G165_KEPT_EQUIV = $(G165_KEPT_BUILD)/equiv
-equiv-g165-kept: g165-kept-synth
-	test -s $(G165_KEPT_REFERENCE)/synth.v || { echo "equiv-g165-kept: $(G165_KEPT_REFERENCE)/synth.v is missing"; exit 1; }
+equiv-g165-kept-sector_engine equiv-g165-kept-roif: equiv-g165-kept-%: g165-kept-synth
+	test -s $(LP_TREE).build/$*/synth/synth.v || { echo "equiv-g165-kept: $(LP_TREE).build/$*/synth/synth.v is missing"; exit 1; }
 	mkdir -p $(G165_KEPT_EQUIV)
-	$(TCLSH) tools/equiv_lp.tcl sector_engine $(G165_KEPT_REFERENCE) $(G165_KEPT_BUILD)/sector_engine/synth $(G165_KEPT_EQUIV)/sector_engine 1800 \
-	  > $(G165_KEPT_EQUIV)/sector_engine.log 2>&1 || { tail -20 $(G165_KEPT_EQUIV)/sector_engine.log; exit 1; }
-	grep -h 'Verdict' $(G165_KEPT_EQUIV)/sector_engine.log
-	grep -q 'Verdict: EQUIVALENT ' $(G165_KEPT_EQUIV)/sector_engine.log || { echo "equiv-g165-kept: no EQUIVALENT verdict"; exit 1; }
-	$(call lp_make,$(G165_KEPT)) equiv-sector_engine
+	$(TCLSH) tools/equiv_lp.tcl $* $(LP_TREE).build/$*/synth $(G165_KEPT_BUILD)/$*/synth $(G165_KEPT_EQUIV)/$* 1800 \
+	  > $(G165_KEPT_EQUIV)/$*.log 2>&1 || { tail -20 $(G165_KEPT_EQUIV)/$*.log; exit 1; }
+	grep -h 'Verdict' $(G165_KEPT_EQUIV)/$*.log
+	grep -q 'Verdict: EQUIVALENT ' $(G165_KEPT_EQUIV)/$*.log || { echo "equiv-g165-kept: no EQUIVALENT verdict for $*"; exit 1; }
+	$(call lp_make,$(G165_KEPT)) equiv-$*
+equiv-g165-kept: equiv-g165-kept-sector_engine equiv-g165-kept-roif
 
 # both releases' lanes with every register cut, proved by the SAT solver of yosys: release 1.4's
 # part_z_ok and match next states equal release 1.3's, whose match is taken through its sum

@@ -12,7 +12,8 @@ module skid_buffer #(
   input  logic             out_ready
 );
 
-  logic [WIDTH-1:0] entry [2];
+  logic [WIDTH-1:0] entry_low;
+  logic [WIDTH-1:0] entry_high;
   logic             head;
   logic [1:0]       count;
 
@@ -21,7 +22,7 @@ module skid_buffer #(
   wire [1:0] count_next = count + {1'b0, take} - {1'b0, give};
 
   assign out_valid = (count != 2'd0);
-  assign out_data = entry[head];
+  assign out_data = head ? entry_high : entry_low;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -38,20 +39,35 @@ module skid_buffer #(
     end
   end
 
-  // the entries are clocked only when one of them is written
-  logic entry_clk;
+  // each entry has a gate of its own, opened by its own write, so that the write select
+  // reaches the gates alone and an entry takes the input as it comes, without a select
+  // from a valid input in front of it
+  wire write_high = take & (head ^ count[0]);
+  wire write_low = take & ~(head ^ count[0]);
 
-  clock_gate u_gate (
+  logic low_clk;
+  logic high_clk;
+
+  clock_gate u_low_gate (
     .clk,
-    .enable(~rst_n | take),
+    .enable(write_low),
     .test_enable(scan_en),
-    .gated_clk(entry_clk)
+    .gated_clk(low_clk)
   );
 
-  always_ff @(posedge entry_clk) begin
-    if (take) begin
-      entry[head ^ count[0]] <= in_data;
-    end
+  clock_gate u_high_gate (
+    .clk,
+    .enable(write_high),
+    .test_enable(scan_en),
+    .gated_clk(high_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    entry_low <= in_data;
+  end
+
+  always_ff @(posedge high_clk) begin
+    entry_high <= in_data;
   end
 
 endmodule
