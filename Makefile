@@ -243,29 +243,40 @@ early: early-sector_engine early-roif
 # continuous integration
 .PHONY: ci
 ci: check-lef bench place check-floorplan early route gate equiv-sector_engine equiv-roif equiv-final-sector_engine equiv-final-roif reset-x probe scan-shift \
-  eco gate-eco equiv-eco bench-eco lp-ci
+  eco gate-eco equiv-eco bench-eco lp-ci g165-ci
 
-# sign-off of every level from the routed databases, then the project's own checks;
-# every part runs to its end and the failures are listed together. release 1.3's
-# configurations run the lockstep bench, which reads release 1.2's renamed sources
-# (lp-reference)
-.PHONY: signoff
-signoff: route views handoff eco handoff-eco lp-route lp-handoff lp-reference
+# sign-off of release 1.3 and release 1.4 from their routed databases, then the project's
+# own checks on their levels; every part runs to its end and the failures are listed
+# together. releases 1.1 and 1.2, which release 1.3 carries forward, are built as its
+# inputs but signed off no more here (make signoff-older); release 1.3's configurations run
+# the lockstep bench, which reads release 1.2's renamed sources (lp-reference), and release
+# 1.4's the compare bench, which reads release 1.3's (g165-reference)
+.PHONY: signoff signoff-older
+signoff: lp-route lp-handoff lp-reference g165-route g165-handoff g165-reference
+	failed=""; \
+	$(SIGNOFF) run signoff/sector_engine_lp.toml || failed="$$failed signoff-sector_engine_lp"; \
+	$(SIGNOFF) run signoff/roif_lp.toml || failed="$$failed signoff-roif_lp"; \
+	$(SIGNOFF) run signoff/sector_engine_165.toml || failed="$$failed signoff-sector_engine_165"; \
+	$(SIGNOFF) run signoff/roif_165.toml || failed="$$failed signoff-roif_165"; \
+	$(MAKE) --no-print-directory lp-checks || failed="$$failed lp-checks"; \
+	$(MAKE) --no-print-directory g165-checks || failed="$$failed g165-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff FAIL:$$failed"; exit 1; fi; \
+	echo "make signoff PASS"
+
+# releases 1.1 and 1.2 as make signoff ran them up to release 1.3
+signoff-older: route views handoff eco handoff-eco
 	failed=""; \
 	$(SIGNOFF) run signoff/sector_engine.toml || failed="$$failed signoff-sector_engine"; \
 	$(SIGNOFF) run signoff/roif.toml || failed="$$failed signoff-roif"; \
 	$(SIGNOFF) run signoff/roif_eco.toml || failed="$$failed signoff-roif_eco"; \
-	$(SIGNOFF) run signoff/sector_engine_lp.toml || failed="$$failed signoff-sector_engine_lp"; \
-	$(SIGNOFF) run signoff/roif_lp.toml || failed="$$failed signoff-roif_lp"; \
 	for target in gate check-routed layout-checks check-ir-workload clock-insertion equiv-final reset-x scan-shift probe readback; do \
 	  $(MAKE) --no-print-directory $$target FLAT_SCOPE=hierarchy \
 	    SCAN_NETLIST_sector_engine=build/sector_engine/8_final.v SCAN_NETLIST_roif=build/roif/8_final.v \
 	    || failed="$$failed $$target"; \
 	done; \
 	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
-	$(MAKE) --no-print-directory lp-checks || failed="$$failed lp-checks"; \
-	if [ -n "$$failed" ]; then echo "make signoff FAIL:$$failed"; exit 1; fi; \
-	echo "make signoff PASS"
+	if [ -n "$$failed" ]; then echo "make signoff-older FAIL:$$failed"; exit 1; fi; \
+	echo "make signoff-older PASS"
 
 # release 1.2, the ROI limit as an ECO on the routed top; it reads the variables above
 include eco/eco.mk

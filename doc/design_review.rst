@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and worked from the requirements and the plan alone. Each reader took one class of failure (ordinary operation; limits, errors and mode changes; budgets) and reported only faults shown by a concrete case. A second reading of the plan added five cases (R1 to R5). A reading of the frozen RTL against the interface specification added F1 to F5; the fix of F1 is the one RTL change after the freeze. A reading of the ROI limit ECO plan of release 1.2, by a reader who had only the interface specification and the ECO plan, added E1 to E12; the ECO plan was changed for E1 to E6 before its stage was run as recorded. A reading of the power plan of release 1.3, by a reader who had only the interface specification, the plan and the power plan, added LP1 to LP8; the power plan was changed for each before the implementation runs that are recorded. The table keeps each finding, its fix, and the bench run or layout run that covers it. Bench runs are named by their ``+test=`` argument.
+The plan was reviewed before design work by readers who had no part in it and worked from the requirements and the plan alone. Each reader took one class of failure (ordinary operation; limits, errors and mode changes; budgets) and reported only faults shown by a concrete case. A second reading of the plan added five cases (R1 to R5). A reading of the frozen RTL against the interface specification added F1 to F5; the fix of F1 is the one RTL change after the freeze. A reading of the ROI limit ECO plan of release 1.2, by a reader who had only the interface specification and the ECO plan, added E1 to E12; the ECO plan was changed for E1 to E6 before its stage was run as recorded. A reading of the power plan of release 1.3, by a reader who had only the interface specification, the plan and the power plan, added LP1 to LP8; the power plan was changed for each before the implementation runs that are recorded. A reading of the speed plan of release 1.4, by a reader who had only the specification, the plan and the speed plan, added V1 to V15; the speed plan was changed for each, and no finding showed a fault in the RTL as built. The table keeps each finding, its fix, and the bench run or layout run that covers it. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +232,78 @@ The plan was reviewed before design work by readers who had no part in it and wo
      - low
      - The implementation records give the hold cells added against release 1.2, the skew across the hierarchy and the partitions' clock arrivals; F3 holds the partition's arrival.
      - implementation run records; flat skew and timing checks; scan shift
+   * - V1
+     - The circle compare as two signs needs 32-bit sums: at 31 bits, a tolerance of 2^30 - 1 and D = +1 overflow and miss; a tolerance taken as signed matches nothing.
+     - high
+     - The speed plan states the widths: 32-bit sums of the two 29-bit product registers, the tolerance taken as unsigned. The RTL has them so.
+     - ``make formal-g165-lane``, the match next state equal to release 1.3's for every value of products and tolerance
+   * - V2
+     - The z compare as two signs needs 18 bits or more: at 17 bits a z tolerance of 0xFFFF and a difference of +1 overflow.
+     - high
+     - 19-bit sums with the tolerance taken as unsigned, stated in the speed plan.
+     - ``make formal-g165-lane`` (``part_z_ok`` for every value); ``make equiv-g165-kept``
+   * - V3
+     - The top's port classes had no figure after the grade's longer tree, which costs OCV on the inputs' setup and hold and on the outputs' launch.
+     - high
+     - The costs are in S2; record R7 gives every top port class after the tree in the flow and in the sign-off timing.
+     - record R7; sign-off slack of ``roif_165``
+   * - V4
+     - A tag that keeps release 1.3's extra stage while the lanes lose theirs would report a triplet with the previous pass's slot and inner hit, across a bank change-over another event's.
+     - medium
+     - Every tag moves with the test in the broadcast's tail (S3).
+     - the compare bench, every ROI record against release 1.3's on the twelve locked runs; ``tests/pipeline_depth.sv``
+   * - V5
+     - With three pass slots, a slot released when its last entry leaves the queue rather than after its last record would be written while records still read it; with ``roi_ready`` low the load must wait for a slot.
+     - medium
+     - The release rule is stated (after the entry's last record); an assertion checks that no slot is written while a queue entry refers to it.
+     - slot assertion in the bench; ``ready`` and ``dense`` runs with ``roi_ready`` low stretches, compared with release 1.3
+   * - V6
+     - A queue of eight with a stall decided one cycle late could be written when full under backpressure with dense matches.
+     - medium
+     - Entries are reserved at issue and the next issue is refused once the reservations reach the depth, so the queue cannot overflow at any depth; an assertion checks it.
+     - queue assertion in the bench; ``dense`` and ``ready`` runs
+   * - V7
+     - One z register drives fifty inputs across five lanes ahead of what was the deepest lane path.
+     - medium
+     - Record R7 gives the lanes' z class after S6; the way back is one copy a lane, 40 registers.
+     - record R7
+   * - V8
+     - The larger bank advance costs hold at the read registers, slew on the root net and trunk stubs at the banks.
+     - medium
+     - Record R7 gives hold at the read registers and at the SRAM pins at the fast corner, the slew at the banks' clock pins and the trunk report.
+     - record R7; layout checks (trunk, clock slew); sign-off slack and electrical
+   * - V9
+     - If ``cfg_clk``'s insertion target did not follow the longer ``clk_core`` tree, the crossings would lose 0.4 ns of hold.
+     - medium
+     - The flow sets ``cfg_clk``'s insertion target from ``clk_core``'s latency at the crossing registers, as since release 1.1; record R7 gives flat hold at the crossings.
+     - record R7; flat timing check; sign-off slack
+   * - V10
+     - The power figures named no run, and activity at 6.666 ns would undercount the data nets' toggles.
+     - medium
+     - Power is the sign-off's count at the SDC's period; the drop's workload activity runs at 6.060 ns in the grade's tree.
+     - sign-off power of both configurations (record W7); ``check-ir-workload``
+   * - V11
+     - A bound of 12.120 ns on ``rst_core_n`` checks almost nothing of a wire that takes a fraction of a nanosecond.
+     - low
+     - The speed plan and the constraint say what the bound counts and how little it checks; record R7 gives the routed delay. The sign-off asks every input for its budget and every asynchronous input for a bound of this form.
+     - record R7
+   * - V12
+     - The banks' offsets now exceed the whole skew limit, and the reason for leaving them out of the figure rested on 0.5 ns.
+     - low
+     - The speed plan lists the offsets (0.85 to 1.03 ns) and their reason; the skew report lists every bank's offset.
+     - flat skew check
+   * - V13
+     - The utilization figures of S6 did not add up from one build.
+     - low
+     - S6 names the two builds whose figures it gives.
+     - speed plan
+   * - V14
+     - The drop was given as one figure without the levels' shares.
+     - low
+     - The expected drop is given for each level against 2.0% and 1.0%.
+     - drop check at both activities
+   * - V15
+     - The depth against the architecture, the plan's four slots and per-lane copies, and the interface page's clocks were out of date for the grade.
+     - low
+     - The speed plan states the depths of the architecture and of both releases; the integration notes' section on the grade gives its clocks, its clock insertion and what changed against the plan.
+     - integration notes, section Release 1.4

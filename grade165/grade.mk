@@ -49,36 +49,40 @@ g165-rtl-diff-check: $(G165)/rtl.diff
 g165-tree: $(G165_TREE)/stamp
 	$(call g165_make,$(G165_TREE)) longlife
 
-# release 1.3's final levels timed at the grade's clocks, every endpoint within the windows
-# grouped by class; the partition alone, the top over the partition's views, and flat
-G165_CLASS_DIR := $(G165)/classes
-LP_BUILD_DIR := $(LP_TREE)/build
-LP_SPEF_DIR := $(LP_BUILD_DIR)/checks
-G165_VIEW_slow := $(LP_BUILD_DIR)/sector_engine/views/sector_engine_slow_1p08V_125C.lib
-G165_VIEW_typ := $(LP_BUILD_DIR)/sector_engine/views/sector_engine_typ_1p20V_25C.lib
-G165_VIEW_fast := $(LP_BUILD_DIR)/sector_engine/views/sector_engine_fast_1p32V_m40C.lib
-class_word = $(word $(1),$(subst _, ,$*))
+# final levels timed at the grade's clocks, every endpoint within the windows grouped by class;
+# the partition alone, the top over the partition's views, and flat. g165-classes times
+# release 1.3's levels (record T1), g165-final-classes release 1.4's
+class_word = $(word $(1),$(subst _, ,$(2)))
 G165_CLASS_RUNS := $(foreach scope,partition top flat,$(foreach corner,slow typ fast,$(foreach mode,func shift,$(scope)_$(corner)_$(mode))))
 
-$(G165_CLASS_DIR)/%.rpt: scripts/path_classes.tcl | g165-tree
-	mkdir -p $(G165_CLASS_DIR)
-	CLASS_SCOPE=$(call class_word,1) CLASS_CORNER=$(call class_word,2) CLASS_MODE=$(call class_word,3) \
-	  CLASS_CONSTRAINTS=$(G165_TREE)/constraints CLASS_REPORT=$@.new CLASS_SETUP_WINDOW=0.6 CLASS_HOLD_WINDOW=0.05 \
-	  CLASS_PARTITION_NETLIST=$(LP_BUILD_DIR)/sector_engine/8_final.v \
-	  CLASS_PARTITION_SPEF=$(LP_SPEF_DIR)/sector_engine/sector_engine.$(call class_word,2).spef \
-	  CLASS_TOP_NETLIST=$(LP_BUILD_DIR)/roif/8_final.v \
-	  CLASS_TOP_SPEF=$(LP_SPEF_DIR)/roif/roif.$(call class_word,2).spef \
-	  CLASS_PARTITION_VIEW=$(G165_VIEW_$(call class_word,2)) \
-	  $(PNR_RUN) scripts/path_classes.tcl > $(G165_CLASS_DIR)/$*.log 2>&1 || { tail -20 $(G165_CLASS_DIR)/$*.log; exit 1; }
-	mv $@.new $@
+# $(1) output folder, $(2) build folder of the levels, $(3) prerequisite of the build
+define class_rules
+$(1)/%.rpt: scripts/path_classes.tcl | $(3)
+	mkdir -p $(1)
+	CLASS_SCOPE=$$(call class_word,1,$$*) CLASS_CORNER=$$(call class_word,2,$$*) CLASS_MODE=$$(call class_word,3,$$*) \
+	  CLASS_CONSTRAINTS=$(G165_TREE)/constraints CLASS_REPORT=$$@.new CLASS_SETUP_WINDOW=0.6 CLASS_HOLD_WINDOW=0.05 \
+	  CLASS_PARTITION_NETLIST=$(2)/sector_engine/8_final.v \
+	  CLASS_PARTITION_SPEF=$(2)/checks/sector_engine/sector_engine.$$(call class_word,2,$$*).spef \
+	  CLASS_TOP_NETLIST=$(2)/roif/8_final.v \
+	  CLASS_TOP_SPEF=$(2)/checks/roif/roif.$$(call class_word,2,$$*).spef \
+	  CLASS_PARTITION_VIEW=$$(wildcard $(2)/sector_engine/views/sector_engine_$$(call class_word,2,$$*)_*.lib) \
+	  $$(PNR_RUN) scripts/path_classes.tcl > $(1)/$$*.log 2>&1 || { tail -20 $(1)/$$*.log; exit 1; }
+	mv $$@.new $$@
 
-$(G165_CLASS_DIR)/classes.rst: scripts/path_classes.py $(foreach run,$(G165_CLASS_RUNS),$(G165_CLASS_DIR)/$(run).rpt)
-	$(PYTHON_EXE) scripts/path_classes.py $(G165_CLASS_DIR) 6.060 > $@.new
-	mv $@.new $@
+$(1)/classes.rst: scripts/path_classes.py $(foreach run,$(G165_CLASS_RUNS),$(1)/$(run).rpt)
+	$$(PYTHON_EXE) scripts/path_classes.py $(1) 6.060 > $$@.new
+	mv $$@.new $$@
+endef
 
-.PHONY: g165-classes
+G165_CLASS_DIR := $(G165)/classes
+G165_FINAL_CLASS_DIR := $(G165)/final_classes
+$(eval $(call class_rules,$(G165_CLASS_DIR),$(LP_TREE)/build,g165-tree))
+$(eval $(call class_rules,$(G165_FINAL_CLASS_DIR),$(G165_BUILD),g165-tree))
+
+.PHONY: g165-classes g165-final-classes
 g165-classes: $(G165_CLASS_DIR)/classes.rst
-
+g165-final-classes: $(G165_FINAL_CLASS_DIR)/classes.rst
+	$(PYTHON_EXE) scripts/path_classes.py --brief $(G165_FINAL_CLASS_DIR) 6.060
 
 # a trial database of the grade timed before routing, every endpoint grouped by class:
 # make g165-judge JUDGE_LEVEL=sector_engine JUDGE_STAGE=6_cts
