@@ -11,3 +11,11 @@ set late_receiver_most 6
 # with the larger advance the banks reach for taps higher in the tree, whose nets span the
 # strip: a tap's distance is priced at 1 ns a mm, so that the feeder stays near its banks
 set sram_tap_distance_cost 0.001
+# the scan-out ports take a partition's chain end, which leaves the partition late in the
+# cycle, and their 1-drive output buffers took 0.55 ns into the board's load
+set port_drive_ports {scan_out*}
+set port_drive_cell sg13g2_buf_4
+# the outputs' hold repair keeps 0.06 ns in hand for the other reference register of a
+# session of two corners: with 0.15 ns the outputs read 0.243 ns of hold at the fast corner,
+# and the delay cells behind the scan-out ports took that much more setup at the slow one
+set eco_output_hold_margin 0.06
