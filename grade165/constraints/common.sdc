@@ -19,16 +19,20 @@ source /opt/signoff/sdc.tcl
 
 # the flow's hold repair runs with two corners loaded, where the reference register of the
 # budgets is another than in a session of one corner; it sets output_hold_margin to ask
-# the outputs for that much more hold
+# the outputs for that much more hold. flat across the hierarchy the reference register
+# may sit in a partition, which shares less of its clock path with the top's registers;
+# the flow's last repair sets output_setup_margin to ask the outputs for that much more
+# setup
 proc port_budget {outside budget patterns} {
   set sides {}
   foreach port [get_ports $patterns] {
     dict lappend sides [get_property $port direction] $port
   }
   set output_hold [expr {[info exists ::output_hold_margin] ? $::output_hold_margin : 0}]
-  foreach {direction command hold} [list input set_input_delay 0 output set_output_delay [expr {-$output_hold}]] {
+  set output_setup [expr {[info exists ::output_setup_margin] ? $::output_setup_margin : 0}]
+  foreach {direction command hold setup} [list input set_input_delay 0 0 output set_output_delay [expr {-$output_hold}] $output_setup] {
     if {[dict exists $sides $direction]} {
-      $command {*}$outside -max $budget [dict get $sides $direction]
+      $command {*}$outside -max [expr {$budget + $setup}] [dict get $sides $direction]
       $command {*}$outside -min $hold [dict get $sides $direction]
     }
   }

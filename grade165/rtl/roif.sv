@@ -205,6 +205,21 @@ module roif
     end
   end
 
+  // a copy of each strip hop's run state beside its hit receiver, which gates the stream's
+  // ready: the hop itself stands in the strip's middle, too far from the pins for the
+  // output's budget at 165 MHz
+  logic [ENGINES-1:0] ingress_open;
+
+  assign ingress_open[0] = running;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ingress_open[ENGINES-1:1] <= '0;
+    end else begin
+      ingress_open[ENGINES-1:1] <= strip_running[ENGINES-2:0];
+    end
+  end
+
   // the configuration changes only at RUN, so each strip's copies are clocked only
   // while they differ from the copies west of them
   logic [ENGINES-1:1] strip_changed;
@@ -326,7 +341,7 @@ module roif
     .clk(clk_core),
     .rst_n(core_rst_n),
     .scan_en,
-    .open(strip_running[0]),
+    .open(ingress_open[0]),
     .margin(strip_margin[0]),
     .edge_left(strip_edge_left[0]),
     .edge_right(strip_edge_right[0]),
@@ -357,7 +372,7 @@ module roif
     .clk(clk_core),
     .rst_n(core_rst_n),
     .scan_en,
-    .open(strip_running[1]),
+    .open(ingress_open[1]),
     .margin(strip_margin[1]),
     .edge_left(strip_edge_left[1]),
     .edge_right(strip_edge_right[1]),
@@ -388,7 +403,7 @@ module roif
     .clk(clk_core),
     .rst_n(core_rst_n),
     .scan_en,
-    .open(strip_running[2]),
+    .open(ingress_open[2]),
     .margin(strip_margin[2]),
     .edge_left(strip_edge_left[2]),
     .edge_right(strip_edge_right[2]),
@@ -419,7 +434,7 @@ module roif
     .clk(clk_core),
     .rst_n(core_rst_n),
     .scan_en,
-    .open(strip_running[3]),
+    .open(ingress_open[3]),
     .margin(strip_margin[3]),
     .edge_left(strip_edge_left[3]),
     .edge_right(strip_edge_right[3]),

@@ -7,3 +7,9 @@ set sram_clock_advance 0.85
 # the multiplier block north of the spine leaves up to 300 gcells over capacity on Metal2
 # after the grade's repairs, which detailed routing clears
 set overflow_limit 400
+# the partition's hand-off views take the clock path's early derate on data too (views)
+set views_early_clock_derate 1
+# each scan chain ends at its end nearer its scan-out pin: the last flop drives the port in
+# the functional mode too, and a chain of the top that ended at the far end of the strip
+# left scan_out[18] 0.123 ns short flat
+set scan_end_near_port 1
