@@ -1,7 +1,9 @@
 
 # release 1.4: the SRAM read takes 5.9 ns of the 6.060 ns period at the slow corner, so the
 # banks' clock leads their read registers by more
-set sram_clock_advance 1.0
+set sram_clock_advance 0.9
+# where no tap near the banks is early enough, the least late one is taken
+set sram_tap_least_late 1
 # the hit and trigger receivers are clocked at the registers' mean arrival, from which their
 # port budgets count, so that their inputs need no hold delay
 set late_receivers {u_ingress?.u_pin.* u_ingress?_u_pin_* u_trig.u_pin.* u_trig_u_pin_*}
@@ -11,7 +13,7 @@ set late_receiver_most 6
 # with the larger advance the banks reach for taps higher in the tree, whose nets span the
 # strip: a tap's distance is priced at 0.5 ns a mm, against 0.2 before, so that the feeder
 # stays near its banks. at 1 ns a mm the west bank found no tap early enough in one build
-set sram_tap_distance_cost 0.0003
+set sram_tap_distance_cost 0.001
 # the scan-out ports take a partition's chain end, which leaves the partition late in the
 # cycle, and their 1-drive output buffers took 0.55 ns into the board's load
 set port_drive_ports {scan_out*}
