@@ -1,23 +1,24 @@
 # release 1.4 against release 1.3 by records: tests/grade_compare.sv stands release 1.3's
-# sources beside the grade's roif, as modules renamed with a prefix, and tests/pipeline_depth.sv
-# watches the test pipeline of every partition. roif_pkg is read once, so both releases must
-# have the same one
+# sources beside the grade's roif, and tests/pipeline_depth.sv watches the test pipeline of
+# every partition. release 1.3's modules and its roif_pkg are renamed with a prefix, so that
+# both releases stand in one simulation with packages of their own
 ifndef LP_INSIDE
 
 G165_REFERENCE := $(G165)/reference
 G165_PREFIX := r13_
-g165_modules = $(shell sed -n -E 's/^module +([a-z0-9_]+).*/\1/p' $(LP_TREE)/rtl/*.sv | paste -sd '|')
+g165_names = $(shell sed -n -E 's/^(module|package) +([a-z0-9_]+).*/\2/p' $(LP_TREE)/rtl/*.sv | paste -sd '|')
 
 $(G165_REFERENCE)/stamp: $(LP_TREE)/stamp
 	rm -rf $(G165_REFERENCE)
 	mkdir -p $(G165_REFERENCE)
 	for file in $(LP_TREE)/rtl/*.sv; do \
-	  if [ "$$(basename $$file)" = roif_pkg.sv ]; then continue; fi; \
-	  sed -E 's/^( *(module +)?)($(g165_modules))\b/\1$(G165_PREFIX)\3/' $$file \
+	  sed -E 's/^( *((module|package) +)?)($(g165_names))\b/\1$(G165_PREFIX)\4/; s/\broif_pkg::/$(G165_PREFIX)roif_pkg::/g' $$file \
 	    > $(G165_REFERENCE)/$(G165_PREFIX)$$(basename $$file); \
 	done
 	test -s $(G165_REFERENCE)/$(G165_PREFIX)roif.sv
-	! grep -nE '^ *($(g165_modules))\b' $(G165_REFERENCE)/*.sv
+	test -s $(G165_REFERENCE)/$(G165_PREFIX)roif_pkg.sv
+	! grep -nE '^ *($(g165_names))\b' $(G165_REFERENCE)/*.sv
+	! grep -nwE 'roif_pkg' $(G165_REFERENCE)/*.sv
 	touch $@
 
 .PHONY: g165-reference g165-compare
@@ -33,8 +34,6 @@ COMPARE_BENCH ?= $(G165_TREE)
 COMPARE_DIR ?= $(G165)/compare
 
 g165-compare: $(LP_TREE)/stamp $(G165_REFERENCE)/stamp
-	cmp $(COMPARE_RTL)/roif_pkg.sv $(LP_TREE)/rtl/roif_pkg.sv \
-	  || { echo "g165-compare: roif_pkg of $(COMPARE_RTL) differs from release 1.3's, which the reference shares"; exit 1; }
 	test -s $(COMPARE_BENCH)/tb/roif_tb.sv
 	test -s $(COMPARE_BENCH)/model/roif_model_pkg.sv
 	rm -rf $(COMPARE_DIR)
@@ -43,7 +42,8 @@ g165-compare: $(LP_TREE)/stamp $(G165_REFERENCE)/stamp
 	  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	  $(COMPARE_RTL)/roif_pkg.sv $$(ls $(COMPARE_RTL)/*.sv | grep -v '/roif_pkg\.sv$$') \
 	  $(COMPARE_BENCH)/model/roif_model_pkg.sv $(COMPARE_BENCH)/tb/roif_bench_pkg.sv $(COMPARE_BENCH)/tb/roif_tb.sv \
-	  tests/grade_compare.sv tests/pipeline_depth.sv $(G165_REFERENCE)/*.sv '--top-module roif_tb' > $(COMPARE_DIR)/files.f
+	  tests/grade_compare.sv tests/pipeline_depth.sv $(G165_REFERENCE)/$(G165_PREFIX)roif_pkg.sv \
+	  $$(ls $(G165_REFERENCE)/*.sv | grep -v '/$(G165_PREFIX)roif_pkg\.sv$$') '--top-module roif_tb' > $(COMPARE_DIR)/files.f
 	$(PYTHON_EXE) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
 	  $(COMPARE_DESIGN) > $(COMPARE_DIR)/runs.txt
 	test $$(wc -l < $(COMPARE_DIR)/runs.txt) -eq 12

@@ -168,7 +168,7 @@ g165-bench: $(G165_TREE)/stamp g165-reference
 	$(SIGNOFF) run signoff/roif_165.toml --only lock,design,bench --out build/signoff/g165_bench_roif
 g165-ci: g165-route g165-gate g165-early g165-equiv g165-rtl-diff-check equiv-g165-kept formal-g165-lane g165-bench
 
--include grade165/compare.mk
+include grade165/compare.mk
 include grade165/equiv.mk
 
 endif

@@ -41,6 +41,33 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops and chains are stitched in the layout; the RTL ties scan_out low"
 
+# release 1.4 against release 1.3 by records (tests/grade_compare.sv, make g165-reference):
+# every ROI record and AXI response against release 1.3's renamed sources fed the same
+# accepted transfers, and the test pipeline's depth in every partition
+# (tests/pipeline_depth.sv), on the locked bench's runs
+[[extra_bench]]
+top = "roif_tb"
+files = [
+  "grade165/rtl/axi_regs.sv",
+  "grade165/rtl/cfg_sync.sv",
+  "grade165/rtl/collector.sv",
+  "grade165/rtl/collector_stage.sv",
+  "grade165/rtl/engine_feed.sv",
+  "grade165/rtl/event_align.sv",
+  "grade165/rtl/hit_ingress.sv",
+  "grade165/rtl/roi_bank.sv",
+  "grade165/rtl/roif.sv",
+  "grade165/rtl/trig_fifo.sv",
+  "build/g165/tree/model/roif_model_pkg.sv",
+  "build/g165/tree/tb/roif_bench_pkg.sv",
+  "build/g165/tree/tb/roif_tb.sv",
+  "tests/grade_compare.sv",
+  "tests/pipeline_depth.sv",
+  "build/g165/reference/*.sv",
+]
+plusargs = ["+test=workload", "+test=ready", "+test=axi", "+test=overflow", "+test=align", "+test=core_reset", "+test=cfg_reset",
+  "+test=reset_min +verilator+rand+reset+2", "+test=directed", "+test=dense", "+test=run_reset", "+test=first_access,limit"]
+
 [power]
 workload = "test=workload"
 
