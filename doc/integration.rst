@@ -329,3 +329,52 @@ The block with its four partitions takes 124.26 mW at the workload, against 151.
 The mean clock insertion from the ``clk_core`` pin without derates is 2.936 ns at the slow corner and 1.208 ns at the fast corner (release 1.2: 2.914 and 1.250 ns). ``cfg_clk`` may arrive between 0.176 ns ahead of and 0.163 ns behind ``clk_core`` at the pins, set by hold at the fast corner; release 1.2 allowed 0.181 ns ahead and 0.199 ns behind, so the chip's tree must hold ``cfg_clk`` within 0.163 ns behind ``clk_core``. The static drop of the block in total is 0.598% on VDD and 0.542% on VSS at the default activity, 0.308% and 0.260% at the workload's (run R6).
 
 ``make lp-handoff`` writes release 1.3's views into ``build/lp/tree/build/handoff/`` from release 1.3's own databases, in the same files and by the same steps as release 1.1's, and holds both pin order pages to ``doc/handoff``. The trunk report pages of release 1.3 stand in ``doc/handoff/lp``.
+
+Release 1.4
+-----------
+
+Release 1.4 is the 165 MHz grade of release 1.3, in release 1.3's outline and pins, and is not yet released (speed plan). ``clk_core`` runs at 6.060 ns and ``cfg_clk``, still divided by two from ``clk_core``'s source, at 12.120 ns. The port budgets are release 1.3's in ns: 2.7 ns for the hit streams, 3.0 ns for the trigger, 2.7 ns for the ROI output and 6.7 ns each way for AXI4-Lite, counted from the mean clock arrival at the registers. The ports, pin shapes, pin order, die and core are release 1.3's, held by the top's ``[frozen]`` table, and the function is release 1.3's: a chip that uses the grade changes its clocks and the figures below, and keeps its floorplan and the neighbours' pins.
+
+The figures of run R7 (``make g165-checks``' clock insertion and drop checks, flat over the block with its partitions):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.3
+   * - mean clock insertion from the ``clk_core`` pin, no derates, slow / fast
+     - 3.056 / 1.309 ns
+     - 2.936 / 1.208 ns
+   * - ``cfg_clk`` at its pin against ``clk_core``, set by hold at the fast corner
+     - 0.057 ns ahead to 0.185 ns behind
+     - 0.176 ns ahead to 0.163 ns behind
+   * - SRAM clock pins against the flip-flops' mean, flat at the slow corner
+     - 0.86 to 1.17 ns ahead
+     - about 0.5 ns ahead
+   * - static drop in total, VDD / VSS, default activity
+     - 0.886% / 0.907%
+     - 0.598% / 0.542%
+   * - static drop in total, VDD / VSS, workload's activity at 6.060 ns
+     - 0.440% / 0.327%
+     - 0.308% / 0.260%
+
+The chip's tree must hold ``cfg_clk`` within 0.057 ns ahead of ``clk_core`` at the pins, against 0.176 ns for release 1.3, and may let it fall up to 0.185 ns behind. The partition's clock pin now takes 2.01 ns to the mean of its registers at the slow corner (release 1.3: 1.42 ns), since its registers' tree starts five buffers below the root so that its banks can lead their read registers; the top's own tree follows, and the block's insertion grows by 0.1 ns.
+
+.. list-table:: Partition power at the bench's workload at 6.060 ns, sign-off command's groups, mW (record W7)
+   :header-rows: 1
+
+   * - Group
+     - Partition
+   * - clock network
+     - 6.99
+   * - registers
+     - 7.72
+   * - logic
+     - 8.16
+   * - SRAMs
+     - 4.83
+   * - total
+     - 27.70
+
+``make g165-handoff`` writes release 1.4's views into ``build/g165/tree/build/handoff/`` from its own databases and holds both pin order pages to ``doc/handoff``. The read-back of these views does not yet pass: the partition's slow-corner model overstates the clock-to-output minimum of some scan-out ports by up to 0.063 ns against the 0.05 ns allowed (0.025 ns at the fast corner, where hold is signed off), and the top's slow-corner setup at registers reads 0.009 ns more than the flow's report against 0.005 ns allowed (run R7).

@@ -335,6 +335,17 @@ One row for each run that decided something. Figures are at the slow corner with
      -
      - 430 / 276 / 1,940 failing endpoints, slow corner only
 
+   * - R7
+     - b619a97
+     - both
+     - release 1.4 at 6.060 ns: GDS of both levels, the grade's project checks
+     - +0.001, +0.042, flat +0.001
+     - 0
+     - +0.037, +0.057, flat +0.057 (fast)
+     - 2 / 4 gcells
+     - 0
+     - 791,819 / 6,176,589 (design area), partition 61.6%; read-back misses listed
+
 .. toctree::
 
    s1_first_synthesis
@@ -374,3 +385,4 @@ One row for each run that decided something. Figures are at the slow corner with
    w6_whole_signoff
    rel4_release
    t1_grade_timing
+   r7_grade165

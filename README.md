@@ -8,6 +8,8 @@ The top level of release 1.3 (run R6), drawn from its stream by `make lp-picture
 
 Release 1.3 implements release 1.2's function anew with less power at the bench's workload, in release 1.2's outline and pins, so that the chip's floorplan and the neighbours' pins do not change (power plan, `doc/power_plan.rst`). Registers are clocked only when they load a new value, the inner hit banks are read only for a new inner hit, gate copies are grouped by proximity, and the partition's clock tree keeps its insertion delay. Its sources are release 1.2's patched sources with the patches in `lp/`, built by the main flow in a tree of their own (`make lp-route`), so that releases 1.1 and 1.2 still rebuild as released. The analysis of release 1.2's power is record A1, the implementation run R6, the lockstep bench B5 and the sign-off runs W6.
 
+Release 1.4, the 165 MHz grade of release 1.3 (`clk_core` at 6.060 ns, `cfg_clk` at 12.120 ns) in release 1.3's outline and pins, is in work and not released (speed plan, `doc/speed_plan.rst`). Its RTL stands as plain files in `grade165/rtl`, with a generated diff against release 1.3's sources (`grade165/rtl.diff`), and the main flow builds it in a tree of its own (`make g165-route`). Record T1 times release 1.3 at the grade's clocks, run R7 closes both levels: flow setup +0.001 ns (partition), +0.042 ns (top) and +0.001 ns flat, hold +0.037, +0.057 and +0.057 ns, skew 0.568 ns, the partition at 61.6% of its outline, every project check of the grade passing on run R7's levels. The partition's sign-off run at the grade's clocks passed every check but the record row, at +0.221 ns setup and 27.70 mW at the workload against a goal of 32.6 mW (record W7). The function is release 1.3's: the changes that keep every register are proved equal to release 1.3's synthesized netlists, the lanes' new arithmetic by a SAT proof for all values, and the rest by a compare bench that holds every ROI record and AXI response to release 1.3's on the locked bench's twelve runs (`make equiv-g165-kept`, `make formal-g165-lane`, `make g165-compare`). The release runs of release 1.4 are still to be made.
+
 Release 1.2 added a per-frame ROI limit (`ROI_LIMIT`, trailer bit 27, `ROI_DISCARDED`; interface specification, section ROI limit) as a functional ECO on the routed top of release 1.1: the frozen sources stay as released and `make route` rebuilds release 1.1's databases byte for byte, while `eco/` patches a copy of them and changes the routed top by script (ECO plan). Release 1.3 carries that function in its own RTL.
 
 **Status: SIGNOFF PASS at all five configurations**: release 1.3's partition and top on run R6 (record W6), whose top configuration holds the ports, pins, pin order, outline and top layers to release 1.2's final top; the partition and release 1.1's top on run R5 (record W4); and release 1.2's ECO top on run X1 (record W5). The pending list is empty. Every timing session after routing reads its own corner's extraction: the slow corner with maximum RC, the fast corner with minimum RC (plan, section Corners). **Release 1.3 is commit f62ec27**, release 1.2 is commit d19f545, release 1.1 is commit 51ab140 and release 1.0 is commit 3a8eb0e (releases are named by commit and listed in the release note). From fresh clones of f62ec27 with an empty build and an empty `HOME`, `make ci` passed, `make signoff` ended in `make signoff PASS`, and `signoff run signoff/NAME.toml --release` ended in SIGNOFF PASS at all five configurations, with the lock check applied (record REL4: release 1.3). The figures below come from run R6 and its sign-off W6 unless the run column names another.
@@ -118,7 +120,8 @@ The build needs the IHP SG13G2 kit in `$PDK_ROOT`, the stock OpenROAD flow's pla
 | `make handoff` | hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/handoff`, listed in the integration notes |
 | `make readback` | reads the hand-off views back in fresh timing sessions and holds them to the final databases and the flow's figures |
 | `make handoff-docs` | copies the generated pin order, trunk report and long-life set-up pages into `doc/handoff` |
-| `make signoff` | the sign-off command at the five configurations (the released levels, the ECO's top and release 1.3's two levels), then every project check on each released and new level |
+| `make signoff` | the sign-off command at release 1.3's and release 1.4's four configurations, then every project check on their levels (`make lp-checks`, `make g165-checks`) |
+| `make signoff-older` | the sign-off command at releases 1.1 and 1.2 (`sector_engine`, `roif`, `roif_eco`) and every project check on their levels, as `make signoff` ran them up to release 1.3 |
 | `make eco` | release 1.2: the patched sources under `build/eco/src`, their synthesis, the ECO stage on release 1.1's routed top, and the main flow's trunk and final stages on its result |
 | `make equiv-eco`, `make gate-eco` | equivalence of the ECO's final netlist with the synthesized patched RTL; the ECO's timing reports held to the pending list |
 | `make handoff-eco`, `make eco-checks` | release 1.2's hand-off views in `build/handoff_eco`; every project check on the ECO's top |
@@ -126,6 +129,10 @@ The build needs the IHP SG13G2 kit in `$PDK_ROOT`, the stock OpenROAD flow's pla
 | `make lp-route`, `make lp-checks`, `make lp-handoff` | release 1.3: both levels built in `build/lp/tree` from the patched sources, every project check on them with the lockstep bench and the gate equivalence, and their hand-off views |
 | `make equiv-lp-gating`, `make lp-lockstep` | release 1.3's clock gates proved against release 1.2's synthesized RTL; release 1.2's RTL beside release 1.3's on the locked bench's runs |
 | `make power-analysis-1.2`, `make power-analysis-1.3` | power at the workload by group, from the final databases and the workload's dump |
+| `make g165-route`, `make g165-checks`, `make g165-handoff` | release 1.4: both levels built in `build/g165/tree` from `grade165/`, every project check on them with the grade's proofs and compare bench, and their hand-off views |
+| `make g165-classes`, `make g165-final-classes`, `make g165-judge` | endpoints by class at the grade's clocks: release 1.3's final levels (record T1), release 1.4's, and a trial database before routing |
+| `make equiv-g165-kept`, `make formal-g165-lane`, `make g165-compare` | release 1.4's changes that keep every register against release 1.3's synthesized netlists; its lanes' arithmetic against release 1.3's for all values; its records against release 1.3's on the locked bench's runs |
+| `make g165-rtl-diff`, `make g165-frozen` | the generated diff of release 1.4's RTL against release 1.3's; the `[frozen]` table of `signoff/roif_165.toml` |
 | `make ci` | everything that CI runs; this is the test command |
 
 `build/` is local output. Each stage saves its database, and a stage is redone only when the content of its inputs changes.
