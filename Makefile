@@ -284,5 +284,8 @@ include eco/eco.mk
 # release 1.3, the lower-power implementation of release 1.2; it reads the ECO rules above
 include lp/lp.mk
 
-# release 1.4, the 165 MHz grade of release 1.3; it reads the rules of release 1.3 above
+# release 1.4, the 165 MHz grade of release 1.3; it reads the rules of release 1.3 above.
+# release 1.3's trees link no grade165 folder
+ifndef LP_INSIDE
 include grade165/grade.mk
+endif
