@@ -377,4 +377,6 @@ The chip's tree must hold ``cfg_clk`` within 0.057 ns ahead of ``clk_core`` at t
    * - total
      - 27.70
 
+The block with its four partitions takes 130.47 mW at the workload at 6.060 ns, against 124.26 mW for release 1.3 at 6.666 ns and a goal of 151.4 mW (record W7).
+
 ``make g165-handoff`` writes release 1.4's views into ``build/g165/tree/build/handoff/`` from its own databases and holds both pin order pages to ``doc/handoff``. The read-back of these views does not yet pass: the partition's slow-corner model overstates the clock-to-output minimum of some scan-out ports by up to 0.063 ns against the 0.05 ns allowed (0.025 ns at the fast corner, where hold is signed off), and the top's slow-corner setup at registers reads 0.009 ns more than the flow's report against 0.005 ns allowed (run R7).

@@ -346,6 +346,17 @@ One row for each run that decided something. Figures are at the slow corner with
      - 0
      - 791,819 / 6,176,589 (design area), partition 61.6%; read-back misses listed
 
+   * - W7
+     - b619a97
+     - both
+     - release 1.4: whole sign-off runs of both configurations on run R7, without --record
+     - sign-off +0.221, +0.077
+     - 0
+     - sign-off +0.068, +0.074
+     -
+     - 0
+     - every check but record (and levels at the top, which reads the partition's run); 27.70 / 130.47 mW
+
 .. toctree::
 
    s1_first_synthesis
@@ -386,3 +397,4 @@ One row for each run that decided something. Figures are at the slow corner with
    rel4_release
    t1_grade_timing
    r7_grade165
+   w7_grade165_signoff
