@@ -170,6 +170,11 @@ Worst paths
 
 No top or flat hold endpoint lies within 0.05 ns of failing; the flow reads +0.057 ns at both.
 
+Read-back
+---------
+
+The read-back of the hand-off views (``make readback`` in the grade's tree) fails at two items. The partition's slow-corner model gives 39 of its 141 ports a clock-to-output minimum up to 0.063 ns above the netlist on its own parasitics (``scan_out[3]``, 2.559 against 2.496 ns), against 0.05 ns allowed; the typical and fast corners agree within 0.039 and 0.025 ns, and hold is signed off at the fast corner. Release 1.3 read +0.043 ns at the same arc, and the grade's 0.6 ns longer tree inside the partition takes the figure over. The views were written with the clock path's early derate on data (``views_early_clock_derate``), which moved the arc by 2 ps and no more; the setting stays, since the top was built on those views. The top's slow-corner setup at registers reads 0.051 ns from the views against 0.042 ns in the flow's report, 0.009 ns apart against 0.005 ns allowed. Neither cause was found in this run.
+
 Not checked
 -----------
 
