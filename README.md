@@ -70,6 +70,8 @@ SIGNOFF PASS roif_lp: 32 passed; not applicable: faults, record
 
 Their figures stand in `runs/signoff.csv`, and the records W4, W5 and W6 give the excerpts. The ECO's sign-off setup and hold slack are +0.225 and +0.065 ns (record W5), release 1.3's top's +0.205 and +0.069 ns (record W6). From an empty build of release 1.3's commit, `make signoff` took 2 hours 44 minutes 17 seconds and ended in `make signoff PASS`, with SIGNOFF PASS at the five configurations and every project check passing on the released levels, on the ECO's top and on release 1.3's levels (record REL4). The project's own checks, which the command does not make, run under `make signoff` after it, on the released levels, on the ECO's top (`make eco-checks`) and on release 1.3's levels (`make lp-checks`, which adds the gate equivalence against release 1.2 and the lockstep bench): the flow gate, the routed floorplan check, the trunk report, clock slew at every clock-tree pin, skew and timing flat across the hierarchy, static drop against each level's share at the default and at the workload's activity, TopMetal2 spacing, the clock insertion report, the final-netlist equivalence, the four-state reset simulation, the run-state probe, the scan shift through every chain and the read-back of the hand-off views. Each was seen to fail once on a bad input (records C1, C2, B3, D1, L1, H1, H2 and H3). CI also compares the kit's technology LEF with the platform's copy that the layout reads (run L1). The drop check takes each supply pin shape as an ideal source along its whole strap, so it can't see a strap missing under its pin; record C1 gives the weakness and its size.
 
+From release 1.4 on, `make signoff` runs the sign-off command at release 1.3's and release 1.4's four configurations and the project checks on their levels, which keeps it within four hours; releases 1.1 and 1.2, which release 1.3 carries forward, are still built as its inputs, signed off by `make signoff-older`, and rebuilt byte for byte from clones of their release commits in a release run. Release 1.4's configurations, `signoff/sector_engine_165.toml` and `signoff/roif_165.toml`, include the grade's locked limits with its clocks and power goals, and the top's `[frozen]` table against release 1.3's final top.
+
 The final netlist of each level is proved equal to its synthesized netlist with registers paired by name (`make equiv-final`), and CI proves each synthesized netlist equal to the RTL (`make equiv-LEVEL`), which together prove the final netlist equal to the RTL. A direct comparison of the partition's final netlist with the RTL stayed inconclusive after 1,800 s (run R3, and the Tools notes in `tools/`, section Final-netlist equivalence).
 
 ## Layout of the repository
