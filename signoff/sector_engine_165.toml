@@ -43,8 +43,9 @@ reason = "flops become scan flops and chains are stitched in the layout; the RTL
 
 # release 1.4 against release 1.3 by records (tests/grade_compare.sv, make g165-reference):
 # every ROI record and AXI response against release 1.3's renamed sources fed the same
-# accepted transfers, and the test pipeline's depth in every partition
-# (tests/pipeline_depth.sv), on the locked bench's runs
+# accepted transfers, on the locked bench's runs. the depth check of the test pipeline
+# (tests/pipeline_depth.sv) reads the broadcast inside the partition, which the mutants'
+# build of this level flattens, so it runs in roif_165's extra bench
 [[extra_bench]]
 top = "roif_tb"
 files = [
@@ -62,7 +63,6 @@ files = [
   "build/g165/tree/tb/roif_bench_pkg.sv",
   "build/g165/tree/tb/roif_tb.sv",
   "tests/grade_compare.sv",
-  "tests/pipeline_depth.sv",
   "build/g165/reference/*.sv",
 ]
 plusargs = ["+test=workload", "+test=ready", "+test=axi", "+test=overflow", "+test=align", "+test=core_reset", "+test=cfg_reset",
