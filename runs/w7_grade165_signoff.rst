@@ -73,7 +73,7 @@ Survivors of the draws of these runs, which the release runs draw again on the f
    * - top
      - 109: ``u_trig.in_valid`` stuck at 1 in the trigger FIFO's bypass (``trig_fifo.sv`` line 50)
 
-None is answered yet by a test of the extra bench or a reason. A later run of the partition's configuration with the compare bench as its extra bench (``--only lock,design,bench,mutants``, commit 4a6a0f0's configuration) first stopped at the mutants, whose build flattens the partition so that ``tests/pipeline_depth.sv`` found no ``u_bcast`` to bind to; with the depth check left to ``roif_165``'s extra bench it passed the bench (15 of 15) and the mutants, with the same three survivors.
+None is answered yet by a test of the extra bench or a reason. A later run of the partition's configuration with the compare bench as its extra bench (``--only lock,design,bench,mutants``, commit f3878e7) first stopped at the mutants, whose build flattens the partition so that ``tests/pipeline_depth.sv`` found no ``u_bcast`` to bind to; with the depth check left to ``roif_165``'s extra bench it passed the bench (15 of 15) and the mutants, with the same three survivors.
 
 Not run
 -------
