@@ -1,7 +1,8 @@
 # release 1.4 against release 1.3 by records: tests/grade_compare.sv stands release 1.3's
-# sources beside the grade's roif, and tests/pipeline_depth.sv watches the test pipeline of
-# every partition. release 1.3's modules and its roif_pkg are renamed with a prefix, so that
-# both releases stand in one simulation with packages of their own
+# sources beside the grade's roif, tests/pipeline_depth.sv watches the test pipeline of every
+# partition and tests/match_queue.sv the match queue and pass slots of every match_arb.
+# release 1.3's modules and its roif_pkg are renamed with a prefix, so that both releases
+# stand in one simulation with packages of their own
 ifndef LP_INSIDE
 
 G165_REFERENCE := $(G165)/reference
@@ -25,9 +26,11 @@ $(G165_REFERENCE)/stamp: $(LP_TREE)/stamp
 g165-reference: $(G165_REFERENCE)/stamp
 
 # the locked bench's runs of the grade's design file, each with the grade's rtl, the reference
-# and both checks. a run passes when it ends in BENCH PASS, its compare summary counts no
-# mismatch and every partition prints its pipeline depth. COMPARE_RTL, COMPARE_BENCH and
-# COMPARE_DIR take another copy of the rtl, another bench and another folder for the logs
+# and the checks. a run passes when it ends in BENCH PASS, its compare summary counts no
+# mismatch, every partition prints its pipeline depth and every match_arb its queue summary
+# with no violation. COMPARE_RTL, COMPARE_BENCH and COMPARE_DIR take another copy of the rtl,
+# another bench and another folder for the logs. a count of summary lines is 0 where none
+# is found, so that such a run is listed as failed and the loop goes on under pipefail
 COMPARE_DESIGN := designs/roif_165.json
 COMPARE_RTL ?= grade165/rtl
 COMPARE_BENCH ?= $(G165_TREE)
@@ -42,7 +45,7 @@ g165-compare: $(LP_TREE)/stamp $(G165_REFERENCE)/stamp
 	  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	  $(COMPARE_RTL)/roif_pkg.sv $$(ls $(COMPARE_RTL)/*.sv | grep -v '/roif_pkg\.sv$$') \
 	  $(COMPARE_BENCH)/model/roif_model_pkg.sv $(COMPARE_BENCH)/tb/roif_bench_pkg.sv $(COMPARE_BENCH)/tb/roif_tb.sv \
-	  tests/grade_compare.sv tests/pipeline_depth.sv $(G165_REFERENCE)/$(G165_PREFIX)roif_pkg.sv \
+	  tests/grade_compare.sv tests/pipeline_depth.sv tests/match_queue.sv $(G165_REFERENCE)/$(G165_PREFIX)roif_pkg.sv \
 	  $$(ls $(G165_REFERENCE)/*.sv | grep -v '/$(G165_PREFIX)roif_pkg\.sv$$') '--top-module roif_tb' > $(COMPARE_DIR)/files.f
 	$(PYTHON_EXE) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
 	  $(COMPARE_DESIGN) > $(COMPARE_DIR)/runs.txt
@@ -57,15 +60,18 @@ g165-compare: $(LP_TREE)/stamp $(G165_REFERENCE)/stamp
 	  tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
 	  seconds="$$((tenths / 10)).$$((tenths % 10)) s"; \
 	  engines=$$(grep -oE '^pipeline depth: [0-9]+ cycles from the outer-bank read to the match flag, [1-9][0-9]* tests, .*u_engine[0-3]\.' $$log \
-	    | grep -oE 'u_engine[0-3]' | sort -u | wc -l); \
+	    | grep -oE 'u_engine[0-3]' | sort -u | wc -l || true); \
+	  queues=$$(grep -oE '^match queue: [0-9]+ pushes, [0-9]+ pops, most entries [0-9]+ of [0-9]+, slot writes [0-9]+, 0 violations, .*u_engine[0-3]\.' $$log \
+	    | grep -oE 'u_engine[0-3]' | sort -u | wc -l || true); \
 	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log \
 	    && grep -qE '^grade compare: [0-9]+ roi records, [0-9]+ axi responses, 0 mismatches$$' $$log && [ $$engines -eq 4 ] \
-	    && ! grep -q 'grade compare mismatch' $$log && ! grep -q 'pipeline depth violation' $$log; then \
+	    && ! grep -q 'grade compare mismatch' $$log && ! grep -q 'pipeline depth violation' $$log \
+	    && [ $$queues -eq 4 ] && ! grep -q 'match queue assertion' $$log; then \
 	    echo "PASS $$name ($$seconds): $$(grep '^grade compare: ' $$log)"; \
 	  else \
 	    failed=$$((failed + 1)); \
-	    echo "FAIL $$name ($$seconds, exit $$status, depth lines of $$engines partitions), see $$log"; \
-	    grep -m 8 -E '^grade compare|^pipeline depth|BENCH (ERROR|FAIL)' $$log || true; \
+	    echo "FAIL $$name ($$seconds, exit $$status, depth lines of $$engines partitions, queue lines of $$queues), see $$log"; \
+	    grep -m 8 -E '^grade compare|^pipeline depth|^match queue|BENCH (ERROR|FAIL)' $$log || true; \
 	  fi; \
 	done < $(COMPARE_DIR)/runs.txt; \
 	if [ $$failed -ne 0 ]; then echo "g165-compare FAIL: $$failed of 12 runs"; exit 1; fi; \
