@@ -256,12 +256,12 @@ The plan was reviewed before design work by readers who had no part in it and wo
      - With three pass slots, a slot released when its last entry leaves the queue rather than after its last record would be written while records still read it; with ``roi_ready`` low the load must wait for a slot.
      - medium
      - The release rule is stated (after the entry's last record); an assertion checks that no slot is written while a queue entry refers to it.
-     - slot assertion in the bench; ``ready`` and ``dense`` runs with ``roi_ready`` low stretches, compared with release 1.3
+     - ``tests/match_queue.sv`` in ``make g165-compare``; ``ready`` and ``dense`` runs with ``roi_ready`` low stretches, compared with release 1.3
    * - V6
      - A queue of eight with a stall decided one cycle late could be written when full under backpressure with dense matches.
      - medium
      - Entries are reserved at issue and the next issue is refused once the reservations reach the depth, so the queue cannot overflow at any depth; an assertion checks it.
-     - queue assertion in the bench; ``dense`` and ``ready`` runs
+     - ``tests/match_queue.sv`` in ``make g165-compare`` (the queue full at 8 of 8 in both runs); ``dense`` and ``ready`` runs
    * - V7
      - One z register drives fifty inputs across five lanes ahead of what was the deepest lane path.
      - medium
