@@ -1,6 +1,8 @@
 # release 1.4 against release 1.3 by records: tests/grade_compare.sv stands release 1.3's
 # sources beside the grade's roif, tests/pipeline_depth.sv watches the test pipeline of every
-# partition and tests/match_queue.sv the match queue and pass slots of every match_arb.
+# partition and tests/match_queue.sv the match queue and pass slots of every match_arb;
+# tests/grade_survivors.sv holds each engine's stat_idle and the block's drained STATUS to
+# what their ports show.
 # release 1.3's modules and its roif_pkg are renamed with a prefix, so that both releases
 # stand in one simulation with packages of their own
 ifndef LP_INSIDE
@@ -45,7 +47,7 @@ g165-compare: $(LP_TREE)/stamp $(G165_REFERENCE)/stamp
 	  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	  $(COMPARE_RTL)/roif_pkg.sv $$(ls $(COMPARE_RTL)/*.sv | grep -v '/roif_pkg\.sv$$') \
 	  $(COMPARE_BENCH)/model/roif_model_pkg.sv $(COMPARE_BENCH)/tb/roif_bench_pkg.sv $(COMPARE_BENCH)/tb/roif_tb.sv \
-	  tests/grade_compare.sv tests/pipeline_depth.sv tests/match_queue.sv $(G165_REFERENCE)/$(G165_PREFIX)roif_pkg.sv \
+	  tests/grade_compare.sv tests/pipeline_depth.sv tests/match_queue.sv tests/grade_survivors.sv $(G165_REFERENCE)/$(G165_PREFIX)roif_pkg.sv \
 	  $$(ls $(G165_REFERENCE)/*.sv | grep -v '/$(G165_PREFIX)roif_pkg\.sv$$') '--top-module roif_tb' > $(COMPARE_DIR)/files.f
 	$(PYTHON_EXE) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
 	  $(COMPARE_DESIGN) > $(COMPARE_DIR)/runs.txt
@@ -61,12 +63,16 @@ g165-compare: $(LP_TREE)/stamp $(G165_REFERENCE)/stamp
 	  seconds="$$((tenths / 10)).$$((tenths % 10)) s"; \
 	  engines=$$(grep -oE '^pipeline depth: [0-9]+ cycles from the outer-bank read to the match flag, [1-9][0-9]* tests, .*u_engine[0-3]\.' $$log \
 	    | grep -oE 'u_engine[0-3]' | sort -u | wc -l || true); \
+	  idles=$$(grep -oE '^engine idle: [0-9]+ cycles judged, [0-9]+ idle, [0-9]+ kept events, [0-9]+ end records, 0 violations, .*u_engine[0-3]\.' $$log \
+	    | grep -oE 'u_engine[0-3]' | sort -u | wc -l || true); \
 	  queues=$$(grep -oE '^match queue: [0-9]+ pushes, [0-9]+ pops, most entries [0-9]+ of [0-9]+, slot writes [0-9]+, 0 violations, .*u_engine[0-3]\.' $$log \
 	    | grep -oE 'u_engine[0-3]' | sort -u | wc -l || true); \
 	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log \
 	    && grep -qE '^grade compare: [0-9]+ roi records, [0-9]+ axi responses, 0 mismatches$$' $$log && [ $$engines -eq 4 ] \
 	    && ! grep -q 'grade compare mismatch' $$log && ! grep -q 'pipeline depth violation' $$log \
-	    && [ $$queues -eq 4 ] && ! grep -q 'match queue assertion' $$log; then \
+	    && [ $$queues -eq 4 ] && ! grep -q 'match queue assertion' $$log \
+	    && [ $$idles -eq 4 ] && grep -qE '^drained: [0-9]+ STATUS reads of drained, [0-9]+ cycles judged after them, 0 violations' $$log \
+	    && ! grep -qE '^(engine idle|drained) violation' $$log; then \
 	    echo "PASS $$name ($$seconds): $$(grep '^grade compare: ' $$log)"; \
 	  else \
 	    failed=$$((failed + 1)); \
