@@ -60,20 +60,27 @@ Survivors of the draws of these runs, which the release runs draw again on the f
 
    * - Level
      - Survivor
+     - Answer
    * - partition
      - 95 and 98: ``u_pair_coeff.valid`` never reset (``pair_coeff.sv`` line 79)
+     - open. With no reset on any stage the twelve runs pass by hand; a reset of four edges or more clears the four stages, and whether a reset of three edges can leave a pair to act was not shown
    * - partition
      - 99: ``arb_empty`` stuck at 1 in the logic of ``u_ctrl.idle`` (``engine_ctrl.sv`` line 140)
+     - killed by ``tests/grade_survivors.sv`` in every locked run (``stat_idle is 1 with 3 kept events taken and 2 end records given``), in ``make g165-compare``; not yet in the configuration's extra bench
    * - top
      - 2: ``idle_delayed[0]`` stuck at 1 in ``west_idle`` (``roif.sv`` line 1033)
+     - open. STATUS.drained stops looking at strip 0; the locked runs never read drained in the short window where only strip 0 still holds work
    * - top
      - 6: ``u_feed0.pick_marker`` inverted in the feed's data gate enable (``engine_feed.sv`` line 114)
+     - no output changes: on a marker beat the data register keeps the previous hit, whose data no unit reads with a marker; the register is then clocked while the stream is idle instead, a power effect alone
    * - top
      - 28: ``u_engine2.pipe_busy`` stuck at 0 in ``load_busy`` (``sector_engine.sv`` line 236)
+     - killed by hand by the same check at the partition's ports (7 of 12 runs), which the top's draw cannot see, since it flattens the block; at the top's ports the early ``stat_idle`` comes only while the feed already holds its idle low
    * - top
      - 109: ``u_trig.in_valid`` stuck at 1 in the trigger FIFO's bypass (``trig_fifo.sv`` line 50)
+     - no output changes: the bypass's take then fires while the receiver is empty and gives nothing; the head register loads a stale number when the head is free, a power effect alone
 
-None is answered yet by a test of the extra bench or a reason. A later run of the partition's configuration with the compare bench as its extra bench (``--only lock,design,bench,mutants``, commit f3878e7) first stopped at the mutants, whose build flattens the partition so that ``tests/pipeline_depth.sv`` found no ``u_bcast`` to bind to; with the depth check left to ``roif_165``'s extra bench it passed the bench (15 of 15) and the mutants, with the same three survivors.
+A later run of the partition's configuration with the compare bench as its extra bench (``--only lock,design,bench,mutants``, commit f3878e7) first stopped at the mutants, whose build flattens the partition so that ``tests/pipeline_depth.sv`` found no ``u_bcast`` to bind to; with the depth check left to ``roif_165``'s extra bench it passed the bench (15 of 15) and the mutants, with the same three survivors.
 
 Not run
 -------
