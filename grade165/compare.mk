@@ -2,7 +2,7 @@
 # sources beside the grade's roif, tests/pipeline_depth.sv watches the test pipeline of every
 # partition and tests/match_queue.sv the match queue and pass slots of every match_arb;
 # tests/grade_survivors.sv holds each engine's stat_idle and the block's drained STATUS to
-# what their ports show.
+# what their ports show, and the drained register to the strips' idle in every cycle.
 # release 1.3's modules and its roif_pkg are renamed with a prefix, so that both releases
 # stand in one simulation with packages of their own
 ifndef LP_INSIDE
@@ -72,7 +72,8 @@ g165-compare: $(LP_TREE)/stamp $(G165_REFERENCE)/stamp
 	    && ! grep -q 'grade compare mismatch' $$log && ! grep -q 'pipeline depth violation' $$log \
 	    && [ $$queues -eq 4 ] && ! grep -q 'match queue assertion' $$log \
 	    && [ $$idles -eq 4 ] && grep -qE '^drained: [0-9]+ STATUS reads of drained, [0-9]+ cycles judged after them, 0 violations' $$log \
-	    && ! grep -qE '^(engine idle|drained) violation' $$log; then \
+	    && grep -qE '^drained state: [0-9]+ cycles judged, [1-9][0-9]* drained while stopped, 0 violations' $$log \
+	    && ! grep -qE '^(engine idle|drained|drained state) violation' $$log; then \
 	    echo "PASS $$name ($$seconds): $$(grep '^grade compare: ' $$log)"; \
 	  else \
 	    failed=$$((failed + 1)); \
@@ -82,5 +83,38 @@ g165-compare: $(LP_TREE)/stamp $(G165_REFERENCE)/stamp
 	done < $(COMPARE_DIR)/runs.txt; \
 	if [ $$failed -ne 0 ]; then echo "g165-compare FAIL: $$failed of 12 runs"; exit 1; fi; \
 	echo "g165-compare PASS: 12 of 12 runs"
+
+# a directed testbench of one engine: rst_core_n at its minimum at every offset from an event's
+# marker, then the same event again, whose records must be those after a long reset. a pulse
+# of 4 cycles is sampled at 3 or 4 edges, so both are run. registers start at zero, as in the
+# sign-off's mutant runs, so that only the reset under test clears state
+ENGINE_RESET_DIR ?= $(G165)/engine_reset
+ENGINE_RESET_EDGES := 4 3
+
+.PHONY: g165-engine-reset
+g165-engine-reset:
+	rm -rf $(ENGINE_RESET_DIR)
+	mkdir -p $(ENGINE_RESET_DIR)
+	printf '%s\n' +define+FUNCTIONAL '--x-initial 0' $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	  $(COMPARE_RTL)/roif_pkg.sv $$(ls $(COMPARE_RTL)/*.sv | grep -v '/roif_pkg\.sv$$') \
+	  tests/engine_reset_tb.sv '--top-module engine_reset_tb' > $(ENGINE_RESET_DIR)/files.f
+	failed=0; \
+	for edges in $(ENGINE_RESET_EDGES); do \
+	  log=$(ENGINE_RESET_DIR)/edges_$$edges.log; \
+	  status=0; \
+	  $(SIM_RUN) -f $(ENGINE_RESET_DIR)/files.f +reset_cycles=$$edges > $$log 2>&1 < /dev/null || status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^ENGINE RESET PASS' $$log \
+	    && grep -qE '^engine reset: [0-9]+ resets of '$$edges' cycles, [1-9][0-9]* with pairs in the coefficient pipeline, [1-9][0-9]* records compared, 0 violations' $$log \
+	    && ! grep -q 'engine reset violation' $$log; then \
+	    echo "PASS reset of $$edges edges: $$(grep '^engine reset: [0-9]* resets' $$log)"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "FAIL reset of $$edges edges (exit $$status), see $$log"; \
+	    grep -m 6 -E '^engine reset|ENGINE RESET' $$log || true; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "g165-engine-reset FAIL: $$failed of $(words $(ENGINE_RESET_EDGES)) runs"; exit 1; fi; \
+	echo "g165-engine-reset PASS: $(words $(ENGINE_RESET_EDGES)) of $(words $(ENGINE_RESET_EDGES)) runs"
 
 endif

@@ -125,7 +125,7 @@ g165-route: g165-tree $(G165)/frozen.toml
 # the released levels, and the grade's own proofs and benches; every check runs to its end
 # and the failures are listed together
 G165_CHECKS := gate check-routed layout-checks check-ir-workload clock-insertion equiv-final reset-x scan-shift probe readback
-G165_OWN_CHECKS := g165-rtl-diff-check equiv-g165-kept formal-g165-lane g165-compare
+G165_OWN_CHECKS := g165-rtl-diff-check equiv-g165-kept formal-g165-lane g165-compare g165-engine-reset
 .PHONY: g165-checks g165-handoff g165-handoff-docs
 g165-checks: $(G165_TREE)/stamp
 	@failed=""; \

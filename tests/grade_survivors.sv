@@ -176,6 +176,67 @@ module drained_check (
 
 endmodule
 
+module drained_state_check #(
+  parameter int ENGINES = 4
+) (
+  input logic               clk_core,
+  input logic               rst_core_n,
+  input logic               core_rst_n,
+  input logic               running,
+  input logic               drained,
+  input logic [ENGINES-1:0] strip_idle,
+  input logic               east_idle,
+  input logic [ENGINES-1:0] stat_idle
+);
+
+  // drained says that nothing is left that could move, and only a RUN moves anything after a
+  // stop, so while it is high every strip, the east end and every engine must be idle. this
+  // judges the register itself in every cycle, also where no STATUS read samples it
+  longint cycle = 0;
+  int     quiet = 0;
+  longint judged = 0;
+  longint drained_cycles = 0;
+  int     violations = 0;
+
+  function automatic void violation(string text);
+    violations++;
+    if (violations <= 5) begin
+      $display("drained state violation in %m at edge %0d: %s", cycle, text);
+      $error("drained state violation");
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    cycle++;
+  end
+
+  // the engines enter and leave reset two edges after the top level
+  always @(negedge clk_core) begin
+    if (rst_core_n !== 1'b1 || core_rst_n !== 1'b1) begin
+      quiet = 0;
+    end else if (quiet < 4) begin
+      quiet++;
+    end else begin
+      judged++;
+      if (drained === 1'b1 && running === 1'b0) begin
+        drained_cycles++;
+        if (strip_idle !== '1 || east_idle !== 1'b1 || stat_idle !== '1) begin
+          violation($sformatf("drained is 1 with strip idle %b, east idle %b, engine stat_idle %b",
+                              strip_idle, east_idle, stat_idle));
+        end
+      end else if (drained !== 1'b0 && drained !== 1'b1) begin
+        violation($sformatf("drained is %b", drained));
+      end
+    end
+  end
+
+  final begin
+    $display("drained state: %0d cycles judged, %0d drained while stopped, %0d violations, %m",
+             judged, drained_cycles, violations);
+  end
+
+endmodule
+
 bind sector_engine engine_idle_check u_engine_idle_check (
   .clk_core(clk_core),
   .rst_core_n(rst_core_n),
@@ -207,4 +268,15 @@ bind roif drained_check u_drained_check (
   .s_axi_rresp(s_axi_rresp),
   .s_axi_rvalid(s_axi_rvalid),
   .s_axi_rready(s_axi_rready)
+);
+
+bind roif drained_state_check u_drained_state_check (
+  .clk_core(clk_core),
+  .rst_core_n(rst_core_n),
+  .core_rst_n(core_rst_n),
+  .running(running),
+  .drained(drained),
+  .strip_idle(strip_idle),
+  .east_idle(east_idle),
+  .stat_idle(stat_idle)
 );

@@ -141,13 +141,14 @@ module match_queue #(
       if (table_write === 1'b1 && !$isunknown(table_slot)) begin
         live = (entries > DEPTH) ? DEPTH : int'(entries);
         for (int place = 0; place < live; place++) begin
-          logic [LANES+4:0] stored;
-          stored = entry[POINTER_W'(int'(read_pointer) + place)];
+          logic [POINTER_W-1:0] index;
+          logic [LANES+4:0]     stored;
+          index = read_pointer + place[POINTER_W-1:0];
+          stored = entry[index];
           if (slot_of(stored) === table_slot && refers(stored)) begin
             violation("slot written while stored entry refers",
                       $sformatf("slot %0d written while entry %0d of %0d (place %0d, found %b, pass end %b) refers to it",
-                                table_slot, place, entries, POINTER_W'(int'(read_pointer) + place), stored[LANES+4:5],
-                                stored[2]));
+                                table_slot, place, entries, index, stored[LANES+4:5], stored[2]));
             break;
           end
         end
