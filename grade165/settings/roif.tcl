@@ -1,7 +1,10 @@
 
 # release 1.4: the SRAM read takes 5.9 ns of the 6.060 ns period at the slow corner, so the
-# banks' clock leads their read registers by more
-set sram_clock_advance 0.9
+# banks' clock leads their read registers by more. at 0.9 ns the read registers of u_bank3
+# kept 0.042 ns, where every bank's inputs keep 0.82 ns or more. a tap behind the target is
+# not taken, so that banks 2 and 3 reach it from an earlier tap with a pad buffer
+set sram_clock_advance 1.0
+set sram_tap_late_limit 0.0
 # where no tap near the banks is early enough, the least late one is taken
 set sram_tap_least_late 1
 # the hit and trigger receivers are clocked at the registers' mean arrival, from which their

@@ -7,8 +7,10 @@ set sram_clock_advance 0.85
 # the multiplier block north of the spine leaves up to 300 gcells over capacity on Metal2
 # after the grade's repairs, which detailed routing clears
 set overflow_limit 400
-# the partition's hand-off views take the clock path's early derate on data too (views)
+# the partition's timing models take the clock path's early derate on data in their checks,
+# and on the block's clock path in their early clock-to-output arcs (views)
 set views_early_clock_derate 1
+set views_early_output_arcs 1
 # each scan chain ends at its end nearer its scan-out pin: the last flop drives the port in
 # the functional mode too, and a chain of the top that ended at the far end of the strip
 # left scan_out[18] 0.123 ns short flat
