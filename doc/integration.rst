@@ -335,7 +335,7 @@ Release 1.4
 
 Release 1.4 is the 165 MHz grade of release 1.3, in release 1.3's outline and pins, and is not yet released (speed plan). ``clk_core`` runs at 6.060 ns and ``cfg_clk``, still divided by two from ``clk_core``'s source, at 12.120 ns. The port budgets are release 1.3's in ns: 2.7 ns for the hit streams, 3.0 ns for the trigger, 2.7 ns for the ROI output and 6.7 ns each way for AXI4-Lite, counted from the mean clock arrival at the registers. The ports, pin shapes, pin order, die and core are release 1.3's, held by the top's ``[frozen]`` table, and the function is release 1.3's: a chip that uses the grade changes its clocks and the figures below, and keeps its floorplan and the neighbours' pins.
 
-The figures of run R7 (``make g165-checks``' clock insertion and drop checks, flat over the block with its partitions):
+The figures of run R8 (``make g165-checks``' clock insertion and drop checks, flat over the block with its partitions):
 
 .. list-table::
    :header-rows: 1
@@ -344,22 +344,22 @@ The figures of run R7 (``make g165-checks``' clock insertion and drop checks, fl
      - Release 1.4
      - Release 1.3
    * - mean clock insertion from the ``clk_core`` pin, no derates, slow / fast
-     - 3.056 / 1.309 ns
+     - 3.047 / 1.305 ns
      - 2.936 / 1.208 ns
    * - ``cfg_clk`` at its pin against ``clk_core``, set by hold at the fast corner
-     - 0.057 ns ahead to 0.185 ns behind
+     - 0.203 ns ahead to 0.154 ns behind
      - 0.176 ns ahead to 0.163 ns behind
    * - SRAM clock pins against the flip-flops' mean, flat at the slow corner
-     - 0.86 to 1.17 ns ahead
+     - 0.87 to 1.09 ns ahead
      - about 0.5 ns ahead
    * - static drop in total, VDD / VSS, default activity
-     - 0.886% / 0.907%
+     - 0.842% / 0.915%
      - 0.598% / 0.542%
    * - static drop in total, VDD / VSS, workload's activity at 6.060 ns
-     - 0.440% / 0.327%
+     - 0.440% / 0.335%
      - 0.308% / 0.260%
 
-The chip's tree must hold ``cfg_clk`` within 0.057 ns ahead of ``clk_core`` at the pins, against 0.176 ns for release 1.3, and may let it fall up to 0.185 ns behind. The partition's clock pin now takes 2.01 ns to the mean of its registers at the slow corner (release 1.3: 1.42 ns), since its registers' tree starts five buffers below the root so that its banks can lead their read registers; the top's own tree follows, and the block's insertion grows by 0.1 ns.
+The chip's tree must hold ``cfg_clk`` within 0.203 ns ahead of ``clk_core`` at the pins (release 1.3: 0.176 ns) and 0.154 ns behind (release 1.3: 0.163 ns), so a tree built for release 1.3's window must be checked against the narrower side behind. The partition's clock pin now takes 2.01 ns to the mean of its registers at the slow corner (release 1.3: 1.42 ns), since its registers' tree starts five buffers below the root so that its banks can lead their read registers; the top's own tree follows, and the block's insertion grows by 0.1 ns.
 
 .. list-table:: Partition power at the bench's workload at 6.060 ns, sign-off command's groups, mW (record W7)
    :header-rows: 1
@@ -379,4 +379,4 @@ The chip's tree must hold ``cfg_clk`` within 0.057 ns ahead of ``clk_core`` at t
 
 The block with its four partitions takes 130.47 mW at the workload at 6.060 ns, against 124.26 mW for release 1.3 at 6.666 ns and a goal of 151.4 mW (record W7).
 
-``make g165-handoff`` writes release 1.4's views into ``build/g165/tree/build/handoff/`` from its own databases and holds both pin order pages to ``doc/handoff``. The read-back of these views does not yet pass: the partition's slow-corner model overstates the clock-to-output minimum of some scan-out ports by up to 0.063 ns against the 0.05 ns allowed (0.025 ns at the fast corner, where hold is signed off), and the top's slow-corner setup at registers reads 0.009 ns more than the flow's report against 0.005 ns allowed (run R7).
+``make g165-handoff`` writes release 1.4's views into ``build/g165/tree/build/handoff/`` from its own databases and holds both pin order pages to ``doc/handoff``. The partition's timing models carry an early clock-to-output arc shortened for the block's own clock derate: a timer applies the data path's early derate (0.950) to a model's arcs, where the block's clock path inside takes 0.912, so each early arc is shortened by that difference on the block's latest clock arrival (0.086 ns at the slow corner, 0.038 ns at the fast). The models' early clock-to-output arrivals then lie 0.012 to 0.025 ns below the netlist's on its own parasitics at every corner, and their late arcs are as written. The read-back of the views passes at both levels (run R8).

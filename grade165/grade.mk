@@ -168,6 +168,21 @@ g165-bench: $(G165_TREE)/stamp g165-reference
 	$(SIGNOFF) run signoff/roif_165.toml --only lock,design,bench --out build/signoff/g165_bench_roif
 g165-ci: g165-route g165-gate g165-early g165-equiv g165-rtl-diff-check equiv-g165-kept formal-g165-lane g165-bench
 
+# release 1.4's pictures for the documents, from its own databases
+g165_flow_env = FLOW_LEVEL=$(1) FLOW_DIR=$(G165_BUILD)/$(1) FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(PNR_HOOKS) \
+  $(if $(filter roif,$(1)),FLOW_BLOCK_LEFS=$(G165_BUILD)/sector_engine/views/sector_engine.lef)
+doc/images/g165_%_routed.png: $(G165_TREE)/stamp flow/picture.tcl
+	mkdir -p doc/images
+	$(call g165_flow_env,$*) FLOW_PICTURE=8_final QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl \
+	  > $(G165_BUILD)/$*/picture.log 2>&1 < /dev/null
+	cp $(G165_BUILD)/$*/reports/8_final.png $@
+doc/images/g165_roif_layout.png: $(G165_TREE)/stamp flow/gds_picture.py
+	mkdir -p doc/images
+	$(PYTHON_EXE) flow/gds_picture.py $(G165_BUILD)/roif/roif.gds $@ 1000 sector_engine RM_IHPSG13_1P_256x32_c2_bm_bist
+
+.PHONY: g165-pictures
+g165-pictures: doc/images/g165_sector_engine_routed.png doc/images/g165_roif_routed.png doc/images/g165_roif_layout.png
+
 include grade165/compare.mk
 include grade165/equiv.mk
 

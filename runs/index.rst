@@ -357,6 +357,28 @@ One row for each run that decided something. Figures are at the slow corner with
      - 0
      - every check but record (and levels at the top, which reads the partition's run); 27.70 / 130.47 mW
 
+   * - R8
+     - 720bcb5
+     - both
+     - release 1.4: the partition's early clock-to-output arcs, the top's bank clocks 1.0 ns ahead; GDS of the top, the grade's project checks
+     - +0.001, +0.064, flat +0.001
+     - 0
+     - +0.037, +0.036, flat +0.028 (fast)
+     - 7 gcell edges (top)
+     - 0
+     - 791,819 / 6,177,687 (design area); every project check of the grade passes, read-back included
+
+   * - W8
+     - 720bcb5
+     - both
+     - release 1.4: whole sign-off runs of both configurations on run R8, with --record
+     - sign-off +0.221, +0.215
+     - 0
+     - sign-off +0.068, +0.085
+     -
+     - 0
+     - SIGNOFF PASS at both; 27.70 / 130.46 mW
+
 .. toctree::
 
    s1_first_synthesis
@@ -398,3 +420,5 @@ One row for each run that decided something. Figures are at the slow corner with
    t1_grade_timing
    r7_grade165
    w7_grade165_signoff
+   r8_grade165
+   w8_grade165_signoff

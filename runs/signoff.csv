@@ -19,6 +19,30 @@ roif,synth_cells,23273
 roif,timed_endpoints,27380
 roif,triplet_tests_per_cycle,17.259
 roif,wire_length_um,2.18034e+06
+roif_165,bench_cycles,207466
+roif_165,bench_discard_cycles_after_last_kept,4200
+roif_165,bench_discard_cycles_ready_high,4210
+roif_165,bench_lanes,5
+roif_165,bench_triplet_tests_per_cycle,17.259
+roif_165,bench_triplet_tests_per_cycle_limited,17.336
+roif_165,bench_triplet_tests_per_cycle_unlimited,17.31
+roif_165,bench_window_end_ns,1.23186e+06
+roif_165,bench_window_start_ns,22088.7
+roif_165,cell_area_um2,673338
+roif_165,core_area_um2,6.80908e+06
+roif_165,die_area_um2,6.90362e+06
+roif_165,excepted_endpoints,8
+roif_165,exceptions,10
+roif_165,hold_slack_ns,0.084564
+roif_165,lane_utilization_pct,86.295
+roif_165,max_delays_ns,52.12
+roif_165,period_ns,6.06
+roif_165,power_mw,130.461
+roif_165,setup_slack_ns,0.215236
+roif_165,synth_cells,20306
+roif_165,timed_endpoints,29908
+roif_165,triplet_tests_per_cycle,17.259
+roif_165,wire_length_um,2.34144e+06
 roif_eco,bench_cycles,207468
 roif_eco,bench_discard_cycles_after_last_kept,4199
 roif_eco,bench_discard_cycles_ready_high,4210
@@ -84,6 +108,27 @@ sector_engine,setup_slack_ns,0.329979
 sector_engine,synth_cells,29285
 sector_engine,timed_endpoints,14618
 sector_engine,wire_length_um,1.51576e+06
+sector_engine_165,bench_cycles,207466
+sector_engine_165,bench_discard_cycles_after_last_kept,4200
+sector_engine_165,bench_discard_cycles_ready_high,4210
+sector_engine_165,bench_lanes,5
+sector_engine_165,bench_triplet_tests_per_cycle,17.259
+sector_engine_165,bench_triplet_tests_per_cycle_limited,17.336
+sector_engine_165,bench_triplet_tests_per_cycle_unlimited,17.31
+sector_engine_165,bench_window_end_ns,1.23186e+06
+sector_engine_165,bench_window_start_ns,22088.7
+sector_engine_165,cell_area_um2,494888
+sector_engine_165,core_area_um2,1.28633e+06
+sector_engine_165,die_area_um2,1.3266e+06
+sector_engine_165,excepted_endpoints,0
+sector_engine_165,exceptions,2
+sector_engine_165,hold_slack_ns,0.0682
+sector_engine_165,period_ns,6.06
+sector_engine_165,power_mw,27.6953
+sector_engine_165,setup_slack_ns,0.22111
+sector_engine_165,synth_cells,28497
+sector_engine_165,timed_endpoints,12484
+sector_engine_165,wire_length_um,1.45729e+06
 sector_engine_lp,bench_cycles,207468
 sector_engine_lp,bench_discard_cycles_after_last_kept,4199
 sector_engine_lp,bench_discard_cycles_ready_high,4210

@@ -8,7 +8,11 @@ The top level of release 1.3 (run R6), drawn from its stream by `make lp-picture
 
 Release 1.3 implements release 1.2's function anew with less power at the bench's workload, in release 1.2's outline and pins, so that the chip's floorplan and the neighbours' pins do not change (power plan, `doc/power_plan.rst`). Registers are clocked only when they load a new value, the inner hit banks are read only for a new inner hit, gate copies are grouped by proximity, and the partition's clock tree keeps its insertion delay. Its sources are release 1.2's patched sources with the patches in `lp/`, built by the main flow in a tree of their own (`make lp-route`), so that releases 1.1 and 1.2 still rebuild as released. The analysis of release 1.2's power is record A1, the implementation run R6, the lockstep bench B5 and the sign-off runs W6.
 
-Release 1.4, the 165 MHz grade of release 1.3 (`clk_core` at 6.060 ns, `cfg_clk` at 12.120 ns) in release 1.3's outline and pins, is in work and not released (speed plan, `doc/speed_plan.rst`). Its RTL stands as plain files in `grade165/rtl`, with a generated diff against release 1.3's sources (`grade165/rtl.diff`), and the main flow builds it in a tree of its own (`make g165-route`). Record T1 times release 1.3 at the grade's clocks, run R7 closes both levels: flow setup +0.001 ns (partition), +0.042 ns (top) and +0.001 ns flat, hold +0.037, +0.057 and +0.057 ns, skew 0.568 ns, the partition at 61.6% of its outline, every project check of the grade passing on run R7's levels but the read-back of the hand-off views, which misses by 13 ps on a partition model's slow-corner hold arc and by 4 ps on the top's slow-corner setup (integration notes, section Release 1.4). The sign-off runs at the grade's clocks passed every check but the record row, which the release runs write, at +0.221 ns (partition) and +0.077 ns (top) of setup and 27.70 mW and 130.47 mW at the workload against goals of 32.6 and 151.4 mW (record W7). The function is release 1.3's: the changes that keep every register are proved equal to release 1.3's synthesized netlists, the lanes' new arithmetic by a SAT proof for all values, and the rest by a compare bench that holds every ROI record and AXI response to release 1.3's on the locked bench's twelve runs (`make equiv-g165-kept`, `make formal-g165-lane`, `make g165-compare`). The release runs of release 1.4 are still to be made.
+Release 1.4, the 165 MHz grade of release 1.3 (`clk_core` at 6.060 ns, `cfg_clk` at 12.120 ns) in release 1.3's outline and pins, is in work and not released (speed plan, `doc/speed_plan.rst`). Its RTL stands as plain files in `grade165/rtl`, with a generated diff against release 1.3's sources (`grade165/rtl.diff`), and the main flow builds it in a tree of its own (`make g165-route`). Record T1 times release 1.3 at the grade's clocks, run R7 closes both levels, and run R8 mends the two read-back misses of R7: the partition's timing models get early clock-to-output arcs that take the block's own clock derate, and the top's banks lead their read registers by 1.0 ns. On run R8 the flow reads setup +0.001 ns (partition), +0.064 ns (top) and +0.001 ns flat, hold +0.037, +0.036 and +0.028 ns, skew 0.494 ns, the partition at 61.6% of its outline, and every project check of the grade passes, the read-back included (`make g165-checks`). The sign-off runs at the grade's clocks ended in SIGNOFF PASS at both configurations, at +0.221 ns (partition) and +0.215 ns (top) of setup and 27.70 mW and 130.46 mW at the workload against goals of 32.6 and 151.4 mW (record W8). The function is release 1.3's: the changes that keep every register are proved equal to release 1.3's synthesized netlists, the lanes' new arithmetic by a SAT proof for all values, and the rest by a compare bench that holds every ROI record and AXI response to release 1.3's on the locked bench's twelve runs (`make equiv-g165-kept`, `make formal-g165-lane`, `make g165-compare`). The release runs of release 1.4 are still to be made.
+
+![The whole routed top level of release 1.4 from its stream](doc/images/g165_roif_layout.png)
+
+The top level of release 1.4 (run R8), drawn from its stream by `make g165-pictures`; the routed partition and top are in `doc/images/g165_sector_engine_routed.png` and `doc/images/g165_roif_routed.png`.
 
 Release 1.2 added a per-frame ROI limit (`ROI_LIMIT`, trailer bit 27, `ROI_DISCARDED`; interface specification, section ROI limit) as a functional ECO on the routed top of release 1.1: the frozen sources stay as released and `make route` rebuilds release 1.1's databases byte for byte, while `eco/` patches a copy of them and changes the routed top by script (ECO plan). Release 1.3 carries that function in its own RTL.
 
