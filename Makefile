@@ -252,7 +252,7 @@ ci: check-lef bench place check-floorplan early route gate equiv-sector_engine e
 # the lockstep bench, which reads release 1.2's renamed sources (lp-reference), and release
 # 1.4's the compare bench, which reads release 1.3's (g165-reference)
 .PHONY: signoff signoff-older
-signoff: lp-route lp-handoff lp-reference g165-route g165-handoff g165-reference
+signoff: route views handoff eco handoff-eco lp-route lp-handoff lp-reference g165-route g165-handoff g165-reference
 	failed=""; \
 	$(SIGNOFF) run signoff/sector_engine_lp.toml || failed="$$failed signoff-sector_engine_lp"; \
 	$(SIGNOFF) run signoff/roif_lp.toml || failed="$$failed signoff-roif_lp"; \
