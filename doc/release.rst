@@ -9,6 +9,9 @@ Pisanite-ROIF is released as the top level ``roif`` with its four hardened ``sec
    * - Release
      - Commit
      - Record
+   * - 1.4
+     - ``732f93a``
+     - REL5: release 1.4
    * - 1.3
      - ``f62ec27``
      - REL4: release 1.3
@@ -21,6 +24,49 @@ Pisanite-ROIF is released as the top level ``roif`` with its four hardened ``sec
    * - 1.0
      - ``3a8eb0e``
      - REL1: release 1.0
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 732f93a. It is the 165 MHz grade of release 1.3: ``clk_core`` at 6.060 ns and ``cfg_clk`` at 12.120 ns, with release 1.3's function, outline and pins, so that a chip changes its clocks and keeps its floorplan and the neighbours' pins (speed plan). Release 1.3 stays the 150 MHz grade. The port budgets are release 1.3's in ns. Its release run from empty builds, in clones beside the locked limits, passed ``make ci`` (29 min 28 s) and ``make signoff`` (2 h 39 min 15 s), ended in SIGNOFF PASS under ``--release`` at the four configurations of ``make signoff``, and rebuilt releases 1.1, 1.2 and 1.3 byte for byte from clones of their own commits (record REL5: release 1.4). At the workload at 6.060 ns the partition takes 27.70 mW and the top with its four partitions 130.46 mW, under the goals of 32.6 and 151.4 mW (record W8). Every target of release 1.3 is held (README, targets of release 1.4).
+
+Release 1.4's RTL stands as plain files in ``grade165/rtl``, with a generated diff against release 1.3's sources (``grade165/rtl.diff``), and the main flow builds both levels from it in a tree of their own (``make g165-route``, in ``build/g165/tree``). Release 1.3's sources, flow and databases stay as they are.
+
+Changes
+~~~~~~~
+
+- RTL (speed plan, measures S3 to S9): the lanes' sum and circle compare in one stage and the z line's compare as two signs, so the test pipeline takes five cycles in place of six; the partition's configuration registers ungated; three pass slots, a match queue of eight entries and one z register of the outer hit; a gate for each skid buffer entry; the hit receivers' own copy of the run state.
+- Function: the changes that keep every register are proved equal to release 1.3's synthesized netlists (``make equiv-g165-kept``), the lanes' arithmetic by a SAT proof for all values (``make formal-g165-lane``), and the rest by a compare bench that holds every ROI record and AXI response to release 1.3's on the locked bench's twelve runs, with checks of the test pipeline's depth, the match queue and its pass slots, each engine's idle and the drained state (``make g165-compare``). A directed bench of one engine resets it at its minimum length at 81 offsets after an event (``make g165-engine-reset``).
+- Layout (``grade165/flow.patch``, ``grade165/settings``): synthesis at high effort with area first; the partition's registers' tree five buffers below its root, and the banks' clocks 0.85 ns (partition) and 1.0 ns (top) ahead of their read registers; the hit and trigger receivers held at the registers' mean arrival; each scan chain ending at its end nearer its scan-out pin; margins on the top's outputs; the partition's timing models with early clock-to-output arcs that take the block's own clock derate (runs R7 and R8).
+- Sign-off: two configurations, ``signoff/sector_engine_165.toml`` and ``signoff/roif_165.toml``, with the grade's locked limits, clocks and power goals; the top's holds the ports, pins, pin order, outline and the TopMetal layers to release 1.3's final top (``[frozen]``, 8 of 8 passed). Both run the compare bench as an extra bench, the top's with the pipeline depth check (record W8).
+- ``make ci`` runs release 1.4's levels to GDS, their flow gate, early sign-off, every equivalence job, the grade's own proofs and the new configurations' lock, design and bench (``make g165-ci``). ``make signoff`` runs the sign-off command at release 1.3's and release 1.4's four configurations and every project check on their levels (``make lp-checks``, ``make g165-checks``); releases 1.1 and 1.2 are signed off by ``make signoff-older``.
+- Hand-off: ``make g165-handoff`` writes release 1.4's views into ``build/g165/tree/build/handoff``. The mean clock insertion from the ``clk_core`` pin is 3.047 ns at the slow corner and 1.305 ns at the fast corner, and ``cfg_clk`` may arrive between 0.203 ns ahead of and 0.154 ns behind ``clk_core`` at the pins (integration notes, section Release 1.4).
+
+Known limitations and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The flow's setup margin is +0.001 ns in the partition and flat, on the coefficient sums, which synthesis built to meet 6.060 ns exactly; the sign-off command reads +0.221 ns (partition) and +0.215 ns (top) (runs R8 and W8).
+- Hold at the fast corner reads +0.036 ns at the top and +0.028 ns flat in the flow, on a hit data input through a 0.27 ns delay cell, against +0.035 ns in release 1.3; the sign-off command reads +0.068 ns and +0.085 ns (run R8, record W8).
+- ``cfg_clk`` may lag ``clk_core`` by at most 0.154 ns at the pins, against 0.163 ns in release 1.3: a chip built around release 1.3's window must check its tree against the narrower one.
+- Surviving mutants (record W8): 95 and 98 (one stage of the coefficient pipeline's valid flags unreset), 7 and 109 (a gate's enable or a bypass's take) are answered by reasoning, not by a test; 28 is killed at the partition's ports only. Mutants 2 and 99 are killed by the survivors' checks of the compare bench, which the sign-off command's draw does not run, and the kill of 2 rests on three cycles of one locked run. The drained state check and the engine reset bench read internal signals, and the reset bench sweeps one event shape with the output always ready.
+- The compare bench holds release 1.4's records and responses to release 1.3's in content and order, not in cycle, since the test pipeline is a cycle shorter.
+- The layout tool's timer reads the SRAM read outputs' slew slower than OpenSTA, so the flow reads setup at the banks' read registers 8 to 11 ps below the read-back; the read registers are off the worst paths (run R8, tools notes).
+- The partition's early clock-to-output arcs are shortened on the block's latest clock arrival, so a model reads the early arrival at an output up to 0.025 ns before the netlist (run R8).
+- The static drop in total at the default activity rose to 0.842% (VDD) from 0.598%, far under the 3%; the classes of record T1 were not timed again on run R8.
+- Layout results move with small changes of settings: a build with the top's hold margin at 0.045 ns read +0.076 ns of hold and -0.013 ns of setup (run R8).
+- Every limitation of release 1.3 above stands, ``limit_backpressure`` included; the skew's margin is 0.206 ns (0.494 ns against 0.7 ns, run R8).
+
+Rebuilding
+~~~~~~~~~~
+
+From a clone checked out at the release's commit, with ``build/`` empty or a link to an empty folder:
+
+.. code-block:: sh
+
+   git checkout 732f93a
+   make ci            # as for 1.3, then release 1.4's levels, their equivalence, proofs and bench
+   make signoff       # the sign-off command at release 1.3's and 1.4's four configurations, then their project checks
+   make g165-handoff  # release 1.4's views in build/g165/tree/build/handoff
 
 Release 1.3
 -----------

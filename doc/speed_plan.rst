@@ -68,7 +68,7 @@ Each measure gives the figure behind it, its gain and its cost. Gains and costs 
      - T1: every arithmetic class 0.4 to 0.5 ns short, built for 6.666 ns.
      - At the estimate every logic class met the clock; the partition's worst path after the tree rose from -0.508 to -0.045 ns on release 1.3's RTL.
      - 6,000 um2 against the default effort at the same clock.
-   * - S2. The partition's registers' tree starts five 8-drive buffers below the root buffer, and the banks hang on the root's net, with a planned advance of 0.85 ns (partition) and 0.9 ns (top). At the top a tap's distance is priced at 1 ns a mm, so that a bank's feeder stays near it.
+   * - S2. The partition's registers' tree starts five 8-drive buffers below the root buffer, and the banks hang on the root's net, with a planned advance of 0.85 ns (partition) and 0.9 ns (top). At the top a tap's distance is priced at 1 ns a mm, so that a bank's feeder stays near it. Run R8 takes the top's advance to 1.0 ns and keeps no tap that reaches the banks behind the target, which lifted ``u_bank3``'s read registers from +0.042 to +0.27 ns.
      - T1: 0.10 ns of effective advance; the partition's banks already hung on the first net below the root, 0.9 ns after the clock pin, and no earlier tap reaches them in less.
      - SRAM read from -0.135 / -0.376 ns to +0.084 / +0.126 ns. The banks' clock pins lead the registers' mean by 0.85 to 1.03 ns, more than the 0.7 ns skew limit, and stay out of the skew figure as in release 1.3, listed with these offsets: their reason is the read access of 5.9 ns, which leaves no room in the period without them.
      - The partition's latency grows by about 0.4 ns, which the top's tree follows, and the ``cfg_clk`` tree follows ``clk_core``'s latency at the crossing registers, as the flow has set its insertion target since release 1.1. A longer tree costs OCV on paths that leave it early: at the top's ports about 0.035 ns more early-capture derate and 0.065 ns more hold padding on the inputs, and 0.05 ns of late launch on the ROI outputs. Five buffers, 0.1 mW. The address, enable and data pins keep +0.17 ns.

@@ -379,6 +379,17 @@ One row for each run that decided something. Figures are at the slow corner with
      - 0
      - SIGNOFF PASS at both; 27.70 / 130.46 mW
 
+   * - REL5
+     - 732f93a
+     - both, releases 1.3 and 1.4
+     - release 1.4: make ci, make signoff, release bars at the four configurations from empty builds, lock check applied; releases 1.1 to 1.3 rebuilt from their commits
+     - sign-off +0.221, +0.215 (release 1.4)
+     - 0
+     - sign-off +0.068, +0.085 (release 1.4)
+     -
+     - 0
+     - SIGNOFF PASS at the four configurations; make signoff PASS; 27.70 / 130.46 mW
+
 .. toctree::
 
    s1_first_synthesis
@@ -422,3 +433,4 @@ One row for each run that decided something. Figures are at the slow corner with
    w7_grade165_signoff
    r8_grade165
    w8_grade165_signoff
+   rel5_release
