@@ -91,4 +91,4 @@ In the release runs the goals passed again: ``period_ns`` at 6.060 ns and ``powe
 
 ``make ci`` took 29 minutes 28 seconds with release 1.4's levels to GDS, their flow gate, early sign-off, every equivalence job, the grade's proofs and the new configurations' lock, design and bench, in a clone that shared the machine with the other's ``make signoff``. ``make signoff`` took 2 hours 39 minutes 15 seconds for four configurations and both releases' project checks, within the 4 hours allowed, against 2 hours 44 minutes for five configurations at release 1.3 (record REL4).
 
-Not run in this release run: the sign-off command at releases 1.1 and 1.2's configurations (``make signoff-older``), whose layouts were only rebuilt and compared, and the mutant draws beyond what ``--release`` runs.
+Not run in this release run: the sign-off command at releases 1.1 and 1.2's configurations (``make signoff-older``), whose layouts were only rebuilt and compared. The survivors' checks of the compare bench (``tests/match_queue.sv``, ``tests/grade_survivors.sv``) and the engine reset bench ran in ``make g165-checks``, not in the configurations' extra benches, so the sign-off command's mutant draws do not see their kills (record W8).
