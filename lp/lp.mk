@@ -8,10 +8,12 @@ LP := build/lp
 LP_TREE := $(LP)/tree
 LP_GATING := $(LP)/gating
 # gating.patch only clocks a register when it loads a new value; activity.patch changes
-# what some registers and banks do while nothing reads them; flow.patch groups the gate
-# copies anew
+# what some registers and banks do while nothing reads them; run_control.patch loads the
+# limit's clk_core copy at RUN with the other fields, keeps a STOP to a stopped block from
+# lowering drained, and routes a word that waits behind a held marker with the configuration
+# that releases it; flow.patch groups the gate copies anew
 LP_GATING_PATCHES := $(ECO_PATCHES) lp/gating.patch
-LP_PATCHES := $(LP_GATING_PATCHES) lp/activity.patch lp/flow.patch
+LP_PATCHES := $(LP_GATING_PATCHES) lp/activity.patch lp/run_control.patch lp/flow.patch
 LP_SETTINGS := $(wildcard lp/settings/*.tcl)
 LP_FLOW := $(wildcard flow/*.tcl flow/*.py flow/settings/*.tcl)
 LP_LINKS := Makefile tools scripts tests eco lp signoff designs design.json doc

@@ -12,12 +12,14 @@ module cfg_sync
   input  logic [RATIO_W-1:0]          radius_ratio,
   input  logic [MARGIN_W-1:0]         margin,
   input  logic [2:0][2*EDGE_W-1:0]    edges,
+  input  logic [LIMIT_W-1:0]          roi_limit,
 
   output logic [CIRCLE_TOL_W-1:0]     core_circle_tol,
   output logic [Z_TOL_W-1:0]          core_z_tol,
   output logic [RATIO_W-1:0]          core_radius_ratio,
   output logic [MARGIN_W-1:0]         core_margin,
   output logic [2:0][2*EDGE_W-1:0]    core_edges,
+  output logic [LIMIT_W-1:0]          core_roi_limit,
   output logic                        running,
   output logic                        run_pulse,
 
@@ -92,12 +94,14 @@ module cfg_sync
       core_radius_ratio <= RATIO_RESET;
       core_margin <= '0;
       core_edges <= '0;
+      core_roi_limit <= '0;
     end else begin
       core_circle_tol <= circle_tol;
       core_z_tol <= z_tol;
       core_radius_ratio <= radius_ratio;
       core_margin <= margin;
       core_edges <= edges;
+      core_roi_limit <= roi_limit;
     end
   end
 
@@ -188,20 +192,23 @@ module cfg_sync
     end
   end
 
-  // drained
+  // drained; a STOP to a stopped block changes nothing, so only one that stops a running
+  // block waits for the settling time
   logic [3:0] settle;
+
+  wire stopping = stop_now & running;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle <= '0;
       drained <= 1'b1;
     end else begin
-      if (stop_now) begin
+      if (stopping) begin
         settle <= STOP_SETTLE;
       end else if (settle != 4'd0) begin
         settle <= settle - 4'd1;
       end
-      drained <= ~running & ~run_now & ~stop_now & snapshot_idle & (settle == 4'd0);
+      drained <= ~running & ~run_now & ~stopping & snapshot_idle & (settle == 4'd0);
     end
   end
 

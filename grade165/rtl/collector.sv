@@ -16,8 +16,7 @@ module collector (
   output logic        roi_valid,
   output logic        roi_last,
   input  logic        roi_ready,
-  input  logic        run_pulse,
-  input  logic [roif_pkg::LIMIT_W-1:0] roi_limit,
+  input  logic [roif_pkg::LIMIT_W-1:0] limit,
 
   output logic        frame_sent,
   output logic        triplet_sent,
@@ -34,19 +33,9 @@ module collector (
   logic truncated;
   logic receiver_ready;
 
-  // clk_core copy of the limit, loaded by RUN as it reaches the east end. the block is
-  // drained when RUN is taken and the register is written only while it is stopped, so the
-  // configuration register is steady from RUN on and no record meets the copy before it loads
-  logic [roif_pkg::LIMIT_W-1:0] limit;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      limit <= '0;
-    end else if (run_pulse) begin
-      limit <= roi_limit;
-    end
-  end
-
+  // limit is the clk_core copy that RUN loads with the other fields, carried east by the
+  // strip registers. the block is drained when RUN is taken, so no record meets the copy
+  // before it arrives
   wire limited = (limit != '0);
   wire at_limit = limited & (kept == limit);
   wire chain_drop = chain_valid & ~chain_token & at_limit;

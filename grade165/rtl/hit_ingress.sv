@@ -101,10 +101,7 @@ module hit_ingress
     s1_word <= in_word;
   end
 
-  // stage 2: the products of each edge test
-  wire signed [COORD_W-1:0] x = s1_word[29:20];
-  wire signed [COORD_W-1:0] y = s1_word[19:10];
-
+  // stage 2: the word and the products of each edge test
   localparam int PRODUCT_W = COORD_W + EDGE_W;
   localparam int CROSS_W = PRODUCT_W + 1;
   localparam int REACH_W = CROSS_W - EDGE_FRAC;
@@ -138,6 +135,22 @@ module hit_ingress
     s2_word <= s1_word;
   end
 
+  // a word that waits here takes its products again in every cycle, so that a RUN during
+  // the wait decides its copies from the new edges and margin alike
+  wire s2_wait = s2_valid & ~s3_free;
+  wire [2*COORD_W-1:0] product_xy = s2_wait ? s2_word[29:10] : s1_word[29:10];
+  wire signed [COORD_W-1:0] x = product_xy[2*COORD_W-1:COORD_W];
+  wire signed [COORD_W-1:0] y = product_xy[COORD_W-1:0];
+
+  logic product_clk;
+
+  clock_gate u_product_gate (
+    .clk,
+    .enable(s2_load | s2_wait),
+    .test_enable(scan_en),
+    .gated_clk(product_clk)
+  );
+
   // stage 3 takes the difference, rounded down, against the margin
   wire signed [REACH_W-1:0] limit = signed'({{(REACH_W-MARGIN_W){1'b0}}, margin});
 
@@ -147,7 +160,7 @@ module hit_ingress
     logic signed [PRODUCT_W-1:0] x_ey;
     logic signed [PRODUCT_W-1:0] y_ex;
 
-    always_ff @(posedge s2_clk) begin
+    always_ff @(posedge product_clk) begin
       x_ey <= x * ey;
       y_ex <= y * ex;
     end
@@ -169,7 +182,7 @@ module hit_ingress
     logic signed [PRODUCT_W-1:0] x_ey;
     logic signed [PRODUCT_W-1:0] y_ex;
 
-    always_ff @(posedge s2_clk) begin
+    always_ff @(posedge product_clk) begin
       x_ey <= x * ey;
       y_ex <= y * ex;
     end

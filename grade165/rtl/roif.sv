@@ -135,6 +135,7 @@ module roif
   logic [RATIO_W-1:0]       core_radius_ratio;
   logic [MARGIN_W-1:0]      core_margin;
   logic [2:0][2*EDGE_W-1:0] core_edges;
+  logic [LIMIT_W-1:0]       core_roi_limit;
   logic                     run_pulse;
 
   logic [ENGINES-1:0][2:0]  west_layer3;
@@ -154,11 +155,13 @@ module roif
     .radius_ratio,
     .margin,
     .edges,
+    .roi_limit,
     .core_circle_tol,
     .core_z_tol,
     .core_radius_ratio,
     .core_margin,
     .core_edges,
+    .core_roi_limit,
     .running,
     .run_pulse,
     .layer3_hits(west_layer3[0]),
@@ -180,6 +183,7 @@ module roif
   logic [ENGINES-1:0]                   strip_run_pulse;
   logic [ENGINES-1:0][ENGINE_CFG_W-1:0] strip_engine_cfg;
   logic [ENGINES-1:0][MARGIN_W-1:0]     strip_margin;
+  logic [ENGINES-1:0][LIMIT_W-1:0]      strip_limit;
   logic [ENGINES-1:0][2*EDGE_W-1:0]     strip_edge_left;
   logic [ENGINES-1:0][2*EDGE_W-1:0]     strip_edge_right;
 
@@ -194,6 +198,7 @@ module roif
   assign strip_run_pulse[0] = run_pulse;
   assign strip_engine_cfg[0] = {core_circle_tol, core_z_tol, core_radius_ratio};
   assign strip_margin[0] = core_margin;
+  assign strip_limit[0] = core_roi_limit;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -226,10 +231,13 @@ module roif
   logic [ENGINES-1:1] strip_clk;
 
   assign strip_changed[1] = (strip_engine_cfg[1] != strip_engine_cfg[0]) | (strip_margin[1] != strip_margin[0])
+    | (strip_limit[1] != strip_limit[0])
     | (edge1_at1 != core_edges[0]) | (edge2_at1 != core_edges[1]) | (edge3_at1 != core_edges[2]);
   assign strip_changed[2] = (strip_engine_cfg[2] != strip_engine_cfg[1]) | (strip_margin[2] != strip_margin[1])
+    | (strip_limit[2] != strip_limit[1])
     | (edge2_at2 != edge2_at1) | (edge3_at2 != edge3_at1);
   assign strip_changed[3] = (strip_engine_cfg[3] != strip_engine_cfg[2]) | (strip_margin[3] != strip_margin[2])
+    | (strip_limit[3] != strip_limit[2])
     | (edge3_at3 != edge3_at2);
 
   for (genvar k = 1; k < ENGINES; k++) begin : g_strip_gate
@@ -244,6 +252,7 @@ module roif
   always_ff @(posedge strip_clk[1]) begin
     strip_engine_cfg[1] <= strip_engine_cfg[0];
     strip_margin[1] <= strip_margin[0];
+    strip_limit[1] <= strip_limit[0];
     edge1_at1 <= core_edges[0];
     edge2_at1 <= core_edges[1];
     edge3_at1 <= core_edges[2];
@@ -252,6 +261,7 @@ module roif
   always_ff @(posedge strip_clk[2]) begin
     strip_engine_cfg[2] <= strip_engine_cfg[1];
     strip_margin[2] <= strip_margin[1];
+    strip_limit[2] <= strip_limit[1];
     edge2_at2 <= edge2_at1;
     edge3_at2 <= edge3_at1;
   end
@@ -259,6 +269,7 @@ module roif
   always_ff @(posedge strip_clk[3]) begin
     strip_engine_cfg[3] <= strip_engine_cfg[2];
     strip_margin[3] <= strip_margin[2];
+    strip_limit[3] <= strip_limit[2];
     edge3_at3 <= edge3_at2;
   end
 
@@ -878,8 +889,7 @@ module roif
     .roi_valid,
     .roi_last,
     .roi_ready,
-    .run_pulse(strip_run_pulse[ENGINES-1]),
-    .roi_limit,
+    .limit(strip_limit[ENGINES-1]),
     .frame_sent,
     .triplet_sent,
     .record_discarded,
