@@ -30,7 +30,7 @@ The plan was reviewed before design work by readers who had no part in it and wo
    * - D4
      - Two configuration writes in traffic give one event two settings, and the overlap margin changes halfway through an event.
      - medium
-     - Configuration is written only while stopped and drained, and RUN loads it into the ``clk_core`` copy. A write otherwise returns SLVERR. An event partly received at STOP is dropped after the next RUN.
+     - Configuration is written only while stopped and drained, and RUN loads it into the ``clk_core`` copy. A write otherwise returns SLVERR. A RUN that finds a stream in the middle of an event clears the alignment's clean flag, so the first event resolved after it is dropped. Beats that a stream took behind its held marker take the configuration loaded when the marker is released.
      - ``axi``
    * - D5
      - Inner overlap copies take bank space and tests in the neighbor, yet can never be reported there. At 256 owned inner hits plus 40 copies, owned hits are lost.

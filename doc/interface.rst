@@ -110,7 +110,9 @@ One trigger number is sent for each event, in the order of the streams' events. 
 Event alignment
 ---------------
 
-Every stream stops after its marker until the markers of all four streams are in and compared. The alignment then resolves the event with the trigger number at the head of the trigger queue. A number a is older than b when (b - a) mod 65536 lies between 1 and 32767, and newer when it is neither older nor equal. When two held markers differ by exactly 32768, neither is older, and the streams whose marker differs from stream 0's are released. The alignment holds one flag, clean, which is set when the current event began at a common boundary on all streams.
+The alignment holds the marker of every stream until the markers of all four streams are in, and then resolves the event with the trigger number at the head of the trigger queue. A stream whose marker is held takes beats until four wait behind the marker, and ``hitN_ready`` then falls. A word of layer 3 that arrives while at most two beats wait is dropped and does not wait. The waiting beats move on when the marker is released.
+
+A number a is older than b when (b - a) mod 65536 lies between 1 and 32767, and newer when it is neither older nor equal. When two held markers differ by exactly 32768, neither is older. When the markers differ and none is older than another, the streams whose marker differs from stream 0's are released. The alignment holds one flag, clean, which is set when the current event began at a common boundary on all streams.
 
 .. list-table:: Resolution of four held markers M0 to M3 and the trigger head T
    :header-rows: 1
@@ -241,7 +243,7 @@ AXI4-Lite
 
 The slave serves one transaction at a time. A write needs both its address and its data. When a write and a read are both waiting in the same ``cfg_clk`` cycle, the write is served first and the read returns the value after the write. The response channels are driven from registers that load when the master's ready is high or the register is empty, so a response may be offered before the master is ready, as AXI requires, and stays unchanged until it is taken. Address bits ``[1:0]`` are ignored. A write must have ``s_axi_wstrb`` all ones. A write with any other strobe returns SLVERR and changes nothing.
 
-Responses are OKAY (0) or SLVERR (2). SLVERR is returned, and nothing changes, for a write to a read-only or unmapped address, for a write to a configuration register while the block is not both stopped and drained, and for a RUN that is refused. A read of an unmapped address returns zero with SLVERR.
+Responses are OKAY (0) or SLVERR (2). SLVERR is returned, and nothing changes, for a write to a read-only or unmapped address, for a write to a configuration register while the block is not both stopped and drained or while the ``clk_core`` logic is in reset, and for a RUN that is refused. A read of an unmapped address returns zero with SLVERR.
 
 Registers
 ---------
@@ -268,7 +270,7 @@ Registers
      - ``STATUS``
      - read
      - 0x2
-     - ``[0]`` running, ``[1]`` drained, ``[2]`` ``clk_core`` logic in reset
+     - ``[0]`` running, ``[1]`` drained (0 while running), ``[2]`` ``clk_core`` logic in reset
    * - 0x010
      - ``CIRCLE_TOL``
      - read, write
@@ -347,9 +349,11 @@ Run control
 
 The block leaves reset stopped. RUN loads the configuration registers into the ``clk_core`` copy that the engines and the stream ingress use, and opens the ports. It is taken only while the block is stopped and drained and the ``clk_core`` logic is out of reset, as STATUS shows them in the ``cfg_clk`` cycle in which the write is served. Otherwise it returns SLVERR at once and does nothing.
 
-A RUN that is taken is answered only after its pulse has reached ``clk_core``, one ``cfg_clk`` cycle later than other writes. With no other transaction open, the response to a write is valid at the second ``cfg_clk`` edge after the later of its address and data handshakes, and for a RUN that is taken at the third. The response is OKAY when the RUN has acted, and STATUS.running is then already set. It is SLVERR when the pulse is lost to a ``clk_core`` reset, and the RUN then has no effect. So OKAY always means that the block was started, also for a ``clk_core`` reset shorter than its minimum length. A reset that begins after the RUN has acted stops the block again, as every ``clk_core`` reset does.
+A RUN that is taken is answered only after its pulse has reached ``clk_core``, one ``cfg_clk`` cycle later than other writes. With no other transaction open, ``s_axi_bvalid`` rises at the first ``cfg_clk`` edge after the later of the address and data handshakes, and at the second for a RUN that is taken. The response is OKAY when the RUN has acted, and STATUS.running is then already set. It is SLVERR when the pulse is lost to a ``clk_core`` reset, and the RUN then has no effect. So OKAY always means that the block was started, also for a ``clk_core`` reset shorter than its minimum length. A reset that begins after the RUN has acted stops the block again, as every ``clk_core`` reset does.
 
-STOP is always accepted. It closes ``hitN_ready`` and ``trig_ready`` at once, wherever the streams are in their events. Events that are complete at the alignment finish and leave as frames. STATUS.drained is set once nothing more can move: no event is being searched or waiting for a search, the ROI banks and the collector are empty, and the alignment cannot resolve what it holds. Hits of an event that is only partly received stay in the banks. Because the configuration may change before the next RUN, such an event is dropped at its resolution and counted (clean is cleared by that RUN).
+STOP is always accepted. It closes ``hitN_ready`` and ``trig_ready`` wherever the streams are in their events. The last beat or trigger number can be taken as late as the fourth ``clk_core`` edge after the edge at which the STOP's ``s_axi_bvalid`` rises, and it is handled as any other. Events that are complete at the alignment finish and leave as frames. After a STOP, STATUS.drained is set once nothing more can move: no event is being searched or waiting for a search, the ROI banks and the collector are empty, and the alignment cannot resolve what it holds. Hits of an event that is only partly received stay in the banks, and beats behind a held marker stay in the stream's ingress.
+
+Because the configuration may change before the next RUN, a RUN that finds any stream in the middle of an event clears clean, so the first event resolved after that RUN is dropped and counted (section Event alignment). Beats that a stream took behind its held marker are routed, and their copies decided, with the configuration loaded when the marker is released. Their event is resolved as any other.
 
 A write with STOP set acts as STOP, whatever bit 0 holds. A write of zero does nothing and returns OKAY. A command reaches ``clk_core`` as exactly one pulse, so the running bit reads as changed in the ``cfg_clk`` cycle after the write response.
 
@@ -387,7 +391,7 @@ Requests that meet
      - Outcome
    * - AXI read and write to one register in the same cycle
      - The write is served first; the read returns the new value.
-   * - Configuration write while running or not drained
+   * - Configuration write while running, not drained or in ``clk_core`` reset
      - SLVERR, value unchanged.
    * - RUN while running, not drained or in ``clk_core`` reset
      - SLVERR, no effect.

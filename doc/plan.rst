@@ -175,7 +175,7 @@ Each reset input enters a two-stage synchronizer of its own clock (``reset_sync`
 ``rst_core_n`` needs n of at least 2, for two reasons.
 
 - The engines' outputs. The engines enter reset only after the top level's second edge in reset. With n = 1 the top level's first edge out of reset still takes the engines' outputs from before their reset: a ``stat_overflow`` pulse is then counted into ``HITS_OVERFLOW`` after the counters were cleared, and a ``stat_idle`` of 0 takes STATUS.drained low for some cycles. With n of 2 or more every engine output is at its reset value (``stat_overflow`` 0, ``stat_idle`` 1, ``trip_valid`` 0, ``hit_ready`` 0) by then. Records cannot cross in either case, because each receiver's ready is a register that is low in reset and still low at the first edge after it.
-- The command edge detection. A RUN or STOP strobe is a ``cfg_clk`` register held for one ``cfg_clk`` cycle, so ``clk_core`` samples it at exactly two edges, E+1 and E+2 after the ``cfg_clk`` edge E that served the write. ``cfg_sync`` acts at the first of them, where the strobe is high and its one-edge-old copy is low. The copy of RUN leaves reset high, so a reset over E+1 alone drops the RUN, and the response at E+2 (below) finds the block stopped and returns SLVERR. The copy of STOP leaves reset low, so such a reset lets the STOP act at E+2 on a block that the reset has stopped already, which only holds STATUS.drained low for the stop's settling time. With n of 2 or more, a reset that covers E+1 either covers E too, and the command is refused at E, or covers E+2 as well and cuts the strobe. A reset that starts at E+2 comes after the command acted.
+- The command edge detection. A RUN or STOP strobe is a ``cfg_clk`` register that rises at the edge E that serves the write, which with no other transaction open is the first ``cfg_clk`` edge after the later of its address and data handshakes, and is held for one ``cfg_clk`` cycle, so ``clk_core`` samples it at exactly two edges, E+1 and E+2. ``cfg_sync`` acts at the first of them, where the strobe is high and its one-edge-old copy is low. The copy of RUN leaves reset high, so a reset over E+1 alone drops the RUN, and the response at E+2 (below) finds the block stopped and returns SLVERR. The copy of STOP leaves reset low, so such a reset lets the STOP act at E+2 on a block that the reset has stopped already, where it changes nothing. With n of 2 or more, a reset that covers E+1 either covers E too, and the command is refused at E, or covers E+2 as well and cuts the strobe. A reset that starts at E+2 comes after the command acted.
 
 ``cfg_clk`` samples the core's in-reset state (STATUS bit 2, and the refusal of RUN and of configuration writes) at every second ``clk_core`` edge. n of 2 gives at least one sample and 4 exactly two. One is enough, since a RUN or a configuration write served in a ``cfg_clk`` cycle that sees the core in reset returns SLVERR, and no ``cfg_clk`` register waits for a second sample. No pipeline needs edges to flush. Every valid flag of the coefficient, broadcast and lane pipelines, of the match queue and of the ROI banks' read path has a reset, and the registers without one carry only data behind those flags. Every receiver in ``clk_core`` clears its ready and every sender its valid at once, so the hit, trigger, ROI and partition ports are closed for the whole reset, and they stay closed until the next RUN. At the end of a reset the engines stay in reset for two cycles after the top level. Nothing reaches them then, since the ports open only after a RUN, which ``cfg_clk`` serves only once it samples the core out of reset and which acts one ``clk_core`` edge later, and an engine's ``hit_ready`` stays low until the edge after its own reset ends.
 
@@ -185,7 +185,7 @@ The first stage samples an asynchronous input, so a low pulse of length L is sam
 
 A shorter ``rst_core_n`` sampled at one edge resets the block, but may count an overflow from before the reset, lower STATUS.drained for some cycles, and let a RUN in flight act after the reset. One that no edge samples is ignored, or, if the first stage settles low after a metastable sample, acts as a reset of one edge. A ``rst_cfg_n`` shorter than T + a may be missed, and otherwise acts in full.
 
-The RUN response is given at E+2, one ``cfg_clk`` cycle after the strobe, from the running state that the strobe set at E+1: OKAY if it is set, SLVERR if not (interface specification, section Clocks and resets). That state is a ``clk_core`` register read at a ``cfg_clk`` edge as a timed path between the related clocks, as before, and no new crossing is added. A RUN whose strobe a core reset cuts, or that the reset's end drops, therefore returns SLVERR, and one that acted returns OKAY even if a reset stops the block at E+2 or later. None of this needs a longer reset than above.
+The write response (``s_axi_bvalid``) rises at the edge E that serves the write, and for a RUN that is taken at E+2, the next ``cfg_clk`` edge. A RUN's response comes from the running state that the strobe set at E+1: OKAY if it is set, SLVERR if not (interface specification, section Run control). That state is a ``clk_core`` register read at a ``cfg_clk`` edge as a timed path between the related clocks, as before, and no new crossing is added. A RUN whose strobe a core reset cuts, or that the reset's end drops, therefore returns SLVERR, and one that acted returns OKAY even if a reset stops the block at E+2 or later. None of this needs a longer reset than above.
 
 Corners
 -------
