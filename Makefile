@@ -23,6 +23,7 @@ endef
 include tools/tools.mk
 include scripts/layout_checks.mk
 include scripts/checks.mk
+include tests/run_control.mk
 
 # layout stages
 LEVELS := sector_engine roif

@@ -125,7 +125,7 @@ g165-route: g165-tree $(G165)/frozen.toml
 # the released levels, and the grade's own proofs and benches; every check runs to its end
 # and the failures are listed together
 G165_CHECKS := gate check-routed layout-checks check-ir-workload clock-insertion equiv-final reset-x scan-shift probe readback
-G165_OWN_CHECKS := g165-rtl-diff-check equiv-g165-kept formal-g165-lane g165-compare g165-engine-reset
+G165_OWN_CHECKS := g165-rtl-diff-check equiv-g165-kept formal-g165-lane g165-compare g165-engine-reset g165-run-control
 .PHONY: g165-checks g165-handoff g165-handoff-docs
 g165-checks: $(G165_TREE)/stamp
 	@failed=""; \
@@ -139,6 +139,11 @@ g165-checks: $(G165_TREE)/stamp
 	  done; \
 	  if [ -n "$$failed" ]; then echo "g165 checks FAIL:$$failed"; exit 1; fi; \
 	  echo "g165 checks PASS"
+
+# the run-control bench on the grade's rtl at its clock
+.PHONY: g165-run-control
+g165-run-control:
+	$(MAKE) --no-print-directory run-control RUN_CONTROL_RTL=grade165/rtl RUN_CONTROL_PERIOD=6.060 RUN_CONTROL_DIR=$(G165)/run_control
 
 # hand-off views of release 1.4 from its own databases, in build/g165/tree/build/handoff;
 # the pins and their order are release 1.3's
@@ -166,7 +171,7 @@ g165-early: g165-route
 g165-bench: $(G165_TREE)/stamp g165-reference
 	$(SIGNOFF) run signoff/sector_engine_165.toml --only lock,design,bench --out build/signoff/g165_bench_sector_engine
 	$(SIGNOFF) run signoff/roif_165.toml --only lock,design,bench --out build/signoff/g165_bench_roif
-g165-ci: g165-route g165-gate g165-early g165-equiv g165-rtl-diff-check equiv-g165-kept formal-g165-lane g165-bench
+g165-ci: g165-route g165-gate g165-early g165-equiv g165-rtl-diff-check equiv-g165-kept formal-g165-lane g165-run-control g165-bench
 
 # release 1.4's pictures for the documents, from its own databases
 g165_flow_env = FLOW_LEVEL=$(1) FLOW_DIR=$(G165_BUILD)/$(1) FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(PNR_HOOKS) \

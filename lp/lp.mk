@@ -82,11 +82,16 @@ lp-checks: $(LP_TREE)/stamp
 	      SCAN_NETLIST_sector_engine=build/sector_engine/8_final.v SCAN_NETLIST_roif=build/roif/8_final.v \
 	      || failed="$$failed $$target"; \
 	  done; \
-	  for target in equiv-lp-gating lp-lockstep; do \
+	  for target in equiv-lp-gating lp-lockstep lp-run-control; do \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	  done; \
 	  if [ -n "$$failed" ]; then echo "lp checks FAIL:$$failed"; exit 1; fi; \
 	  echo "lp checks PASS"
+
+# the run-control bench on release 1.3's patched rtl at its clock
+.PHONY: lp-run-control
+lp-run-control: $(LP_TREE)/stamp
+	$(MAKE) --no-print-directory run-control RUN_CONTROL_RTL=$(LP_TREE)/rtl RUN_CONTROL_PERIOD=6.666 RUN_CONTROL_DIR=$(LP)/run_control
 
 # hand-off views of release 1.3 from its own databases, in build/lp/tree/build/handoff
 lp-handoff: $(LP_TREE)/stamp
@@ -129,7 +134,7 @@ power-analysis-1.3: lp-route
 lp-early: lp-route
 	$(SIGNOFF) run signoff/sector_engine_lp.toml --early $(LP_TREE)/build/sector_engine/5_3_place.def --out build/signoff/early_sector_engine_lp
 	$(SIGNOFF) run signoff/roif_lp.toml --early $(LP_TREE)/build/roif/5_3_place.def --out build/signoff/early_roif_lp
-lp-ci: lp-route lp-gate lp-early lp-equiv lp-bench
+lp-ci: lp-route lp-gate lp-early lp-equiv lp-run-control lp-bench
 
 # release 1.3's pictures for the documents, from its own databases
 lp_flow_env = FLOW_LEVEL=$(1) FLOW_DIR=$(LP_BUILD)/$(1) FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(PNR_HOOKS) \

@@ -60,6 +60,14 @@ files = [
 plusargs = ["+test=workload", "+test=ready", "+test=axi", "+test=overflow", "+test=align", "+test=core_reset", "+test=cfg_reset",
   "+test=reset_min +verilator+rand+reset+2", "+test=directed", "+test=dense", "+test=run_reset", "+test=first_access,limit"]
 
+# the run-control bench (tests/run_control_tb.sv): a RUN cut by a rst_cfg_n reset keeps its
+# ROI limit, a STOP to a stopped, drained block changes nothing, and a word that waits behind
+# a held marker takes its copies from the configuration that releases it
+[[extra_bench]]
+top = "run_control_tb"
+files = ["tests/run_control_tb.sv"]
+plusargs = ["+test=limit_reset", "+test=stop_drained", "+test=held_copy"]
+
 [power]
 workload = "test=workload"
 
