@@ -135,10 +135,21 @@ module hit_ingress
     s2_word <= s1_word;
   end
 
-  // a word that waits here takes its products again in every cycle, so that a RUN during
-  // the wait decides its copies from the new edges and margin alike
-  wire s2_wait = s2_valid & ~s3_free;
-  wire [2*COORD_W-1:0] product_xy = s2_wait ? s2_word[29:10] : s1_word[29:10];
+  // a RUN brings this strip its new edges and margin in the cycle in which open rises, and a
+  // word that waits here then takes its products again from them. RUN is taken only while
+  // the block is drained, so no word enters this stage in that cycle
+  logic was_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      was_open <= 1'b0;
+    end else begin
+      was_open <= open;
+    end
+  end
+
+  wire refresh = open & ~was_open;
+  wire [2*COORD_W-1:0] product_xy = refresh ? s2_word[29:10] : s1_word[29:10];
   wire signed [COORD_W-1:0] x = product_xy[2*COORD_W-1:COORD_W];
   wire signed [COORD_W-1:0] y = product_xy[COORD_W-1:0];
 
@@ -146,7 +157,7 @@ module hit_ingress
 
   clock_gate u_product_gate (
     .clk,
-    .enable(s2_load | s2_wait),
+    .enable(s2_load | refresh),
     .test_enable(scan_en),
     .gated_clk(product_clk)
   );
