@@ -231,13 +231,10 @@ module roif
   logic [ENGINES-1:1] strip_clk;
 
   assign strip_changed[1] = (strip_engine_cfg[1] != strip_engine_cfg[0]) | (strip_margin[1] != strip_margin[0])
-    | (strip_limit[1] != strip_limit[0])
     | (edge1_at1 != core_edges[0]) | (edge2_at1 != core_edges[1]) | (edge3_at1 != core_edges[2]);
   assign strip_changed[2] = (strip_engine_cfg[2] != strip_engine_cfg[1]) | (strip_margin[2] != strip_margin[1])
-    | (strip_limit[2] != strip_limit[1])
     | (edge2_at2 != edge2_at1) | (edge3_at2 != edge3_at1);
   assign strip_changed[3] = (strip_engine_cfg[3] != strip_engine_cfg[2]) | (strip_margin[3] != strip_margin[2])
-    | (strip_limit[3] != strip_limit[2])
     | (edge3_at3 != edge3_at2);
 
   for (genvar k = 1; k < ENGINES; k++) begin : g_strip_gate
@@ -252,7 +249,6 @@ module roif
   always_ff @(posedge strip_clk[1]) begin
     strip_engine_cfg[1] <= strip_engine_cfg[0];
     strip_margin[1] <= strip_margin[0];
-    strip_limit[1] <= strip_limit[0];
     edge1_at1 <= core_edges[0];
     edge2_at1 <= core_edges[1];
     edge3_at1 <= core_edges[2];
@@ -261,7 +257,6 @@ module roif
   always_ff @(posedge strip_clk[2]) begin
     strip_engine_cfg[2] <= strip_engine_cfg[1];
     strip_margin[2] <= strip_margin[1];
-    strip_limit[2] <= strip_limit[1];
     edge2_at2 <= edge2_at1;
     edge3_at2 <= edge3_at1;
   end
@@ -269,8 +264,23 @@ module roif
   always_ff @(posedge strip_clk[3]) begin
     strip_engine_cfg[3] <= strip_engine_cfg[2];
     strip_margin[3] <= strip_margin[2];
-    strip_limit[3] <= strip_limit[2];
     edge3_at3 <= edge3_at2;
+  end
+
+  // the limit's copies, on gates of their own
+  for (genvar k = 1; k < ENGINES; k++) begin : g_limit_copy
+    logic limit_clk;
+
+    clock_gate u_gate (
+      .clk(clk_core),
+      .enable(~core_rst_n | (strip_limit[k] != strip_limit[k-1])),
+      .test_enable(scan_en),
+      .gated_clk(limit_clk)
+    );
+
+    always_ff @(posedge limit_clk) begin
+      strip_limit[k] <= strip_limit[k-1];
+    end
   end
 
   // strip N tests edge N on its west side and edge N+1 on its east side
