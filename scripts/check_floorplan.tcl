@@ -464,6 +464,7 @@ foreach bit [lsort -integer $chain_ports] {
     set returned 0
     if {$out_net ne "NULL"} {
       set probe $out_net
+      set inverted 0
       for {set depth 0} {$depth < 64 && $probe ne "NULL"} {incr depth} {
         set driver NULL
         foreach iterm [$probe getITerms] {
@@ -475,10 +476,13 @@ foreach bit [lsort -integer $chain_ports] {
           break
         }
         if {[[$driver getInst] getName] eq $engine && [[$driver getMTerm] getName] eq $wanted_out} {
-          set returned 1
+          set returned [expr {!$inverted}]
           break
         }
-        if {![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+        set master_name [[[$driver getInst] getMaster] getName]
+        if {[string match "sg13g2_inv*" $master_name]} {
+          set inverted [expr {!$inverted}]
+        } elseif {![regexp {^sg13g2_(buf|dlygate)} $master_name]} {
           break
         }
         set probe [[[$driver getInst] findITerm A] getNet]
