@@ -173,6 +173,9 @@ One row for each run that decided something. Figures are at the slow corner with
      -
      -
      -
+     -
+     -
+     -
    * - H1
      - 432a87a
      - both
@@ -389,6 +392,36 @@ One row for each run that decided something. Figures are at the slow corner with
      -
      - 0
      - SIGNOFF PASS at the four configurations; make signoff PASS; 27.70 / 130.46 mW
+   * - B6
+     - 3ca7423
+     - roif, both grades
+     - run-control bench: fails 3 of 3 on releases 1.3 and 1.4, passes 3 of 3 on releases 1.3.1 and 1.4.1
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R9
+     - 3ca7423
+     - roif, both grades
+     - releases 1.3.1 and 1.4.1: the tops anew from the mended sources, partitions unchanged; every project check of both grades
+     - top +0.093, +0.076; flat +0.088, +0.001
+     - 0
+     - top +0.069, +0.064; flat +0.062, +0.064 (fast)
+     - 12, 7 gcell edges
+     - 0
+     - 6,199,775 / 6,182,487 (top design area)
+   * - W9
+     - 3ca7423
+     - both grades
+     - releases 1.3.1 and 1.4.1: whole sign-off runs of the four configurations, with --record
+     - sign-off top +0.263, +0.234
+     - 0
+     - sign-off top +0.095, +0.093
+     -
+     - 0
+     - SIGNOFF PASS at the four; 124.20 / 130.00 mW
 
 .. toctree::
 
@@ -434,3 +467,6 @@ One row for each run that decided something. Figures are at the slow corner with
    r8_grade165
    w8_grade165_signoff
    rel5_release
+   b6_run_control_bench
+   r9_run_control_tops
+   w9_run_control_signoff

@@ -28,21 +28,21 @@ roif_165,bench_triplet_tests_per_cycle_limited,17.336
 roif_165,bench_triplet_tests_per_cycle_unlimited,17.31
 roif_165,bench_window_end_ns,1.23186e+06
 roif_165,bench_window_start_ns,22088.7
-roif_165,cell_area_um2,677359
+roif_165,cell_area_um2,678139
 roif_165,core_area_um2,6.80908e+06
 roif_165,die_area_um2,6.90362e+06
 roif_165,excepted_endpoints,8
 roif_165,exceptions,10
-roif_165,hold_slack_ns,0.083624
+roif_165,hold_slack_ns,0.093378
 roif_165,lane_utilization_pct,86.295
 roif_165,max_delays_ns,52.12
 roif_165,period_ns,6.06
-roif_165,power_mw,130.624
-roif_165,setup_slack_ns,0.220047
-roif_165,synth_cells,20700
-roif_165,timed_endpoints,29978
+roif_165,power_mw,130.003
+roif_165,setup_slack_ns,0.234169
+roif_165,synth_cells,20549
+roif_165,timed_endpoints,29968
 roif_165,triplet_tests_per_cycle,17.259
-roif_165,wire_length_um,2.30161e+06
+roif_165,wire_length_um,2.31499e+06
 roif_eco,bench_cycles,207468
 roif_eco,bench_discard_cycles_after_last_kept,4199
 roif_eco,bench_discard_cycles_ready_high,4210
@@ -76,21 +76,21 @@ roif_lp,bench_triplet_tests_per_cycle_limited,17.336
 roif_lp,bench_triplet_tests_per_cycle_unlimited,17.31
 roif_lp,bench_window_end_ns,1.35505e+06
 roif_lp,bench_window_start_ns,24304.2
-roif_lp,cell_area_um2,699192
+roif_lp,cell_area_um2,695427
 roif_lp,core_area_um2,6.80908e+06
 roif_lp,die_area_um2,6.90362e+06
 roif_lp,excepted_endpoints,8
 roif_lp,exceptions,10
-roif_lp,hold_slack_ns,0.060317
+roif_lp,hold_slack_ns,0.095429
 roif_lp,lane_utilization_pct,86.295
 roif_lp,max_delays_ns,59.998
 roif_lp,period_ns,6.666
-roif_lp,power_mw,123.939
-roif_lp,setup_slack_ns,0.328515
-roif_lp,synth_cells,24487
-roif_lp,timed_endpoints,29767
+roif_lp,power_mw,124.197
+roif_lp,setup_slack_ns,0.262707
+roif_lp,synth_cells,24600
+roif_lp,timed_endpoints,29841
 roif_lp,triplet_tests_per_cycle,17.259
-roif_lp,wire_length_um,2.37979e+06
+roif_lp,wire_length_um,2.37156e+06
 sector_engine,bench_cycles,207448
 sector_engine,bench_lanes,5
 sector_engine,bench_triplet_tests_per_cycle,17.259
