@@ -25,7 +25,7 @@ Logic change
      - Each drop goes west to the counter one register per strip, beside the other counts, so that every counter reads as a value of one cycle.
      - ``west_discarded[3:0]``, reset 0
 
-The limit's copy is loaded three cycles after the other copies, when the RUN pulse has crossed the strips. RUN is taken only while the block is stopped and drained, and a configuration write after it is refused, so ``u_regs.roi_limit`` is steady from the RUN until the copy loads, and no record reaches the collector in between. The path from ``u_regs.roi_limit`` to the copy runs the length of the strip between the related clocks, in the 6.666 ns of a ``clk_core`` cycle.
+The limit's copy is loaded four ``clk_core`` cycles after the other copies, when the RUN pulse has crossed the strips. A configuration write after the RUN is refused, and no record reaches the collector before the copy loads. A ``rst_cfg_n`` reset that reaches ``axi_regs`` in those cycles clears ``u_regs.roi_limit`` first, however, so the copy loads 0 and every frame runs without a limit until the next STOP and RUN. This is a defect of release 1.2 (release note, section Release 1.2). Releases 1.3.1 and 1.4.1 load the limit into ``cfg_sync``'s copy at the RUN's own edge with the other fields and carry it east through the strip registers to the collector. In release 1.2 the path from ``u_regs.roi_limit`` to the copy runs the length of the strip between the related clocks, in the 6.666 ns of a ``clk_core`` cycle.
 
 ``kept`` counts only records that enter the receiver, so it never passes the limit and never wraps. The token clears it as it enters, so records of the next frame, which enter behind the token, count from zero. With L = 0 no record is dropped and no token is rewritten, which gives release 1.1's behaviour.
 

@@ -333,7 +333,7 @@ The mean clock insertion from the ``clk_core`` pin without derates is 2.936 ns a
 Release 1.4
 -----------
 
-Release 1.4 is the 165 MHz grade of release 1.3, in release 1.3's outline and pins, and is not yet released (speed plan). ``clk_core`` runs at 6.060 ns and ``cfg_clk``, still divided by two from ``clk_core``'s source, at 12.120 ns. The port budgets are release 1.3's in ns: 2.7 ns for the hit streams, 3.0 ns for the trigger, 2.7 ns for the ROI output and 6.7 ns each way for AXI4-Lite, counted from the mean clock arrival at the registers. The ports, pin shapes, pin order, die and core are release 1.3's, held by the top's ``[frozen]`` table, and the function is release 1.3's: a chip that uses the grade changes its clocks and the figures below, and keeps its floorplan and the neighbours' pins.
+Release 1.4 is the 165 MHz grade of release 1.3, in release 1.3's outline and pins (speed plan). ``clk_core`` runs at 6.060 ns and ``cfg_clk``, still divided by two from ``clk_core``'s source, at 12.120 ns. The port budgets are release 1.3's in ns: 2.7 ns for the hit streams, 3.0 ns for the trigger, 2.7 ns for the ROI output and 6.7 ns each way for AXI4-Lite, counted from the mean clock arrival at the registers. The ports, pin shapes, pin order, die and core are release 1.3's, held by the top's ``[frozen]`` table, and the function is release 1.3's: a chip that uses the grade changes its clocks and the figures below, and keeps its floorplan and the neighbours' pins.
 
 The figures of run R8 (``make g165-checks``' clock insertion and drop checks, flat over the block with its partitions):
 
@@ -380,3 +380,38 @@ The chip's tree must hold ``cfg_clk`` within 0.203 ns ahead of ``clk_core`` at t
 The block with its four partitions takes 130.47 mW at the workload at 6.060 ns, against 124.26 mW for release 1.3 at 6.666 ns and a goal of 151.4 mW (record W7).
 
 ``make g165-handoff`` writes release 1.4's views into ``build/g165/tree/build/handoff/`` from its own databases and holds both pin order pages to ``doc/handoff``. The partition's timing models carry an early clock-to-output arc shortened for the block's own clock derate: a timer applies the data path's early derate (0.950) to a model's arcs, where the block's clock path inside takes 0.912, so each early arc is shortened by that difference on the block's latest clock arrival (0.086 ns at the slow corner, 0.038 ns at the fast). The models' early clock-to-output arrivals then lie 0.012 to 0.025 ns below the netlist's on its own parasitics at every corner, and their late arcs are as written. The read-back of the views passes at both levels (run R8).
+
+Releases 1.3.1 and 1.4.1
+------------------------
+
+Releases 1.3.1 and 1.4.1 mend three run-control defects of releases 1.3 and 1.4 (release note, section Releases 1.3.1 and 1.4.1). The ports, pin shapes, pin order, die and core, supplies, register map and the partitions' views are those of each grade's release, and the pin order pages are unchanged. A chip built around release 1.3 or 1.4 takes the new top's views in place of the old, with the clock window below. Software sees these changes:
+
+- ``ROI_LIMIT`` holds for every frame after a RUN, also when a ``rst_cfg_n`` reset follows the RUN's write, so a frame stays within the L + 2 words of the pixel data filter's ROI buffer (section Release 1.2).
+- A STOP to a stopped, drained block changes nothing: STATUS stays at 0x2, and a configuration write or a RUN right after it is accepted.
+- Hits that a stream took behind its held marker before a STOP are copied to the neighbour engines by the configuration loaded at the next RUN.
+
+The figures of run R9 (the grades' clock insertion and drop checks, flat over the block with its partitions):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3.1
+     - 1.4.1
+   * - mean clock insertion from the ``clk_core`` pin, no derates, slow / fast
+     - 2.831 / 1.192 ns
+     - 3.316 / 1.423 ns
+   * - ``cfg_clk`` at its pin against ``clk_core``, set by hold at the fast corner
+     - 0.168 ns ahead to 0.159 ns behind
+     - 0.201 ns ahead to 0.201 ns behind
+   * - static drop in total, VDD / VSS, default activity
+     - 0.762% / 0.636%
+     - 1.151% / 1.132%
+   * - static drop in total, VDD / VSS, workload's activity
+     - 0.311% / 0.263%
+     - 0.449% / 0.307%
+   * - power at the bench's workload, block with its partitions (record W9)
+     - 124.20 mW
+     - 130.00 mW
+
+Release 1.3.1's window is narrower than release 1.3's (0.176 ns ahead, 0.163 ns behind), so a chip's tree built for release 1.3 must hold ``cfg_clk`` within the new figures. Release 1.4.1's is narrower ahead than release 1.4's by 2 ps (0.203 ns) and wider behind (0.154 ns). ``make lp-handoff`` and ``make g165-handoff`` write the views of releases 1.3.1 and 1.4.1 into ``build/lp/tree/build/handoff/`` and ``build/g165/tree/build/handoff/``.

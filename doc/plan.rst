@@ -179,7 +179,7 @@ Each reset input enters a two-stage synchronizer of its own clock (``reset_sync`
 
 ``cfg_clk`` samples the core's in-reset state (STATUS bit 2, and the refusal of RUN and of configuration writes) at every second ``clk_core`` edge. n of 2 gives at least one sample and 4 exactly two. One is enough, since a RUN or a configuration write served in a ``cfg_clk`` cycle that sees the core in reset returns SLVERR, and no ``cfg_clk`` register waits for a second sample. No pipeline needs edges to flush. Every valid flag of the coefficient, broadcast and lane pipelines, of the match queue and of the ROI banks' read path has a reset, and the registers without one carry only data behind those flags. Every receiver in ``clk_core`` clears its ready and every sender its valid at once, so the hit, trigger, ROI and partition ports are closed for the whole reset, and they stay closed until the next RUN. At the end of a reset the engines stay in reset for two cycles after the top level. Nothing reaches them then, since the ports open only after a RUN, which ``cfg_clk`` serves only once it samples the core out of reset and which acts one ``clk_core`` edge later, and an engine's ``hit_ready`` stays low until the edge after its own reset ends.
 
-``rst_cfg_n`` needs n of at least 1. All of ``axi_regs`` (channel receivers, responses, configuration registers and command strobes) clears at once. The reset changes only just after a ``cfg_clk`` edge, which is an even ``clk_core`` edge, so it cuts a strobe either before ``clk_core`` samples it or after both samples, and a command acts once or not at all. No ``clk_core`` register depends on ``rst_cfg_n``.
+``rst_cfg_n`` needs n of at least 1. All of ``axi_regs`` (channel receivers, responses, configuration registers and command strobes) clears at once. The reset changes only just after a ``cfg_clk`` edge, which is an even ``clk_core`` edge, so it cuts a strobe either before ``clk_core`` samples it or after both samples, and a command acts once or not at all. A RUN that acts copies every configuration register, ``ROI_LIMIT`` included, into ``cfg_sync`` at that edge, so no ``clk_core`` register depends on ``rst_cfg_n``.
 
 The first stage samples an asynchronous input, so a low pulse of length L is sampled at no fewer than floor((L - a) / T) edges, where T is the clock period and a the first stage's setup and hold window, well under a cycle. n of 2 for ``rst_core_n`` then needs 2 T + a, which any pulse of 3 ``clk_core`` cycles meets, and n of 1 for ``rst_cfg_n`` needs T + a, which 2 ``cfg_clk`` cycles meet. The specified 4 cycles of each clock give n of at least 3, one edge more than ``rst_core_n`` needs and two more than ``rst_cfg_n`` needs, and the testbench applies that length.
 

@@ -25,6 +25,88 @@ Pisanite-ROIF is released as the top level ``roif`` with its four hardened ``sec
      - ``3a8eb0e``
      - REL1: release 1.0
 
+Releases 1.3.1 and 1.4.1
+------------------------
+
+Releases 1.3.1 and 1.4.1 mend three run-control defects in both grades: release 1.3.1 is the 150 MHz grade of release 1.3, and release 1.4.1 the 165 MHz grade of release 1.4. Each keeps its release's outline, pins, pin order, partition and clocks, and changes only the function named below and the top's layout. Releases 1.0 to 1.2 stay as released, and the defects stand in them as known.
+
+.. list-table:: Defects mended (record B6)
+   :header-rows: 1
+
+   * - Defect
+     - Rule broken (interface specification)
+     - Cause
+     - In releases
+   * - A RUN that acts just before a ``rst_cfg_n`` reset runs with no ROI limit, and so does every frame until the next STOP and RUN.
+     - Clocks and resets, ROI limit
+     - The collector loaded its copy of ``ROI_LIMIT`` when the RUN pulse reached the east end, four ``clk_core`` cycles after ``cfg_sync`` acted, and the reset could clear the register first.
+     - 1.2, 1.3, 1.4
+   * - A STOP to a stopped, drained block lowers STATUS.drained for its settling time, and a configuration write or a RUN then returns SLVERR.
+     - Run control
+     - Every STOP pulse loaded the settling count and cleared drained.
+     - 1.0 to 1.4
+   * - A hit taken behind a held marker, waiting across STOP and RUN, has its overlap copy decided from the old EDGEn and the new OVERLAP_MARGIN.
+     - Engines and overlap, Run control
+     - The edge products were registered as the word entered stage 2 and compared with the margin as it left.
+     - 1.0 to 1.4
+
+Changes
+~~~~~~~
+
+- RTL: ``cfg_sync`` copies ``ROI_LIMIT`` into ``clk_core`` with the other configuration fields at the RUN's own edge, and the strip registers carry the copy east to the collector, so no ``clk_core`` register depends on ``rst_cfg_n``. Only a STOP that finds the block running loads the settling count and lowers drained. ``hit_ingress`` takes a waiting word's edge products again in the cycle in which ``open`` rises, when the RUN's edges and margin reach its strip. Release 1.3.1's sources are release 1.3's with ``lp/run_control.patch`` after ``lp/activity.patch``; release 1.4.1's are the plain files in ``grade165/rtl``.
+- Check: the routed floorplan check follows inverters back from a scan-out port, since repair put inverter pairs at five of release 1.4.1's scan outputs (run R9).
+- Test: ``tests/run_control_tb.sv``, a directed testbench at the block's ports with one run for each defect, fails on releases 1.3 and 1.4 and passes on releases 1.3.1 and 1.4.1 (``make lp-run-control``, ``make g165-run-control``, in CI and in each grade's project checks). Both top configurations run it as an extra bench. The lockstep bench (release 1.3.1 against release 1.2) and the compare bench (release 1.4.1 against release 1.3.1) pass 12 of 12, since no run of the locked bench meets the three cases.
+- Layout: each grade's top is laid out anew by the main flow from its mended sources with its release's settings (run R9). The limit's strip copies have clock gates of their own, which leaves the strips' configuration gates as in releases 1.3 and 1.4. The partitions' final DEF and GDS are those of releases 1.3 and 1.4 byte for byte, since their sources do not change.
+- Sign-off: both grades signed off again at their four configurations (record W9) with every project check (``make lp-checks``, ``make g165-checks``). Release 1.3.1's top holds its ports, pins, pin order, outline and TopMetal layers to release 1.2's final top, and release 1.4.1's to release 1.3.1's (``[frozen]``, 8 of 8 each).
+
+.. list-table:: The tops' figures (runs R9 and W9)
+   :header-rows: 1
+
+   * - Figure
+     - 1.3.1
+     - 1.4.1
+   * - sign-off setup / hold slack, top
+     - +0.263 / +0.095 ns
+     - +0.234 / +0.093 ns
+   * - flow setup slow, top / flat
+     - +0.093 / +0.088 ns
+     - +0.076 / +0.001 ns
+   * - flow hold fast, top / flat
+     - +0.069 / +0.062 ns
+     - +0.064 / +0.064 ns
+   * - power at the workload, with the partitions
+     - 124.20 mW (goal 136.2)
+     - 130.00 mW (goal 151.4)
+   * - ``clk_core`` skew across the hierarchy
+     - 0.536 ns
+     - 0.470 ns
+   * - ``cfg_clk`` at the pins against ``clk_core``
+     - 0.168 ns ahead to 0.159 ns behind
+     - 0.201 ns ahead to 0.201 ns behind
+   * - static drop in total, VDD, default / workload activity
+     - 0.762% / 0.311%
+     - 1.151% / 0.449%
+
+Known limitations and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The third mend rests on RUN being taken only while the block is drained, so that no word enters stage 2 in the cycle in which ``open`` rises. The run-control bench reads only the ports and does not tell that form from one that takes the products again in every cycle of the wait (record B6).
+- ``cfg_clk`` may arrive between 0.168 ns ahead of and 0.159 ns behind ``clk_core`` at the pins in release 1.3.1, against 0.176 and 0.163 ns in release 1.3, so a chip's tree built for release 1.3 must be checked against the narrower window; release 1.4.1 allows 0.201 ns either way, against 0.203 and 0.154 ns in release 1.4 (integration notes, section Releases 1.3.1 and 1.4.1).
+- The static drop at the default activity rose at both tops, to 1.151% in total for release 1.4.1, and the cause was not analysed; at the workload's activity it moved by under 0.03 points (run R9).
+- The run-control bench does not run a reset that reaches the logic at the first ``cfg_clk`` edge after the RUN's handshakes, where the command may act once or not at all (record B6).
+- Every other limitation of releases 1.3 and 1.4 stands.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clone checked out at the release's commit, with ``build/`` empty or a link to an empty folder:
+
+.. code-block:: sh
+
+   make ci            # every level to GDS, the run-control bench, equivalence and bench
+   make signoff       # the sign-off command at both grades' four configurations, then their project checks
+   make lp-handoff g165-handoff
+
 Release 1.4
 -----------
 
@@ -54,6 +136,7 @@ Known limitations and open items
 - The partition's early clock-to-output arcs are shortened on the block's latest clock arrival, so a model reads the early arrival at an output up to 0.025 ns before the netlist (run R8).
 - The static drop in total at the default activity rose to 0.842% (VDD) from 0.598%, far under the 3%; the classes of record T1 were not timed again on run R8.
 - Layout results move with small changes of settings: a build with the top's hold margin at 0.045 ns read +0.076 ns of hold and -0.013 ns of setup (run R8).
+- The three run-control defects that release 1.4.1 mends (section Releases 1.3.1 and 1.4.1).
 - Every limitation of release 1.3 above stands, ``limit_backpressure`` included; the skew's margin is 0.206 ns (0.494 ns against 0.7 ns, run R8).
 
 Rebuilding
@@ -94,6 +177,7 @@ Known limitations and open items
 - The lockstep bench compares in ``clk_core`` cycles only and does not run scan mode. The sign-off command's mutant and coverage draws ran on the tree before the last change of gating.patch (the trigger-number hops) and were not repeated; the survivors are listed in record B5.
 - The flat timing and clock insertion checks keep the layout tool's default of inputs switching together, so their hold figures and the ``cfg_clk`` window lean to the safe side by a few picoseconds (run R6).
 - Layout results move a lot with small changes of settings; run R6 lists the builds that were judged and dropped.
+- The three run-control defects that release 1.3.1 mends (section Releases 1.3.1 and 1.4.1).
 - Every limitation of release 1.2 above stands, ``limit_backpressure`` included; the skew's margin is now 0.177 ns (0.523 ns against 0.7 ns, run R6).
 
 Rebuilding
@@ -128,6 +212,7 @@ Known limitations and open items
 - The skew of ``clk_core`` across the hierarchy is 0.651 ns against 0.7 ns, a margin of 0.049 ns (0.059 ns in release 1.1). The new registers lie inside the window; the start's latest sinks moved 10 ps later, because the ECO's new wires add capacitance to 134 trunk nets (record X1).
 - The ECO's new registers hang on 24 new gate copies held open, on leaves up to 500 um from their groups; their arrival is picked from the start's extraction and only the final extraction times it (record X1).
 - Tests not run: L = 4,095 with more than 4,096 records, RUN changing L in both directions, a minimum-length ``rst_core_n`` in every cycle of a discard, random limits (review E9).
+- The three run-control defects of section Releases 1.3.1 and 1.4.1: the ROI limit lost to a configuration reset after RUN, drained lowered by a STOP to a stopped block, and a waiting hit's copy decided from two configurations.
 - Every limitation of release 1.1 below stands, the skew's margin and the ``cfg_clk`` window as measured on the ECO's top (record X1).
 
 Rebuilding
@@ -175,6 +260,7 @@ Known limitations and open items
 - The sign-off command starts the minimum-length reset run from one fixed random seed. The project's reset runs pass at seeds 1 to 5 (run B3).
 - The lane utilization is 85.7% at the worst of seeds 2 to 6, against the goal of 85% (run B3).
 - The project's drop check takes each supply pin as an ideal source along its strap, so a strap missing under a pin shape goes unseen (record C1, estimated under 0.01%).
+- Two of the run-control defects of section Releases 1.3.1 and 1.4.1: drained lowered by a STOP to a stopped block, and a waiting hit's copy decided from two configurations.
 
 Rebuilding
 ~~~~~~~~~~
@@ -216,6 +302,7 @@ Known limitations and open items
 - The sign-off command starts the minimum-length reset run from one fixed random seed. The project's reset runs pass at seeds 1 to 5 (run B3).
 - The lane utilization is 85.7% at the worst of seeds 2 to 6, against the goal of 85% (run B3).
 - The project's drop check takes each supply pin as an ideal source along its strap, so a strap missing under a pin shape goes unseen (record C1, estimated under 0.01%).
+- Two of the run-control defects of section Releases 1.3.1 and 1.4.1: drained lowered by a STOP to a stopped block, and a waiting hit's copy decided from two configurations.
 
 Rebuilding
 ~~~~~~~~~~
