@@ -95,7 +95,7 @@ Commit 3ca7423. Figures of the flow's final reports and of the grades' project c
      - 1399ff9b18bf / 793b39336e07
      - 5ec2d7fee298 / 2cce68d74c3e
 
-The tops' worst paths are the hit stream's valid into ``u_ingress0``'s pin receiver (+0.093 ns, release 1.3.1) and ``roi_ready`` into ``u_collector.frame_ready`` (+0.076 ns, release 1.4.1) at the slow corner, and AXI write data into ``u_regs``' receiver at the fast corner (+0.069 and +0.064 ns). The flat setup figure of release 1.4.1 is the partition's, as in release 1.4. Every project check of both grades passed: the flow gate, routed floorplan, trunk, clock slew, drop, TopMetal2 spacing, skew, flat timing, clock insertion, final-netlist equivalence, four-state reset, scan shift, run-state probe and read-back, the lockstep bench (12 of 12) and the gate equivalence against release 1.2, the grade's proofs, the compare bench (12 of 12), the engine reset bench and the run-control bench.
+The tops' worst paths are the hit stream's valid into ``u_ingress0``'s pin receiver (+0.093 ns, release 1.3.1) and ``roi_ready`` into ``u_collector.frame_ready`` (+0.076 ns, release 1.4.1) at the slow corner, and AXI write data into ``u_regs``' receiver at the fast corner (+0.069 and +0.064 ns). The flat setup figure of release 1.4.1 is the partition's, as in release 1.4. In ``make g165-checks`` the routed floorplan check first read five misses, since repair had put an inverter pair between five of the partition's ``scan_out`` pins and the top's scan-out ports, and the check's walk back from a port followed buffers alone. With the walk taught to pass inverters in even numbers (commit ef7e026) it passed at both grades' levels and failed on a copy of release 1.4.1's top with one inverter of a pair removed; the scan shift simulation had passed every chain on the same netlist. Every project check of both grades passed: the flow gate, routed floorplan, trunk, clock slew, drop, TopMetal2 spacing, skew, flat timing, clock insertion, final-netlist equivalence, four-state reset, scan shift, run-state probe and read-back, the lockstep bench (12 of 12) and the gate equivalence against release 1.2, the grade's proofs, the compare bench (12 of 12), the engine reset bench and the run-control bench.
 
 Not settled
 -----------
