@@ -126,13 +126,12 @@ g165-route: g165-tree $(G165)/frozen.toml
 # and the failures are listed together
 G165_CHECKS := gate check-routed layout-checks check-ir-workload clock-insertion equiv-final reset-x scan-shift probe readback
 G165_OWN_CHECKS := g165-rtl-diff-check equiv-g165-kept formal-g165-lane g165-compare g165-engine-reset g165-run-control
+G165_CHECK_SETTINGS := FLAT_SCOPE=hierarchy SCAN_NETLIST_sector_engine=build/sector_engine/8_final.v SCAN_NETLIST_roif=build/roif/8_final.v
 .PHONY: g165-checks g165-handoff g165-handoff-docs
 g165-checks: $(G165_TREE)/stamp
 	@failed=""; \
 	  for target in $(G165_CHECKS); do \
-	    $(g165_make) $$target FLAT_SCOPE=hierarchy \
-	      SCAN_NETLIST_sector_engine=build/sector_engine/8_final.v SCAN_NETLIST_roif=build/roif/8_final.v \
-	      || failed="$$failed $$target"; \
+	    $(g165_make) $$target $(G165_CHECK_SETTINGS) || failed="$$failed $$target"; \
 	  done; \
 	  for target in $(G165_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
@@ -158,9 +157,13 @@ g165-handoff-docs: g165-handoff
 	$(foreach level,$(LEVELS),cp $(G165_BUILD)/handoff/$(level)/trunk.rst doc/handoff/g165/trunk_$(level).rst;)
 
 # what CI runs of release 1.4: both levels at full size through routing, their flow gate,
-# early sign-off of the placed levels, every equivalence job, the grade's own proofs, and
-# the new configurations' lock, design and bench
-.PHONY: g165-ci g165-early g165-equiv g165-gate g165-bench
+# early sign-off of the placed levels, every equivalence job, the grade's own proofs and
+# benches, the main flow's checks of G165_CI_CHECKS in the grade's tree, and the new
+# configurations' lock, design and bench
+G165_CI_CHECKS := check-floorplan reset-x scan-shift probe
+.PHONY: g165-ci g165-ci-checks g165-early g165-equiv g165-gate g165-bench
+g165-ci-checks: g165-route
+	$(g165_make) $(G165_CI_CHECKS) $(G165_CHECK_SETTINGS)
 g165-gate: g165-route
 	$(g165_make) gate
 g165-equiv: g165-route
@@ -171,7 +174,7 @@ g165-early: g165-route
 g165-bench: $(G165_TREE)/stamp g165-reference
 	$(SIGNOFF) run signoff/sector_engine_165.toml --only lock,design,bench --out build/signoff/g165_bench_sector_engine
 	$(SIGNOFF) run signoff/roif_165.toml --only lock,design,bench --out build/signoff/g165_bench_roif
-g165-ci: g165-route g165-gate g165-early g165-equiv g165-rtl-diff-check equiv-g165-kept formal-g165-lane g165-run-control g165-bench
+g165-ci: g165-route g165-gate g165-early g165-equiv g165-ci-checks g165-rtl-diff-check equiv-g165-kept formal-g165-lane g165-run-control g165-bench
 
 # release 1.4's pictures for the documents, from its own databases
 g165_flow_env = FLOW_LEVEL=$(1) FLOW_DIR=$(G165_BUILD)/$(1) FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(PNR_HOOKS) \
