@@ -158,10 +158,15 @@ g165-handoff-docs: g165-handoff
 
 # what CI runs of release 1.4: both levels at full size through routing, their flow gate,
 # early sign-off of the placed levels, every equivalence job, the grade's own proofs and
-# benches, the main flow's checks of G165_CI_CHECKS in the grade's tree, and the new
-# configurations' lock, design and bench
+# benches, the main flow's checks of G165_CI_CHECKS in the grade's tree, and the
+# configurations' lock, design, bench, coverage and mutants
 G165_CI_CHECKS := check-floorplan reset-x scan-shift probe
-.PHONY: g165-ci g165-ci-checks g165-early g165-equiv g165-gate g165-bench
+
+# the groups of both configurations as six runs, four at a time of four cores each, the longest
+# first. a run makes its bench builds one after another, each a compile of about 3.5 min and
+# 3.6 GB, and six runs at once ran the machine out of memory (record C3)
+G165_GROUP_RUNS := $(foreach group,mutants coverage bench,$(foreach level,sector_engine roif,g165-$(group)-$(level)))
+.PHONY: g165-ci g165-ci-checks g165-early g165-equiv g165-gate g165-bench $(G165_GROUP_RUNS)
 g165-ci-checks: g165-route
 	$(g165_make) $(G165_CI_CHECKS) $(G165_CHECK_SETTINGS)
 g165-gate: g165-route
@@ -172,8 +177,13 @@ g165-early: g165-route
 	$(SIGNOFF) run signoff/sector_engine_165.toml --early $(G165_BUILD)/sector_engine/5_3_place.def --out build/signoff/early_sector_engine_165
 	$(SIGNOFF) run signoff/roif_165.toml --early $(G165_BUILD)/roif/5_3_place.def --out build/signoff/early_roif_165
 g165-bench: $(G165_TREE)/stamp g165-reference
-	$(SIGNOFF) run signoff/sector_engine_165.toml --only lock,design,bench --out build/signoff/g165_bench_sector_engine
-	$(SIGNOFF) run signoff/roif_165.toml --only lock,design,bench --out build/signoff/g165_bench_roif
+	$(MAKE) --no-print-directory -j 4 -O $(G165_GROUP_RUNS)
+g165-bench-sector_engine g165-bench-roif: g165-bench-%:
+	$(SIGNOFF) run signoff/$*_165.toml --only lock,design,bench -j 4 --out build/signoff/g165_bench_$*
+g165-coverage-sector_engine g165-coverage-roif: g165-coverage-%:
+	$(SIGNOFF) run signoff/$*_165.toml --only coverage -j 4 --out build/signoff/g165_coverage_$*
+g165-mutants-sector_engine g165-mutants-roif: g165-mutants-%:
+	$(SIGNOFF) run signoff/$*_165.toml --only mutants -j 4 --out build/signoff/g165_mutants_$*
 g165-ci: g165-route g165-gate g165-early g165-equiv g165-ci-checks g165-rtl-diff-check equiv-g165-kept formal-g165-lane g165-run-control g165-bench
 
 # release 1.4's pictures for the documents, from its own databases
