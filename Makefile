@@ -241,9 +241,10 @@ early-%: build/%/5_3_place.odb
 	$(SIGNOFF) run signoff/$*.toml --early build/$*/5_3_place.def --out build/signoff/early_$*
 early: early-sector_engine early-roif
 
-# continuous integration
+# continuous integration; release 1.1's coverage, mutants, placed floorplan check, reset-x,
+# probe and scan shift run in make signoff-older
 .PHONY: ci
-ci: check-lef bench place check-floorplan early route gate equiv-sector_engine equiv-roif equiv-final-sector_engine equiv-final-roif reset-x probe scan-shift \
+ci: check-lef place early route gate equiv-sector_engine equiv-roif equiv-final-sector_engine equiv-final-roif \
   eco gate-eco equiv-eco bench-eco lp-ci g165-ci
 
 # sign-off of release 1.3 and release 1.4 from their routed databases, then the project's
@@ -264,13 +265,14 @@ signoff: route views handoff eco handoff-eco lp-route lp-handoff lp-reference g1
 	if [ -n "$$failed" ]; then echo "make signoff FAIL:$$failed"; exit 1; fi; \
 	echo "make signoff PASS"
 
-# releases 1.1 and 1.2 as make signoff ran them up to release 1.3
+# releases 1.1 and 1.2: their configurations' whole runs and every project check on their
+# levels, the placed floorplan check included
 signoff-older: route views handoff eco handoff-eco
 	failed=""; \
 	$(SIGNOFF) run signoff/sector_engine.toml || failed="$$failed signoff-sector_engine"; \
 	$(SIGNOFF) run signoff/roif.toml || failed="$$failed signoff-roif"; \
 	$(SIGNOFF) run signoff/roif_eco.toml || failed="$$failed signoff-roif_eco"; \
-	for target in gate check-routed layout-checks check-ir-workload clock-insertion equiv-final reset-x scan-shift probe readback; do \
+	for target in gate check-floorplan check-routed layout-checks check-ir-workload clock-insertion equiv-final reset-x scan-shift probe readback; do \
 	  $(MAKE) --no-print-directory $$target FLAT_SCOPE=hierarchy \
 	    SCAN_NETLIST_sector_engine=build/sector_engine/8_final.v SCAN_NETLIST_roif=build/roif/8_final.v \
 	    || failed="$$failed $$target"; \
