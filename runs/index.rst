@@ -422,6 +422,16 @@ One row for each run that decided something. Figures are at the slow corner with
      -
      - 0
      - SIGNOFF PASS at the four; 124.20 / 130.00 mW
+   * - C3
+     - d88418f
+     - both, release 1.4.1's configurations
+     - CI: coverage and mutants under sector_engine_165 and roif_165 as six runs four at a time, and the placed floorplan, reset, scan and probe checks on release 1.4.1's tree; release 1.1's move to make signoff-older
+     -
+     -
+     -
+     -
+     -
+     - make g165-bench 26 min 42 s on 5 cores, 13.9 GB at most
 
 .. toctree::
 
@@ -470,3 +480,4 @@ One row for each run that decided something. Figures are at the slow corner with
    b6_run_control_bench
    r9_run_control_tops
    w9_run_control_signoff
+   c3_ci_grade_checks

@@ -156,7 +156,7 @@ The build needs the IHP SG13G2 kit in `$PDK_ROOT`, the stock OpenROAD flow's pla
 | `make place` | floorplan, scan, pins, grid and placement of both levels |
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
 | `make check-lef` | holds the kit's technology LEF and the flow platform's copy to the same rules on the trunk's and the grids' layers |
-| `make bench` | lock, design, bench, coverage and mutants under the sign-off command |
+| `make bench` | release 1.1's lock, design, bench, coverage and mutants under `signoff/roif.toml`, outside CI |
 | `make early` | early sign-off of both placed levels |
 | `make route` | clock tree, routing, repair, fill and GDS of both levels, with the partition's views |
 | `make views` | the routed partition's abstract, timing views and clock arrivals, which the top reads |
@@ -175,7 +175,7 @@ The build needs the IHP SG13G2 kit in `$PDK_ROOT`, the stock OpenROAD flow's pla
 | `make readback` | reads the hand-off views back in fresh timing sessions and holds them to the final databases and the flow's figures |
 | `make handoff-docs` | copies the generated pin order, trunk report and long-life set-up pages into `doc/handoff` |
 | `make signoff` | the sign-off command at release 1.3's and release 1.4's four configurations, then every project check on their levels (`make lp-checks`, `make g165-checks`) |
-| `make signoff-older` | the sign-off command at releases 1.1 and 1.2 (`sector_engine`, `roif`, `roif_eco`) and every project check on their levels, as `make signoff` ran them up to release 1.3 |
+| `make signoff-older` | the sign-off command at releases 1.1 and 1.2 (`sector_engine`, `roif`, `roif_eco`) and every project check on their levels, the placed floorplan check included |
 | `make eco` | release 1.2: the patched sources under `build/eco/src`, their synthesis, the ECO stage on release 1.1's routed top, and the main flow's trunk and final stages on its result |
 | `make equiv-eco`, `make gate-eco` | equivalence of the ECO's final netlist with the synthesized patched RTL; the ECO's timing reports held to the pending list |
 | `make handoff-eco`, `make eco-checks` | release 1.2's hand-off views in `build/handoff_eco`; every project check on the ECO's top |
@@ -188,6 +188,7 @@ The build needs the IHP SG13G2 kit in `$PDK_ROOT`, the stock OpenROAD flow's pla
 | `make g165-classes`, `make g165-final-classes`, `make g165-judge` | endpoints by class at the grade's clocks: release 1.3's final levels (record T1), release 1.4's, and a trial database before routing |
 | `make equiv-g165-kept`, `make formal-g165-lane`, `make g165-compare` | release 1.4's changes that keep every register against release 1.3's synthesized netlists; its lanes' arithmetic against release 1.3's for all values; its records against release 1.3's on the locked bench's runs |
 | `make g165-rtl-diff`, `make g165-frozen` | the generated diff of release 1.4's RTL against release 1.3's; the `[frozen]` table of `signoff/roif_165.toml` |
-| `make ci` | everything that CI runs; this is the test command |
+| `make g165-ci-checks`, `make g165-bench` | in CI, release 1.4.1's placed floorplan and scan check, four-state reset, scan shift and run-state probe; the sign-off command's lock, design, bench, coverage and mutants at both of its configurations, as six runs four at a time (record C3) |
+| `make ci` | everything that CI runs; this is the test command. It takes the levels of releases 1.1, 1.3.1 and 1.4.1 through routing with their flow gate, early sign-off and equivalence, and release 1.2's ECO top, runs the run-control bench on both grades, lock, design and bench at the other configurations, and release 1.4.1's checks and groups above. Release 1.3.1's coverage and mutants run only in `make signoff`, since CI holds those of the product's grade, release 1.4.1, within its time and memory (record C3) |
 
 `build/` is local output. Each stage saves its database, and a stage is redone only when the content of its inputs changes.
