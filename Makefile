@@ -242,10 +242,22 @@ early-%: build/%/5_3_place.odb
 early: early-sector_engine early-roif
 
 # continuous integration; release 1.1's coverage, mutants, placed floorplan check, reset-x,
-# probe and scan shift run in make signoff-older
-.PHONY: ci
-ci: check-lef place early route gate equiv-sector_engine equiv-roif equiv-final-sector_engine equiv-final-roif \
+# probe and scan shift run in make signoff-older. The layouts and their checks run one after
+# another, and release 1.4's bench groups (make g165-bench) run beside them from the start,
+# since they read only the grade's tree and the reference sources, which are made first; the
+# groups are called without their prerequisites, so that no file is made by both at once
+CI_LAYOUTS := check-lef place early route gate equiv-sector_engine equiv-roif equiv-final-sector_engine equiv-final-roif \
   eco gate-eco equiv-eco bench-eco lp-ci g165-ci
+.PHONY: ci
+ci: g165-tree g165-reference
+	@mkdir -p build/ci
+	@$(MAKE) --no-print-directory -j 4 -O $(G165_GROUP_RUNS) > build/ci/g165-bench.log 2>&1 & groups=$$!; \
+	$(MAKE) --no-print-directory $(CI_LAYOUTS) && layouts=0 || layouts=$$?; \
+	wait $$groups && bench=0 || bench=$$?; \
+	echo "release 1.4's bench groups (build/ci/g165-bench.log):"; cat build/ci/g165-bench.log; \
+	if [ $$layouts -ne 0 ] || [ $$bench -ne 0 ]; then \
+	  echo "make ci FAIL: layouts and checks exit $$layouts, release 1.4's bench groups exit $$bench"; exit 1; fi; \
+	echo "make ci PASS"
 
 # sign-off of release 1.3 and release 1.4 from their routed databases, then the project's
 # own checks on their levels; every part runs to its end and the failures are listed

@@ -158,8 +158,9 @@ g165-handoff-docs: g165-handoff
 
 # what CI runs of release 1.4: both levels at full size through routing, their flow gate,
 # early sign-off of the placed levels, every equivalence job, the grade's own proofs and
-# benches, the main flow's checks of G165_CI_CHECKS in the grade's tree, and the
-# configurations' lock, design, bench, coverage and mutants
+# benches and the main flow's checks of G165_CI_CHECKS in the grade's tree (g165-ci); the
+# configurations' lock, design, bench, coverage and mutants (g165-bench) run beside make ci's
+# layouts
 G165_CI_CHECKS := check-floorplan reset-x scan-shift probe
 
 # the groups of both configurations as six runs, four at a time of four cores each, the longest
@@ -184,7 +185,7 @@ g165-coverage-sector_engine g165-coverage-roif: g165-coverage-%:
 	$(SIGNOFF) run signoff/$*_165.toml --only coverage -j 4 --out build/signoff/g165_coverage_$*
 g165-mutants-sector_engine g165-mutants-roif: g165-mutants-%:
 	$(SIGNOFF) run signoff/$*_165.toml --only mutants -j 4 --out build/signoff/g165_mutants_$*
-g165-ci: g165-route g165-gate g165-early g165-equiv g165-ci-checks g165-rtl-diff-check equiv-g165-kept formal-g165-lane g165-run-control g165-bench
+g165-ci: g165-route g165-gate g165-early g165-equiv g165-ci-checks g165-rtl-diff-check equiv-g165-kept formal-g165-lane g165-run-control
 
 # release 1.4's pictures for the documents, from its own databases
 g165_flow_env = FLOW_LEVEL=$(1) FLOW_DIR=$(G165_BUILD)/$(1) FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(PNR_HOOKS) \
