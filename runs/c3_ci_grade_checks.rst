@@ -42,15 +42,15 @@ Every time below was measured in a clone with the layouts already built, on 5 co
      -
      - 25 min 25 s
      - 115 min
-   * - ``make ci`` from the built layouts, ``THREADS=4``
-     -
-     - not finished before the change landed
+   * - ``.ci/run`` (``make ci``) from an empty build, 15 cores, beside a ``make signoff`` in another clone
+     - 29 min 28 s at commit 732f93a (record REL5)
+     - 56 min 4 s at commit 8e5dde8, the groups after the layouts (31 min 50 s, then 24 min 14 s); 34 min 26 s at commit 773b232, the groups beside the layouts (20 min 17 s for the groups, 34 min 26 s for the layouts and their checks)
      -
 
 Results
 -------
 
-The draws are fixed by the RTL's text, and every run of the same tree gave the same verdicts. The bars are 26 of 30 over all modules and 14 of 20 in control logic, 90% of lines and branches.
+Every run of the same sources gave the same kill rates and survivors' places (section CI's time gives one survivor numbered differently). The bars are 26 of 30 over all modules and 14 of 20 in control logic, 90% of lines and branches.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +78,12 @@ The draws are fixed by the RTL's text, and every run of the same tree gave the s
 
 The uncovered branches are the same two ``else`` arms at every configuration, ``hit_banks.sv`` lines 162 and 182. The survivors stand at the places of record W8's, which answers each; ``roif_165``'s 6 is W8's 7.
 
+CI's time
+---------
+
+The first whole ``make ci`` with these changes, ``.ci/run`` in a fresh clone of commit 8e5dde8 with an empty build and an empty ``HOME``, passed in 56 min 4 s, against 29 min 28 s at release 1.4 (record REL5): it ran the bench groups only after every layout and check, and they alone took the last 24 min 14 s. The groups read only release 1.4.1's tree and the renamed reference sources, and a run of lock, design and bench of ``roif_165`` from a tree with no layout passed (16 of 16 bench items, 205 s). Commit 773b232 therefore makes both first and runs the groups beside the layouts, called without their prerequisites so that no file is made by both at once, with their log printed at the end. ``.ci/run`` at that commit passed in 34 min 26 s: the groups ended after 20 min 17 s, and the layouts and their checks, slowed by the groups beside them, after 34 min 26 s (31 min 50 s alone). Both runs shared the 15 cores with a ``make signoff`` in another clone, as at release 1.4. Both gave the kill rates and survivors' places of the table above (``sector_engine_165`` 95, 98, 99; ``roif_165`` 2, 28, 109 and the inverted ``u_feed0.pick_marker``), with the same sources; the last was numbered 7 at commit 8e5dde8 and 6 at commit 773b232, so a survivor's number alone does not name it from run to run.
+
 Not run
 -------
 
-``make ci`` from an empty build at ``THREADS=8`` on 15 cores, and ``make signoff-older``; its new item, ``make check-floorplan`` on release 1.1's levels, passed alone. Release 1.3.1's coverage and mutants stay out of CI, which holds those of the product's grade, release 1.4.1; they run in ``make signoff``'s whole runs (record W9). The results above were measured on the sources before commit 3ca7423, and record W9 gives the draws on the final sources, with the survivors at the same places. The whole ``make ci`` with these changes was started from built layouts and had not ended when they landed, so CI's own run is the first whole one.
+``make signoff-older``; its new item, ``make check-floorplan`` on release 1.1's levels, passed alone. Release 1.3.1's coverage and mutants stay out of CI, which holds those of the product's grade, release 1.4.1; they run in ``make signoff``'s whole runs (record W9). The results above were measured on the sources before commit 3ca7423, and record W9 gives the draws on the final sources, with the survivors at the same places.

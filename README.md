@@ -189,6 +189,6 @@ The build needs the IHP SG13G2 kit in `$PDK_ROOT`, the stock OpenROAD flow's pla
 | `make equiv-g165-kept`, `make formal-g165-lane`, `make g165-compare` | release 1.4's changes that keep every register against release 1.3's synthesized netlists; its lanes' arithmetic against release 1.3's for all values; its records against release 1.3's on the locked bench's runs |
 | `make g165-rtl-diff`, `make g165-frozen` | the generated diff of release 1.4's RTL against release 1.3's; the `[frozen]` table of `signoff/roif_165.toml` |
 | `make g165-ci-checks`, `make g165-bench` | in CI, release 1.4.1's placed floorplan and scan check, four-state reset, scan shift and run-state probe; the sign-off command's lock, design, bench, coverage and mutants at both of its configurations, as six runs four at a time (record C3) |
-| `make ci` | everything that CI runs; this is the test command. It takes the levels of releases 1.1, 1.3.1 and 1.4.1 through routing with their flow gate, early sign-off and equivalence, and release 1.2's ECO top, runs the run-control bench on both grades, lock, design and bench at the other configurations, and release 1.4.1's checks and groups above. Release 1.3.1's coverage and mutants run only in `make signoff`, since CI holds those of the product's grade, release 1.4.1, within its time and memory (record C3) |
+| `make ci` | everything that CI runs; this is the test command. It takes the levels of releases 1.1, 1.3.1 and 1.4.1 through routing with their flow gate, early sign-off and equivalence, and release 1.2's ECO top, runs the run-control bench on both grades, lock, design and bench at the other configurations, and release 1.4.1's checks above; release 1.4.1's groups run beside the layouts from the start. From an empty build it took 34 min 26 s at commit 773b232, sharing the machine with a `make signoff` (record C3). Release 1.3.1's coverage and mutants run only in `make signoff`, since CI holds those of the product's grade, release 1.4.1, within its time and memory |
 
 `build/` is local output. Each stage saves its database, and a stage is redone only when the content of its inputs changes.
