@@ -40,7 +40,7 @@ CHECK_ACTIVITY ?=
 sector_engine_ACTIVITY_SCOPE ?=
 roif_ACTIVITY_SCOPE ?=
 
-CHECK_SUMMARY := ^(PASS|FAIL|trunk |clock slew |clock skew|flat timing|ir share|tm2 spacing|clock insertion)
+CHECK_SUMMARY := ^(PASS|FAIL|trunk |clock slew |clock skew|flat timing|ir share|tm2 spacing|clock insertion|power units)
 
 # $(1) command, $(2) log; prints the findings and the verdict, and keeps the script's status
 define check_run
@@ -72,6 +72,14 @@ check-ir-$(1): $(CHECK_SPEF_DIR)/$(1)/$(1).typ.spef build/longlife/longlife.sdc
 	  CHECK_REPORT=$(CHECK_DIR)/$(1)/ir.rpt CHECK_PARTITION_REPORT=$(CHECK_DIR)/sector_engine/ir.rpt \
 	  CHECK_ACTIVITY="$$(CHECK_ACTIVITY)" CHECK_ACTIVITY_SCOPE="$$($(1)_ACTIVITY_SCOPE)" \
 	  $$(PNR_RUN) scripts/ir_share.tcl,$(CHECK_DIR)/$(1)/ir.log)
+
+# the level's own power at the default activity by unit, kind and cell, and each cell's power
+# and place; an analysis of the drop (record D2), not a check
+.PHONY: power-units-$(1)
+power-units-$(1): $(CHECK_SPEF_DIR)/$(1)/$(1).typ.spef
+	$$(call check_run,CHECK_LEVEL=$(1) CHECK_ODB=$(FINAL_ODB_$(1)) CHECK_SPEF=$(CHECK_SPEF_DIR)/$(1)/$(1).typ.spef \
+	  CHECK_REPORT=$(CHECK_DIR)/$(1)/power_units.rpt CHECK_POWER_CSV=$(CHECK_DIR)/$(1)/power_cells.csv \
+	  $$(PNR_RUN) scripts/power_units.tcl,$(CHECK_DIR)/$(1)/power_units.log)
 
 check-tm2-$(1):
 	$$(call check_run,$$(PYTHON_EXE) scripts/tm2_spacing.py $(1) \
