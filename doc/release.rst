@@ -93,7 +93,7 @@ Known limitations and open items
 
 - The third mend rests on RUN being taken only while the block is drained, so that no word enters stage 2 in the cycle in which ``open`` rises. The run-control bench reads only the ports and does not tell that form from one that takes the products again in every cycle of the wait (record B6).
 - ``cfg_clk`` may arrive between 0.168 ns ahead of and 0.159 ns behind ``clk_core`` at the pins in release 1.3.1, against 0.176 and 0.163 ns in release 1.3, so a chip's tree built for release 1.3 must be checked against the narrower window; release 1.4.1 allows 0.201 ns either way, against 0.203 and 0.154 ns in release 1.4 (integration notes, section Releases 1.3.1 and 1.4.1).
-- The static drop at the default activity rose at both tops, to 1.151% in total for release 1.4.1, and the cause was not analysed; at the workload's activity it moved by under 0.03 points (run R9).
+- The static drop at the default activity rose at both tops, to 1.151% in total for release 1.4.1, from the timer's default estimate of the new term on the edge products' operands and gate, which does not switch in a run; at the workload's activity it moved by under 0.03 points (run R9, record D2).
 - The run-control bench does not run a reset that reaches the logic at the first ``cfg_clk`` edge after the RUN's handshakes, where the command may act once or not at all (record B6).
 - Every other limitation of releases 1.3 and 1.4 stands.
 

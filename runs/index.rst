@@ -431,7 +431,17 @@ One row for each run that decided something. Figures are at the slow corner with
      -
      -
      -
-     - make g165-bench 26 min 42 s on 5 cores, 13.9 GB at most
+     - make g165-bench 26 min 42 s on 5 cores, 13.9 GB at most; .ci/run 56 min 4 s at 8e5dde8, 34 min 26 s at 773b232 with the groups beside the layouts
+   * - D2
+     - e387635
+     - roif, releases 1.3 to 1.4.1
+     - static drop at the default activity: the top's own power and drop of releases 1.3, 1.3.1, 1.4 and 1.4.1, cell by cell
+     -
+     -
+     -
+     -
+     -
+     - top's own power 130 / 143 / 168 / 189 mW at the default activity; the rise lies at the edge products of the hit ingress units
 
 .. toctree::
 
@@ -481,3 +491,4 @@ One row for each run that decided something. Figures are at the slow corner with
    r9_run_control_tops
    w9_run_control_signoff
    c3_ci_grade_checks
+   d2_default_drop

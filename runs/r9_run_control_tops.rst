@@ -100,5 +100,5 @@ The tops' worst paths are the hit stream's valid into ``u_ingress0``'s pin recei
 Not settled
 -----------
 
-- The static drop at the default activity rose at both tops, while the drop at the workload's activity moved by under 0.03 points. The default activity is the timer's own toggle rate on every input, so it weighs the top's logic differently from the workload. The cause was not analysed. Both stay far under the top's share of 1.0% and the 3% in total.
+- The static drop at the default activity rose at both tops, while the drop at the workload's activity moved by under 0.03 points; record D2 gives the cause. Both stay far under the top's share of 1.0% and the 3% in total.
 - The ``cfg_clk`` window at the pins moved in both grades (table above), so a chip built around release 1.3's or 1.4's window must check its tree against the new one (integration notes).

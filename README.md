@@ -34,7 +34,7 @@ Release 1.2 added a per-frame ROI limit (`ROI_LIMIT`, trailer bit 27, `ROI_DISCA
 | static drop in total, default / workload activity | 0.516% / 0.418% (VDD) | 0.762% / 0.311% (VDD) | X1, R9 |
 | `cfg_clk` window at the pins, ahead / behind `clk_core` | 0.181 / 0.199 ns | 0.168 / 0.159 ns | X1, R9 |
 
-The static drop rises at the default activity and falls at the workload's; the cause of the rise at the default activity was not analysed, and both stay far under the 3% in total. The `cfg_clk` window behind `clk_core` is 40 ps narrower: a chip built around release 1.2's window must check its tree against release 1.3.1's (integration notes, section Releases 1.3.1 and 1.4.1).
+The static drop rises at the default activity and falls at the workload's. The rise comes from the timer's default estimate of the term that the run-control mend adds to the edge products' operands and gate, which toggles there but not in a run (record D2); both stay far under the 3% in total. The `cfg_clk` window behind `clk_core` is 40 ps narrower: a chip built around release 1.2's window must check its tree against release 1.3.1's (integration notes, section Releases 1.3.1 and 1.4.1).
 
 ## Targets of release 1.3.1
 
@@ -103,7 +103,7 @@ The grade's targets are release 1.3's, with its clocks and power goals; every fi
 | final netlist against the RTL, scan held off | equivalent | equivalent at both levels, through the synthesized netlist; the changes that keep every register proved against release 1.3's synthesized netlists, the lanes' arithmetic by a SAT proof, the rest by the compare bench | R9, W9 |
 | hand-off views read back, each corner's own parasitics | the flow's figures, within the read-back's own tolerance of 5 ps at registers (a project check) | within 1 ps at registers at every corner at both levels; the partition's models within 0.044 ns of its netlist at every port | R8, R9 |
 
-What stays open in release 1.4.1 is listed with its known limitations in the release note (sections Releases 1.3.1 and 1.4.1, and Release 1.4), among them: the flow's setup margin of +0.001 ns in the partition and flat, on the coefficient sums (the sign-off command reads +0.221 ns); `cfg_clk` may lead or lag `clk_core` by at most 0.201 ns at the pins; the static drop at the default activity rose at both tops, for a cause not analysed; surviving mutants 7, 95, 98 and 109 answered by reasoning, 28 killed at the partition's ports only, and the kills of 2 and 99 made by the compare bench's checks, which the sign-off command's draw does not run; the compare bench holds records in content and order, not in cycle; the flow's timer reads the SRAM read outputs' slew slower than OpenSTA; the classes of record T1 were not timed again on runs R8 and R9. Every limitation of release 1.3 stands.
+What stays open in release 1.4.1 is listed with its known limitations in the release note (sections Releases 1.3.1 and 1.4.1, and Release 1.4), among them: the flow's setup margin of +0.001 ns in the partition and flat, on the coefficient sums (the sign-off command reads +0.221 ns); `cfg_clk` may lead or lag `clk_core` by at most 0.201 ns at the pins; surviving mutants 7, 95, 98 and 109 answered by reasoning, 28 killed at the partition's ports only, and the kills of 2 and 99 made by the compare bench's checks, which the sign-off command's draw does not run; the compare bench holds records in content and order, not in cycle; the flow's timer reads the SRAM read outputs' slew slower than OpenSTA; the classes of record T1 were not timed again on runs R8 and R9. Every limitation of release 1.3 stands.
 
 ## Sign-off
 
@@ -167,6 +167,7 @@ The build needs the IHP SG13G2 kit in `$PDK_ROOT`, the stock OpenROAD flow's pla
 | `make layout-checks` | the project's layout checks (trunk, clock slew, skew, flat timing, drop, TopMetal2) |
 | `make workload-activity` | the testbench's workload run on both final netlists, which writes the activity for the drop |
 | `make check-ir-workload` | the static drop check at that activity, beside the default activity of `make layout-checks` |
+| `make power-units-sector_engine`, `make power-units-roif` | a level's own power at the default activity by group, unit, kind and cell, and each cell's power and place, which `scripts/power_compare.py` compares between two layouts; an analysis, not a check (record D2) |
 | `make clock-insertion` | clock insertion delay from the clock pins and the window for the phase of `cfg_clk`, flat at the slow and fast corners |
 | `make reset-x` | four-state reset simulation of the RTL |
 | `make scan-shift` | scan shift through every chain of both levels |
