@@ -9,6 +9,9 @@ Pisanite-ROIF is released as the top level ``roif`` with its four hardened ``sec
    * - Release
      - Commit
      - Record
+   * - 1.3.1 and 1.4.1
+     - ``8e5dde8``
+     - REL6: releases 1.3.1 and 1.4.1
    * - 1.4
      - ``732f93a``
      - REL5: release 1.4
@@ -28,7 +31,7 @@ Pisanite-ROIF is released as the top level ``roif`` with its four hardened ``sec
 Releases 1.3.1 and 1.4.1
 ------------------------
 
-Releases 1.3.1 and 1.4.1 mend three run-control defects in both grades: release 1.3.1 is the 150 MHz grade of release 1.3, and release 1.4.1 the 165 MHz grade of release 1.4. Each keeps its release's outline, pins, pin order, partition and clocks, and changes only the function named below and the top's layout. Releases 1.0 to 1.2 stay as released, and the defects stand in them as known.
+Releases 1.3.1 and 1.4.1 are commit 8e5dde8. They mend three run-control defects in both grades: release 1.3.1 is the 150 MHz grade of release 1.3, and release 1.4.1 the 165 MHz grade of release 1.4. Their release run from empty builds, in clones beside the locked limits, passed ``.ci/run`` and ``make signoff``, ended in SIGNOFF PASS under ``--release`` at the four configurations, and rebuilt releases 1.1 to 1.4 byte for byte from clones of their own commits (record REL6: releases 1.3.1 and 1.4.1). Each keeps its release's outline, pins, pin order, partition and clocks, and changes only the function named below and the top's layout. Releases 1.0 to 1.2 stay as released, and the defects stand in them as known.
 
 .. list-table:: Defects mended (record B6)
    :header-rows: 1
@@ -57,7 +60,7 @@ Changes
 - Check: the routed floorplan check follows inverters back from a scan-out port, since repair put inverter pairs at five of release 1.4.1's scan outputs (run R9).
 - Test: ``tests/run_control_tb.sv``, a directed testbench at the block's ports with one run for each defect, fails on releases 1.3 and 1.4 and passes on releases 1.3.1 and 1.4.1 (``make lp-run-control``, ``make g165-run-control``, in CI and in each grade's project checks). Both top configurations run it as an extra bench. The lockstep bench (release 1.3.1 against release 1.2) and the compare bench (release 1.4.1 against release 1.3.1) pass 12 of 12, since no run of the locked bench meets the three cases.
 - Layout: each grade's top is laid out anew by the main flow from its mended sources with its release's settings (run R9). The limit's strip copies have clock gates of their own, which leaves the strips' configuration gates as in releases 1.3 and 1.4. The partitions' final DEF and GDS are those of releases 1.3 and 1.4 byte for byte, since their sources do not change.
-- CI: ``make ci`` runs coverage and mutants under release 1.4.1's configurations and the placed floorplan, reset, scan shift and run-state checks on its tree; release 1.1's coverage, mutants and those checks move to ``make signoff-older``, and release 1.3.1's coverage and mutants run in ``make signoff``. At the release commit ``.ci/run`` took 56 min 4 s; from commit 773b232 on, the bench groups run beside the layouts, and it took 34 min 26 s (record C3).
+- CI: ``make ci`` runs coverage and mutants under release 1.4.1's configurations and the placed floorplan, reset, scan shift and run-state checks on its tree; release 1.1's coverage, mutants and those checks move to ``make signoff-older``, and release 1.3.1's coverage and mutants run in ``make signoff``. At the release commit ``.ci/run`` took 56 min 4 s; from commit 773b232 on, which changes nothing else,, the bench groups run beside the layouts, and it took 34 min 26 s (record C3).
 - Sign-off: both grades signed off again at their four configurations (record W9) with every project check (``make lp-checks``, ``make g165-checks``). Release 1.3.1's top holds its ports, pins, pin order, outline and TopMetal layers to release 1.2's final top, and release 1.4.1's to release 1.3.1's (``[frozen]``, 8 of 8 each).
 
 .. list-table:: The tops' figures (runs R9 and W9)

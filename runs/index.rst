@@ -432,6 +432,16 @@ One row for each run that decided something. Figures are at the slow corner with
      -
      -
      - make g165-bench 26 min 42 s on 5 cores, 13.9 GB at most; .ci/run 56 min 4 s at 8e5dde8, 34 min 26 s at 773b232 with the groups beside the layouts
+   * - REL6
+     - 8e5dde8
+     - both, releases 1.3.1 and 1.4.1
+     - releases 1.3.1 and 1.4.1: .ci/run, make signoff, release bars at the four configurations from empty builds, lock check applied; releases 1.1 to 1.4 rebuilt from their commits
+     - sign-off top +0.263, +0.234
+     - 0
+     - sign-off top +0.095, +0.093
+     -
+     - 0
+     - SIGNOFF PASS at the four configurations; make signoff PASS; 124.20 / 130.00 mW
    * - D2
      - e387635
      - roif, releases 1.3 to 1.4.1
@@ -492,3 +502,4 @@ One row for each run that decided something. Figures are at the slow corner with
    w9_run_control_signoff
    c3_ci_grade_checks
    d2_default_drop
+   rel6_release

@@ -18,7 +18,7 @@ Releases 1.3.1 and 1.4.1 mend three run-control defects of releases 1.3 and 1.4 
 
 Release 1.2 added a per-frame ROI limit (`ROI_LIMIT`, trailer bit 27, `ROI_DISCARDED`; interface specification, section ROI limit) as a functional ECO on the routed top of release 1.1: the frozen sources stay as released and `make route` rebuilds release 1.1's databases byte for byte, while `eco/` patches a copy of them and changes the routed top by script (ECO plan). Release 1.3 carries that function in its own RTL.
 
-**Status: SIGNOFF PASS at all seven configurations**: release 1.4.1's partition on run R8 and top on run R9, whose top configuration holds the ports, pins, pin order, outline and top layers to release 1.3.1's final top, and release 1.3.1's partition on run R6 and top on run R9, whose top configuration holds the ports, pins, pin order, outline and top layers to release 1.2's final top (record W9); the partition and release 1.1's top on run R5 (record W4); and release 1.2's ECO top on run X1 (record W5). The pending list is empty. Every timing session after routing reads its own corner's extraction: the slow corner with maximum RC, the fast corner with minimum RC (plan, section Corners). **Release 1.4 is commit 732f93a** and **release 1.3 is commit f62ec27**, release 1.2 is commit d19f545, release 1.1 is commit 51ab140 and release 1.0 is commit 3a8eb0e (releases are named by commit and listed in the release note). From fresh clones of f62ec27 with an empty build and an empty `HOME`, `make ci` passed, `make signoff` ended in `make signoff PASS`, and `signoff run signoff/NAME.toml --release` ended in SIGNOFF PASS at all five configurations, with the lock check applied (record REL4: release 1.3); release 1.4's release run is record REL5. The figures of release 1.3.1 below come from runs R6 (partition) and R9 (top) and their sign-off runs W6 and W9 unless the run column names another.
+**Status: SIGNOFF PASS at all seven configurations**: release 1.4.1's partition on run R8 and top on run R9, whose top configuration holds the ports, pins, pin order, outline and top layers to release 1.3.1's final top, and release 1.3.1's partition on run R6 and top on run R9, whose top configuration holds the ports, pins, pin order, outline and top layers to release 1.2's final top (record W9); the partition and release 1.1's top on run R5 (record W4); and release 1.2's ECO top on run X1 (record W5). The pending list is empty. Every timing session after routing reads its own corner's extraction: the slow corner with maximum RC, the fast corner with minimum RC (plan, section Corners). **Releases 1.3.1 and 1.4.1 are commit 8e5dde8** (record REL6: releases 1.3.1 and 1.4.1), release 1.4 is commit 732f93a, release 1.3 is commit f62ec27, release 1.2 is commit d19f545, release 1.1 is commit 51ab140 and release 1.0 is commit 3a8eb0e (releases are named by commit and listed in the release note). From fresh clones of f62ec27 with an empty build and an empty `HOME`, `make ci` passed, `make signoff` ended in `make signoff PASS`, and `signoff run signoff/NAME.toml --release` ended in SIGNOFF PASS at all five configurations, with the lock check applied (record REL4: release 1.3); release 1.4's release run is record REL5. From fresh clones of 8e5dde8 in the same way, `.ci/run` passed, `make signoff` ended in `make signoff PASS` and `--release` ended in SIGNOFF PASS at the four configurations of releases 1.3.1 and 1.4.1, and releases 1.1 to 1.4 rebuilt byte for byte from clones of their own commits (record REL6). The figures of release 1.3.1 below come from runs R6 (partition) and R9 (top) and their sign-off runs W6 and W9 unless the run column names another.
 
 ## Release 1.3.1 against release 1.2
 
@@ -119,7 +119,7 @@ SIGNOFF PASS sector_engine_165: 30 passed; not applicable: frozen, levels, fault
 SIGNOFF PASS roif_165: 32 passed; not applicable: faults, record
 ```
 
-Their figures stand in `runs/signoff.csv`, and the records W4, W5 and W9 give the excerpts. The ECO's sign-off setup and hold slack are +0.225 and +0.065 ns (record W5), release 1.3.1's top's +0.263 and +0.095 ns (record W9). From an empty build of release 1.3's commit, `make signoff` took 2 hours 44 minutes 17 seconds and ended in `make signoff PASS`, with SIGNOFF PASS at the five configurations and every project check passing on the released levels, on the ECO's top and on release 1.3's levels (record REL4). From an empty build of release 1.4's commit, `make signoff` took 2 hours 39 minutes 15 seconds and ended in `make signoff PASS`, with SIGNOFF PASS at release 1.3's and release 1.4's four configurations and every project check passing on both releases' levels (`make lp-checks`, `make g165-checks`; record REL5). The project's own checks, which the command does not make, run under `make signoff` after it, on the released levels, on the ECO's top (`make eco-checks`) and on both grades' levels (`make lp-checks`, which adds the gate equivalence against release 1.2, the lockstep bench and the run-control bench, and `make g165-checks`, which adds the grade's proofs, the compare bench, the engine reset bench and the run-control bench): the flow gate, the routed floorplan check, the trunk report, clock slew at every clock-tree pin, skew and timing flat across the hierarchy, static drop against each level's share at the default and at the workload's activity, TopMetal2 spacing, the clock insertion report, the final-netlist equivalence, the four-state reset simulation, the run-state probe, the scan shift through every chain and the read-back of the hand-off views. Each was seen to fail once on a bad input (records C1, C2, B3, D1, L1, H1, H2 and H3). CI also compares the kit's technology LEF with the platform's copy that the layout reads (run L1). The drop check takes each supply pin shape as an ideal source along its whole strap, so it can't see a strap missing under its pin; record C1 gives the weakness and its size.
+Their figures stand in `runs/signoff.csv`, and the records W4, W5 and W9 give the excerpts. The ECO's sign-off setup and hold slack are +0.225 and +0.065 ns (record W5), release 1.3.1's top's +0.263 and +0.095 ns (record W9). From an empty build of release 1.3's commit, `make signoff` took 2 hours 44 minutes 17 seconds and ended in `make signoff PASS`, with SIGNOFF PASS at the five configurations and every project check passing on the released levels, on the ECO's top and on release 1.3's levels (record REL4). From an empty build of release 1.4's commit, `make signoff` took 2 hours 39 minutes 15 seconds and ended in `make signoff PASS`, with SIGNOFF PASS at release 1.3's and release 1.4's four configurations and every project check passing on both releases' levels (`make lp-checks`, `make g165-checks`; record REL5). From an empty build of commit 8e5dde8 it took 3 hours 49 minutes 1 second, sharing the machine with other long runs, and ended in `make signoff PASS` at releases 1.3.1 and 1.4.1 (record REL6). The project's own checks, which the command does not make, run under `make signoff` after it, on the released levels, on the ECO's top (`make eco-checks`) and on both grades' levels (`make lp-checks`, which adds the gate equivalence against release 1.2, the lockstep bench and the run-control bench, and `make g165-checks`, which adds the grade's proofs, the compare bench, the engine reset bench and the run-control bench): the flow gate, the routed floorplan check, the trunk report, clock slew at every clock-tree pin, skew and timing flat across the hierarchy, static drop against each level's share at the default and at the workload's activity, TopMetal2 spacing, the clock insertion report, the final-netlist equivalence, the four-state reset simulation, the run-state probe, the scan shift through every chain and the read-back of the hand-off views. Each was seen to fail once on a bad input (records C1, C2, B3, D1, L1, H1, H2 and H3). CI also compares the kit's technology LEF with the platform's copy that the layout reads (run L1). The drop check takes each supply pin shape as an ideal source along its whole strap, so it can't see a strap missing under its pin; record C1 gives the weakness and its size.
 
 From release 1.4 on, `make signoff` runs the sign-off command at both grades' four configurations and the project checks on their levels, which keeps it within four hours; releases 1.1 and 1.2, which release 1.3 carries forward, are still built as its inputs, signed off by `make signoff-older`, and rebuilt byte for byte from clones of their release commits in a release run. The 165 MHz grade's configurations, `signoff/sector_engine_165.toml` and `signoff/roif_165.toml`, include the grade's locked limits with its clocks and power goals, and the top's `[frozen]` table against the 150 MHz grade's final top. The locked limits of a metal-only change to that grade (`signoff/sector_engine_metal.limits.toml`, `signoff/roif_metal.limits.toml`) stand beside them; no configuration includes them, since releases 1.3.1 and 1.4.1 were laid out anew.
 
